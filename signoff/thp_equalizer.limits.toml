@@ -1,0 +1,23 @@
+# Equalizer partition
+kind = "block"
+kit = "asap7"
+cells = 44000                       # twice the planned 22,000
+
+[limits]
+ir_drop_pct = 1.0                   # this level's share of the 3% rail budget
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = ["dsp_clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
