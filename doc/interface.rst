@@ -268,13 +268,18 @@ Opcode   Name          Fields
 other    --            counted in BAD_OPCODE, no other effect
 =======  ============  ===================================================
 
+A message with an unknown opcode counts only in ``BAD_OPCODE``, whatever
+its lane bits hold, even for a lane with a pending swap.
+
 A table word is written in two halves. Each lane holds one pending low half.
 TABLE_LO stores its address and data as the pending low half, replacing any
 earlier one. TABLE_HI whose address equals the pending low half's writes the
 word {TABLE_HI data, TABLE_LO data} to the shadow bank and clears the pending
 half. TABLE_HI without a matching pending half is rejected. A dsp reset clears
 the pending halves, so an SRAM word is written only when both halves for one
-address have arrived since reset.
+address have arrived since reset. A swap leaves the pending half as it is.
+Only a completed word write sets a bank's loaded flag, and a swap does not
+change the flags.
 
 PRE_TAP and EQ_TAP write one coefficient of the lane's shadow bank. PRE_TAP
 with k = 0 or k > 20 is rejected.
@@ -300,7 +305,7 @@ share it, so symbols captured together have the same index.
 
 A SWAP message for lane ``p`` captured at the same edge as the symbol with
 index ``s`` is accepted if ``(I - s) mod 2^16`` lies between ``D = 64`` and
-32767, and the lane has no pending swap. Otherwise it is rejected. When it is
+32767, both included, and the lane has no pending swap. Otherwise it is rejected. When it is
 accepted, the lane's ``SWAPS`` counter increments and the lane has a pending
 swap.
 
@@ -310,9 +315,11 @@ the lane, in the precoder and in the equalizer. Earlier symbols use the old
 banks, in every stage.
 
 Let symbol ``I`` be captured at the west pins at edge ``t``. Messages for lane
-``p`` captured at any edge from the SWAP's acceptance up to and including
-``t + 12`` are rejected. From edge ``t + 13`` on the lane takes messages
-again, and the swap is no longer pending. The lead ``D`` covers the write
+``p`` captured at any edge after the SWAP's acceptance up to and including
+``t + 12`` are rejected, and the lane's ``SWAP_PENDING`` bit reads 1 over the
+same edges. From edge ``t + 13`` on the lane takes messages again, and the
+swap is no longer pending. Bank 0 of every set is the active bank after a
+dsp reset. The lead ``D`` covers the write
 path and the precomputation of tap multiples, so that every write accepted
 before the SWAP is in the bank before the bank goes live.
 
