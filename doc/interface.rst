@@ -317,8 +317,8 @@ banks, in every stage.
 Let symbol ``I`` be captured at the west pins at edge ``t``. Messages for lane
 ``p`` captured at any edge after the SWAP's acceptance up to and including
 ``t + 12`` are rejected, and the lane's ``SWAP_PENDING`` bit reads 1 over the
-same edges. From edge ``t + 13`` on the lane takes messages again, and the
-swap is no longer pending. Bank 0 of every set is the active bank after a
+same edges and for at most two edges more. From edge ``t + 13`` on the lane takes messages again, and the
+swap is no longer pending for the handler. Bank 0 of every set is the active bank after a
 dsp reset. The lead ``D`` covers the write
 path and the precomputation of tap multiples, so that every write accepted
 before the SWAP is in the bank before the bank goes live.
