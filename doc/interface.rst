@@ -199,7 +199,7 @@ Term      Definition
 ========  ======================================================================
 x[n]      8-bit level code of symbol n
 b_k       tap k of the feedback filter, 10-bit two's complement with 6 fraction
-          bits (-8.0 to +7.984), k = 1 to N, N = 20
+          bits (-8.0 to +7.984), k = 1 to N, N = 26
 y[n-k]    earlier precoded samples, 8-bit two's complement; zero after reset
 c[n]      32-bit pattern-table word at address {i[n], i[n-1]} (current index in
           bits 7:4, previous index in bits 3:0); i[n-1] is 0 after reset
@@ -262,7 +262,7 @@ Opcode   Name          Fields
 =======  ============  ===================================================
 0x1      TABLE_LO      [25:18] table address, [15:0] corrections 1 and 0
 0x2      TABLE_HI      [25:18] table address, [15:0] corrections 3 and 2
-0x3      PRE_TAP       [20:16] tap k (1 to 20), [9:0] coefficient b_k
+0x3      PRE_TAP       [20:16] tap k (1 to 26), [9:0] coefficient b_k
 0x4      EQ_TAP        [18] phase h, [17:16] tap j, [7:0] coefficient e_{h,j}
 0x5      SWAP          [15:0] symbol index I
 other    --            counted in BAD_OPCODE, no other effect
@@ -282,7 +282,7 @@ Only a completed word write sets a bank's loaded flag, and a swap does not
 change the flags.
 
 PRE_TAP and EQ_TAP write one coefficient of the lane's shadow bank. PRE_TAP
-with k = 0 or k > 20 is rejected.
+with k = 0 or k > 26 is rejected.
 
 5.3 Rejection
 -------------
@@ -293,7 +293,7 @@ A rejected message has no effect except that it increments the lane's
 - any message for a lane with a pending swap (section 6);
 - a SWAP whose index is outside the lead window (section 6);
 - a TABLE_HI without a matching pending low half;
-- a PRE_TAP with a tap number outside 1 to 20.
+- a PRE_TAP with a tap number outside 1 to 26.
 
 6. Swaps
 ========
@@ -324,7 +324,7 @@ path and the precomputation of tap multiples, so that every write accepted
 before the SWAP is in the bank before the bank goes live.
 
 After a swap the shadow bank holds the set that was active before it. The far
-end must therefore write the complete set (all 256 table words and all 20
+end must therefore write the complete set (all 256 table words and all 26
 precoder taps and 8 equalizer taps of the lane) before every swap. A word or
 tap that it does not write keeps the value of the set before last.
 
@@ -414,7 +414,10 @@ status 0x04.
 =======================
 
 Each partition output is driven by a register through one buffer, and each
-partition input goes to a register through at most one buffer. ``dsp_rst_n``
+partition input goes to a register through at most one buffer. The one
+exception is the precoder's SRAM chip enable, whose register takes
+``in_swap`` through one gate that combines it with the bank state, because
+the bank of the swap symbol must be chosen at stage 3. ``dsp_rst_n``
 at a partition is the top's synchronized reset, active low and synchronous.
 
 8.1 thp_precoder
@@ -433,7 +436,7 @@ in_training     in    1     training flag of the symbol at stage 2
 in_swap         in    1     swap flag of the symbol at stage 2
 wr_valid        in    1     write strobe
 wr_table        in    1     1: table word, 0: feedback tap
-wr_addr         in    8     table address, or tap number k (1 to 20)
+wr_addr         in    8     table address, or tap number k (1 to 26)
 wr_data         in    32    table word, or b_k in bits [9:0]
 out_sample      out   8     y[n] from stage 6
 out_swap        out   1     swap flag of y[n]
