@@ -339,7 +339,10 @@ swap, so another lane's messages are taken while one lane waits.
 
 The ring carries bytes on ``cfg_clk``. The node passes every byte from
 ``ring_in`` to ``ring_out`` with a fixed delay: a byte captured at edge ``t``
-is driven on ``ring_out`` after edge ``t + 8``, with its valid bit. A frame is
+is driven on ``ring_out`` after edge ``t + 8``, with its valid bit. The data
+lane is delayed in every cycle, whether the byte is valid or not, and a cfg
+reset clears it, so ``ring_out_data`` is 0x00 during the reset and until the
+first byte captured after it arrives. A frame is
 a run of five bytes with ``ring_in_valid`` high, following at least one cycle
 with it low (or the end of a cfg reset). Bytes beyond the fifth of a run are
 passed on unchanged, and a run of fewer than five bytes is passed on
