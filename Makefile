@@ -48,8 +48,14 @@ SIGNOFF := signoff run -j $(THREADS)
 sources: $(addprefix sources-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
+# The top's design holds every module, so its mutant draw covers the whole
+# RTL; the partitions are tested where they stand, by the same bench.
+SOURCE_CHECKS_thp_top       := lock,design,bench,mutants
+SOURCE_CHECKS_thp_precoder  := lock,design,bench
+SOURCE_CHECKS_thp_equalizer := lock,design,bench
+
 $(addprefix sources-,$(LEVELS)): sources-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out $(BUILD)/early/$*/sources
+	$(SIGNOFF) signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(BUILD)/early/$*/sources
 
 # The precoder is placed in CI, so its constraints are judged on the placed
 # layout with its taps. The other levels use their placed layout where one
