@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. design_review.rst -- review findings of the Naranjilla-THP plan
+.. ===========================================================================
+
+===========================
+Naranjilla-THP design review
+===========================
+
+1. Scope
+========
+
+The plan was worked through with concrete cases before design work began:
+pin and area counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Only
+faults that could be shown with a failing case were kept. Rows R1 to R11
+come from the first review of the plan, rows R12 to R16 from a second one.
+The last column names the test or run that shows the fix holding. A test
+named there is a run of the top-level testbench (``+test=NAME``) unless it
+says otherwise.
+
+2. Findings
+===========
+
+The following table lists each finding with its failing case and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The table bank is selected at one stage only. The SRAM address is
+       steered at stage 3 and the read data taken at stage 4, so the swap
+       symbol is read from one macro and taken from the other, and the
+       wrong correction feeds back into every later sample.
+     - high
+     - The bank select changes in two steps, at stage 3 and at stage 4,
+       both driven by the travelling swap flag (specification 4.4, 6).
+     - ``swaps``, ``cases`` (case ``swap_traffic``)
+   * - R2
+     - A shadow write accepted a few cycles before the swap symbol lands
+       after the flag has passed, in the now active bank.
+     - high
+     - A SWAP needs a lead of at least D = 64 symbols; from its acceptance
+       until the swap symbol has left equalizer stage 8 the lane's messages
+       are rejected (specification 6).
+     - ``swaps``, ``cases`` (cases ``swap_traffic``, ``swap_window``)
+   * - R3
+     - A second swap or a partial update after a swap reactivates stale
+       words of the older set.
+     - medium
+     - One pending swap per lane. The specification states that the shadow
+       holds the set before last and that the far end writes the complete
+       set before every swap (specification 6).
+     - ``swaps``, ``cases`` (case ``swap_window``)
+   * - R4
+     - A register file on cfg_clk drives 1 GHz logic without a
+       synchronizer, and multi-bit status read on cfg_clk can be torn.
+     - medium
+     - Only the ring node is on cfg_clk. Registers live on dsp_clk behind
+       a request and acknowledge handshake (specification 7.2).
+     - sign-off crossings check; ``ring``
+   * - R5
+     - dsp_rst_n alone during ring traffic: the node accepts a write while
+       the dsp domain is in reset, and a cut handshake runs twice.
+     - medium
+     - The dsp reset state is synchronized into cfg_clk, the node answers
+       0x02, and the dsp side takes a request only after seeing it low
+       (specification 3.2, 7.2).
+     - ``dsp_reset``, ``cfg_reset``, ``min_resets``
+   * - R6
+     - Registers behind clock gates never see the synchronous reset.
+     - medium
+     - Every gate's enable includes the domain's reset.
+     - four-state reset simulation; ``dsp_reset``
+   * - R7
+     - The rounding ECO has no insertion point, because synthesis removes
+       the constant-zero operand bit.
+     - medium
+     - A kept register bit drives bit 5 of the x[n] operand of P[n] at
+       stage 5, so the ECO changes one register input.
+     - ECO size estimate in the runs record; ECO sign-off
+   * - R8
+     - One scan_in and one scan_out cannot carry chains of at most 400
+       flops.
+     - high
+     - Scan vectors at every level, 19 chains at the top
+       (specification 9).
+     - scan shift simulation; floorplan and scan check in CI
+   * - R9
+     - The plan's outlines miss the utilization targets.
+     - medium
+     - Outlines re-derived from synthesis (plan 6).
+     - utilization check on each placed partition in CI
+   * - R10
+     - Half-period partition budgets leave nothing for the top's wires.
+     - medium
+     - Budgets of 35% to the sender, 30% to the top and 35% to the
+       receiver (plan 5).
+     - flat timing across the hierarchy; top sign-off port budgets
+   * - R11
+     - Outputs straight from a register break the rule of a buffer at each
+       port, and the ASAP7 scan flop has only QN.
+     - low
+     - Each partition output leaves a register through one buffer.
+     - sign-off electrical check at each partition
+   * - R12
+     - An incremental update brings back old taps and table words at the
+       swap: update 1 sets b5 = 7 and swaps, update 2 writes only b6 and
+       swaps, and the active set has the old b5 = 3.
+     - medium
+     - The specification requires the far end to write the complete set
+       before every swap and states the outcome when it does not
+       (specification 6).
+     - ``swaps``, ``cases`` (case ``swap_window``)
+   * - R13
+     - The DAC output budget leaves no time for the clock tree: 420 ps
+       from the clock pin to the DAC pin, of which the equalizer uses
+       380 ps after its own clock.
+     - medium
+     - Stage 11, a DAC port register at the top's east edge, takes the
+       samples from the equalizer one cycle later. Latency grows from 9 to
+       10 cycles, under the cap of 13.
+     - top sign-off port budgets; every run's latency figure
+   * - R14
+     - A reset in the middle of a two-word message leaves the back channel
+       misframed, because the payload is taken as a header.
+     - medium
+     - Every 32-bit word is a complete message. A table word is written
+       only when both halves for one address have arrived since reset
+       (specification 5).
+     - ``dsp_reset``
+   * - R15
+     - A write waiting for one lane's swap holds bc_ready low, so another
+       lane's SWAP is read late and rejected.
+     - medium
+     - The channel never stalls for a closed shadow. Such messages are
+       rejected and counted (specification 5.3, 6).
+     - ``swaps``, ``cases`` (case ``lane_independence``)
+   * - R16
+     - A dsp reset during a register read clears the read-data register
+       while its acknowledge is still in the synchronizer, and 0x00 is
+       returned as good data.
+     - medium
+     - The read-data register is not reset and is loaded only when an
+       access is taken (specification 7.2).
+     - ``dsp_reset``

@@ -1,0 +1,232 @@
+.. ===========================================================================
+.. plan.rst -- implementation plan of Naranjilla-THP
+.. ===========================================================================
+
+==================================
+Naranjilla-THP implementation plan
+==================================
+
+1. Design
+=========
+
+Naranjilla-THP precodes and pre-emphasizes four PAM-16 lanes at one symbol
+per lane per ``dsp_clk`` cycle (1.0 GHz, 1 GBd per port). It is built in
+ASAP7 as three levels: four copies of one precoder partition, one equalizer
+partition, and a top level that holds the port registers, the symbol
+mappers, the training generators, the back-channel handler, the register
+file and the ring node. The behaviour at the ports is given in the
+*Naranjilla-THP interface specification*. This document gives the structure,
+the floorplan, the clocking, the power grid and the budgets.
+
+2. Levels
+=========
+
+The following table lists the levels and their planned sizes.
+
+==================  =================  =================  ======  ===========
+Level               Module             Instances          Cells   Utilization
+==================  =================  =================  ======  ===========
+Precoder partition  thp_precoder       u_precoder0 to 3   20,000  52%
+Equalizer           thp_equalizer      u_equalizer        22,000  58%
+Top                 thp_top            --                 8,000   --
+==================  =================  =================  ======  ===========
+
+The cell counts are the requirement's estimates. The counts of the first
+synthesis and the tap count chosen from them are in section 7.
+
+3. Precoder loop
+================
+
+The loop computes ``v[n] = P[n] + b_1 y[n-1] + (c[n][r] << 2)`` modulo 2^14
+in one cycle, because the next symbol needs ``y[n] = v[n][13:6]`` one cycle
+later and the region select ``r = y[n-1][7:6]`` prevents lookahead. The
+product ``b_1 y[n-1]`` is built from multiples of ``b_1`` that are computed
+when ``b_1`` is written into the shadow bank, so that the loop holds only the
+selection of multiples by digits of ``y[n-1]``, a carry-save merge with
+``P[n]`` and the correction, and one 14-bit carry-propagate adder. The
+previous sample is held in separate register copies for the loop, the
+history, the tap-2 product and the output, so that only the loop's own
+logic loads the loop net.
+
+``P[n]`` is complete one cycle ahead. Tap 2 has one cycle (product and add);
+taps 3 to N have two. The rounding revision adds ``2^5`` to ``P[n]``. Bit 5
+of the ``x[n]`` operand of ``P[n]`` is driven by a kept register whose input
+is 0 in the base revision, so the revision changes one register input and
+no logic in the loop.
+
+Every revision of the loop RTL is proved equivalent to the plain form of the
+recurrence (``proofs/thp_loop_plain.sv``), and its worst placed slack is
+recorded with the run that measured it.
+
+4. Clocking, resets and modes
+=============================
+
+4.1 Clocks
+----------
+
+``dsp_clk`` (1.0 ns) clocks all registers except the ring node, which runs
+on ``cfg_clk`` (10 ns). The clocks are asynchronous. Two paths cross: the
+register access handshake (request to dsp_clk, acknowledge to cfg_clk, each
+through a two-flop synchronizer, with address, write data and read data held
+stable and qualified by the synchronized strobe) and the dsp domain's reset
+state into cfg_clk. Each crossing is bounded by a maximum delay of one
+destination period with the clock latencies ignored, and its hold check is
+removed, because the synchronizer and the qualifying strobe, not the clock
+relation, make it safe.
+
+4.2 Clock gating
+----------------
+
+Integrated clock gates, behind ``thp_clock_gate``, gate every coefficient
+register of the shadow and active banks and the register file's writable
+register. Each enable includes the domain's synchronous reset, so a reset
+reaches the gated registers. The test enable is ``scan_en``.
+
+4.3 Resets
+----------
+
+Each reset pin goes only to a two-stage synchronizer in its own domain. The
+synchronized reset is applied synchronously, because no ASAP7 scan flop has
+an asynchronous reset. Each partition registers the reset once at its
+boundary and distributes it from there, so the reset net does not cross the
+die in one cycle.
+
+4.4 Modes
+---------
+
+====  ========================================  ============================
+Mode  Setting                                   Timed paths
+====  ========================================  ============================
+func  scan_en = 0, dsp_clk 1.0 ns, cfg_clk 10   capture and functional paths
+shift scan_en = 1, both clocks 5.0 ns           scan shift paths
+====  ========================================  ============================
+
+4.5 Scan
+--------
+
+Scan is full, with mux-D flops. The flops are replaced by scan flops after
+the floorplan and stitched by location after global placement, so the RTL
+only declares ``scan_en``, ``scan_in`` and ``scan_out``. Each level has one
+chain per 380 flops or part of it, every chain on one clock and at most 400
+flops long, which leaves room for ECO flops. The top brings every partition
+chain to its own pair of pins.
+
+5. Budgets
+==========
+
+5.1 Timing at the slow corner
+-----------------------------
+
+At SS, 0.63 V and 100 C, the 1,000 ps period loses 30 ps to uncertainty,
+about 60 ps to clock-to-output and setup of an LVT scan flop, and about 5%
+of the remaining path to the early and late derates. About 800 ps of logic
+and wire remain. The loop is planned at under 600 ps of logic.
+
+5.2 Ports between partitions
+----------------------------
+
+Every partition output leaves a register through one buffer, and every
+partition input goes to a register through at most one buffer. A path from
+one partition to another shares the period as 35% to the sending partition,
+30% to the top (wire, repeaters and the clock offset between the two) and
+35% to the receiving partition. A partition therefore constrains each input
+with an input delay of 650 ps and each output with an output delay of
+650 ps. Top wires between partitions are at most about 130 um.
+
+5.3 Top-level ports
+-------------------
+
+The following table gives the port budgets of the top and the time left
+inside.
+
+==============  ============  =============  ================================
+Ports           Budget        Left inside    Path inside
+==============  ============  =============  ================================
+pcs_*           400 ps in     570 ps         pin, buffer, stage-1 register
+dac_*           550 ps out    420 ps         stage-11 register, buffer, pin
+bc_*            500 ps each   470 ps         pin and register, north strip
+ring_*          4 ns each     5.97 ns        pin and register, cfg_clk
+scan_*          20%           --             both modes
+==============  ============  =============  ================================
+
+The DAC samples leave from the top's own stage-11 registers at the east
+edge, so the output budget does not depend on the equalizer's clock
+latency.
+
+5.4 Static IR drop
+------------------
+
+The 3% drop allowed on each rail is shared as 2.0% at the top and 1.0%
+within each partition, since the drops of the levels add. Each SRAM is taken
+as 3 mW.
+
+6. Floorplan
+============
+
+The data flow is west to east. The precoders stand in a two-by-two array
+(lane 0 north-west, 1 north-east, 2 south-west, 3 south-east), and the
+equalizer is a strip on the east side with lanes 0 to 3 from north to
+south. The top's own cells occupy a west strip (port registers, mappers,
+training generators), a north strip (message handler, swap control,
+register file, ring node) and rows along the south and east edges (DAC port
+registers and port buffers). Channels between partitions are at most 12 um.
+
+In each precoder the two SRAMs stand at the west and east edges, mirrored so
+that both pin columns face the loop logic between them. Symbol pins are on
+the west edge, the sample pins on the east edge, the write bus on the north
+edge, and clock, reset and scan on the south edge. The equalizer takes the
+samples on its west edge and drives its outputs on its east edge.
+
+The following table gives the pin edges of the top.
+
+=====  ===================================================
+Edge   Ports
+=====  ===================================================
+West   pcs_symbol, pcs_training
+East   dac_sample
+North  bc_valid, bc_data, bc_ready, ring_*, cfg_clk, cfg_rst_n
+South  dsp_clk, dsp_rst_n, scan_en, scan_in, scan_out
+=====  ===================================================
+
+Partitions route on M1 to M5 and present their supply pins on M5 straps. The
+top routes signals up to M7, over the partitions on M6 and M7. The top's
+power is a mesh on M8 and M9 over the whole die, joined by via stacks to the
+M5 straps of the partitions and of the top's own areas.
+
+7. Sizes and outlines
+=====================
+
+7.1 Tap count
+-------------
+
+The first synthesis (runs record, run 1) gave 4,908 cells for a precoder
+with 20 feedback taps, 7,193 for the equalizer and 3,080 for the top's own
+logic, a quarter to a third of the requirement's estimates. The tap count is
+the one size left open (16 to 26), to be chosen to come nearest 20,000
+cells a precoder, so the design uses 26 taps. No logic was added to reach a
+size.
+
+7.2 Outlines
+------------
+
+The outlines were derived from the synthesized netlists with scan, at the
+utilization targets. Utilization counts standard cells, taps and macros over
+the core area.
+
+=============  ===============  ===============  =====================================
+Level          Die (um)         Core (um)        Derivation
+=============  ===============  ===============  =====================================
+thp_precoder   64.80 x 49.68    62.64 x 47.52    height: 42 um SRAM and a 5.5 um band
+                                                 of rows and side pins; width: 52%
+thp_equalizer  22.14 x 110.16   19.98 x 108.0    height: the two-precoder column;
+                                                 width: 58%
+thp_top        243.0 x 128.52   inset 1.08       height: south rows 5.4, two
+                                                 precoders, a 10.8 channel, north
+                                                 strip 10.8; width: west strip,
+                                                 two precoders, two 10.8 channels,
+                                                 equalizer, east rows 8.64
+=============  ===============  ===============  =====================================
+
+The die keeps the requirement's outline of about 2:1 (1.89:1), so the west
+strip is wider than the top's own cells need. Channels between partitions
+are 10.8 um, under the 12 um limit.

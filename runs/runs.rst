@@ -1,0 +1,128 @@
+.. ===========================================================================
+.. runs.rst -- table of layout runs and loop revisions
+.. ===========================================================================
+
+=====================
+Naranjilla-THP runs
+=====================
+
+1. Runs
+=======
+
+Each row is one run of the committed scripts at the commit named. WNS and
+TNS are setup figures at the slow corner with 5% derates and 30 ps of
+uncertainty, in ps. Cells are placed standard cells without taps and
+fill. Hold is the worst hold slack at the fast corner. A dash
+means that the stage did not produce the figure. Records of the runs that
+decided something are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+     - Record
+   * - 1
+     - b539658
+     - thp_precoder (20 taps)
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4,908
+     - --
+     - first_synthesis.rst
+   * - 1
+     - b539658
+     - thp_equalizer
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7,193
+     - --
+     - first_synthesis.rst
+   * - 1
+     - b539658
+     - thp_top (own cells)
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,080
+     - --
+     - first_synthesis.rst
+   * - 2
+     - b539658
+     - thp_precoder (20 taps)
+     - detailed placement
+     - 0 (+32.6)
+     - 0
+     - --
+     - --
+     - --
+     - 5,118
+     - 3,078 core
+     - first_placement.rst
+   * - 2
+     - b539658
+     - thp_equalizer
+     - detailed placement
+     - -35.7
+     - -180.4
+     - --
+     - --
+     - --
+     - 7,548
+     - 2,158 core
+     - first_placement.rst
+   * - 2
+     - b539658
+     - thp_top
+     - detailed placement
+     - 0 (+195)
+     - 0
+     - --
+     - --
+     - --
+     - 4,008
+     - 31,230 die
+     - first_placement.rst
+
+2. Loop revisions
+=================
+
+Each revision of the loop RTL is proved equal to the plain form of the
+recurrence before it lands. The slack is that of the worst path ending at
+the loop register, at the slow corner, in the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Commit
+     - Structure
+     - Proof
+     - Worst loop slack
+   * - 1
+     - c82c130
+     - radix-4 selection of 0, b1, 2b1, 3b1 (top digit 0, b1, -2b1, -b1),
+       three carry-save levels, one 14-bit adder
+     - equal to the plain form (47 s)
+     - at least +32.6 ps at placement (run 2), where the partition's
+       worst path ends in the tap filter, not in the loop
