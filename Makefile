@@ -24,6 +24,7 @@ LAYOUT_THREADS := $(THREADS)
 
 include tools/tools.mk
 include tools/loop_proof.mk
+include tools/simulation.mk
 include flow/flow.mk
 
 # -----------------------------------------------------------------------------
@@ -119,12 +120,165 @@ ci: sources synth check-placed equivalence early check-floorplan-thp_precoder
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The partitions are signed off first, since the top's run needs their
-# verdicts. The Vt mix is judged on the final netlists that the runs write.
+# From a clean checkout every level is built to GDS with its views, the
+# sign-off command judges the partitions and then the top, one run at a time,
+# and the project's own checks follow. Every step runs even after one has
+# failed, so that one run lists all misses, and only SIGNOFF PASS counts.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS))
-	$(MAKE) --no-print-directory check-vt
-signoff-thp_top: $(addprefix signoff-,$(PARTITIONS))
+signoff: layout
+	@status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(SIGNOFF) signoff/$*.toml
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) signoff/$*.toml > $(BUILD)/signoff/$*.log 2>&1; tail -n 3 $(BUILD)/signoff/$*.log
+	@tail -n 1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF PASS'
+
+# -----------------------------------------------------------------------------
+# Project's own sign-off checks
+# -----------------------------------------------------------------------------
+
+OWN := $(BUILD)/own
+
+# Each level is judged on its newest layout: sign-off's copy of the final
+# one, or else the latest stage that the flow saved.
+newest     = $(if $(wildcard $(1)),$(firstword $(shell ls -t $(wildcard $(1)))))
+own_layout = $(call newest,$(BUILD)/signoff/$(1)/layout/final.$(2) \
+                 $(foreach stage,6_final 5_route 4_cts 3_place,$($(1)_RESULTS)/$(stage).$(2)))
+
+# Partition instances of the top in the order of its scan chains, after the
+# top's own chains, as the specification numbers them.
+TOP_PARTITIONS := u_precoder0=thp_precoder u_precoder1=thp_precoder u_precoder2=thp_precoder \
+                  u_precoder3=thp_precoder u_equalizer=thp_equalizer
+partition_instance = $(word 1,$(subst =, ,$(1)))
+partition_level    = $(word 2,$(subst =, ,$(1)))
+
+OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) four-state \
+              $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
+              $(addprefix layout-targets-,$(LEVELS)) latency check-vt
+
+.PHONY: own-checks scan-shift flat-timing layout-targets $(OWN_CHECKS)
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Libraries by corner
+# -----------------------------------------------------------------------------
+
+OWN_CORNER_slow := SS
+OWN_CORNER_fast := FF
+own_libs = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+           $(ASAP7_LIBS)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+OWN_SRAM_LIB := $(ASAP7_LIBS)/fakeram7_256x32.lib
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# The cell models are made from Liberty, whose flops take their data at the
+# clock edge as nonblocking assignments, so a deeper clock branch cannot see
+# the new value of a shallower one. The clock gates have no function there
+# and come from scripts/cell_models.sv.
+OWN_CELLS := $(OWN)/cells/liberty_cells.v
+
+$(OWN_CELLS): $(call own_libs,SS)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/models.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+scan_netlists = $(call own_layout,$(1),v) \
+                $(if $(filter thp_top,$(1)),$(foreach entry,$(TOP_PARTITIONS),$(call own_layout,$(call partition_level,$(entry)),v)))
+scan_chains   = $(if $(filter thp_top,$(1)),$(foreach entry,$(TOP_PARTITIONS), \
+                    $(call partition_instance,$(entry))=$($(call partition_level,$(entry))_RESULTS)/scan_chains.txt))
+
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(OWN_CELLS)
+	@mkdir -p $(OWN)/scan/$*
+	tclsh scripts/scan_shift_bench.tcl top=$* netlist=$(call own_layout,$*,v) \
+	    chains=$($*_RESULTS)/scan_chains.txt "partitions=$(strip $(call scan_chains,$*))" \
+	    out=$(OWN)/scan/$*/scan_shift_tb.sv
+	$(call simulate,scan_shift_tb,$(OWN_CELLS) scripts/cell_models.sv rtl/models/fakeram7_256x32.sv \
+	    $(sort $(call scan_netlists,$*)) $(OWN)/scan/$*/scan_shift_tb.sv,$(OWN)/scan/$*/simulation.log) \
+	    || { tail -n 20 $(OWN)/scan/$*/simulation.log; exit 1; }
+	@grep -h '^chain [0-9]\|^SCAN SHIFT' $(OWN)/scan/$*/simulation.log
+	@grep -q '^SCAN SHIFT PASS' $(OWN)/scan/$*/simulation.log
+
+# -----------------------------------------------------------------------------
+# Four-state simulation after reset
+# -----------------------------------------------------------------------------
+
+four-state:
+	@mkdir -p $(OWN)/four_state
+	$(call simulate,four_state_tb,$(call rtl_files,thp_top) rtl/models/fakeram7_256x32.sv \
+	    scripts/cell_models.sv scripts/four_state_tb.sv,$(OWN)/four_state/simulation.log) \
+	    || { tail -n 20 $(OWN)/four_state/simulation.log; exit 1; }
+	@grep -h 'unknown$$\|^FOUR STATE' $(OWN)/four_state/simulation.log
+	@grep -q '^FOUR STATE PASS' $(OWN)/four_state/simulation.log
+
+# -----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# -----------------------------------------------------------------------------
+
+# Sign-off's parasitics go with its final netlist, and the flow's single
+# extraction with its own. Any earlier stage has none, which fails the run.
+own_spef = $(strip $(if $(filter %/layout/final.v,$(call own_layout,$(1),v)), \
+               $(BUILD)/signoff/$(1)/parasitics/$(OWN_CORNER_$(2)).spef, \
+               $(if $(filter %/6_final.v,$(call own_layout,$(1),v)),$($(1)_RESULTS)/6_final.spef,$(1).no_parasitics)))
+
+flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner)))
+
+define OWN_FLAT_RUN
+flat-timing-$(1)-$(2):
+	@mkdir -p $(OWN)/flat
+	FLAT_TOP=thp_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(OWN)/flat \
+	FLAT_LIBS="$$(call own_libs,$(OWN_CORNER_$(2))) $(OWN_SRAM_LIB)" \
+	FLAT_NETLISTS="$$(foreach level,$(LEVELS),$$(call own_layout,$$(level),v))" \
+	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(2)) $$(foreach entry,$(TOP_PARTITIONS), \
+	    $$(call partition_instance,$$(entry))=$$(call own_spef,$$(call partition_level,$$(entry)),$(2))))" \
+	FLAT_SDC=constraints/thp_top.$(1).sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level).$(1).sdc)" \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat/$(1)_$(2).log 2>&1; \
+	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(OWN)/flat/$(1)_$(2).log; exit $$$$status
+endef
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call OWN_FLAT_RUN,$(mode),$(corner)))))
+
+# -----------------------------------------------------------------------------
+# Utilization and channels
+# -----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core of each partition, within the same
+# window as the floorplan check, and the channels between the partitions.
+UTILIZATION_thp_precoder  := 52 3
+UTILIZATION_thp_equalizer := 58 3
+CHANNEL_LIMIT_thp_top     := 12
+
+layout-targets: $(addprefix layout-targets-,$(LEVELS))
+
+$(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
+	@mkdir -p $(OWN)/layout
+	LEVEL=$* LAYOUT_DEF=$(call own_layout,$*,def) LAYOUT_SETTINGS=$($*_RESULTS)/settings.txt \
+	UTILIZATION="$(UTILIZATION_$*)" CHANNEL_LIMIT="$(CHANNEL_LIMIT_$*)" \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_layout_targets.tcl > $(OWN)/layout/$*.log 2>&1; \
+	status=$$?; grep -h '^PASS\|^FAIL' $(OWN)/layout/$*.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Latency
+# -----------------------------------------------------------------------------
+
+# Read from the testbench runs of the top's last sign-off run.
+LATENCY_CYCLES := 10
+LATENCY_LIMIT  := 13
+BENCH_LOGS     ?= $(BUILD)/signoff/thp_top/bench
+
+latency:
+	tclsh scripts/check_latency.tcl $(BENCH_LOGS) $(LATENCY_CYCLES) $(LATENCY_LIMIT)

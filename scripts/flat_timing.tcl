@@ -1,0 +1,195 @@
+# =============================================================================
+# flat_timing.tcl  Setup and hold across the hierarchy, one mode and corner
+# =============================================================================
+
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        puts "FAIL  flat_timing  $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+proc stop {text} {
+    puts "FAIL  flat_timing  $text"
+    exit 1
+}
+
+set top     [setting FLAT_TOP]
+set mode    [setting FLAT_MODE]
+set corner  [setting FLAT_CORNER]
+set reports [setting FLAT_REPORTS]
+file mkdir $reports
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+foreach library [setting FLAT_LIBS] {
+    if {[catch {read_liberty $library} message]} { stop "$library: $message" }
+}
+foreach netlist [setting FLAT_NETLISTS] {
+    if {[catch {read_verilog $netlist} message]} { stop "$netlist: $message" }
+}
+if {[catch {link_design $top} message]} {
+    stop "$top does not link: $message"
+}
+
+# The linker makes a black box of any module it cannot find, which would
+# leave its paths out. Only physical cells may lack a timing view.
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "NULL"} { continue }
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
+        lappend black_boxes [get_full_name $cell]
+    }
+}
+if {[llength $black_boxes] > 0} {
+    stop "[llength $black_boxes] instances have no timing view, [lindex $black_boxes 0] among them"
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Each entry is INSTANCE=SPEF, with the top's own file under its module name.
+# A missing file leaves its nets without wires, and the run then fails after
+# its figures are printed.
+set parasitics {}
+set missing {}
+foreach entry [setting FLAT_PARASITICS] {
+    lassign [split $entry =] instance path
+    if {![file readable $path]} {
+        lappend missing $instance
+    } else {
+        lappend parasitics $instance $path
+    }
+}
+
+proc read_parasitics {top parasitics} {
+    foreach {instance path} $parasitics {
+        if {$instance eq $top} {
+            set status [catch {read_spef $path} message]
+        } else {
+            set status [catch {read_spef -path $instance $path} message]
+        }
+        if {$status} { stop "$path: $message" }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers of a built
+# tree. A load set by the SDC is only timed right once the parasitics are
+# read again after it.
+read_parasitics $top $parasitics
+set ::clock_tree_built 1
+foreach sdc [setting FLAT_SDC] {
+    if {[catch {source $sdc} message]} { stop "$sdc: $message" }
+}
+set_propagated_clock [all_clocks]
+
+# The top's SDC sees the partitions as blocks. The SRAMs inside them have a
+# typical view only, so they take the wider derate of the precoder's SDC.
+set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeram7_256x32"]
+if {[llength $srams] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $srams
+    set_timing_derate -late  1.10 -cell_delay $srams
+}
+read_parasitics $top $parasitics
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set unit  [sta::unit_scale_abbreviation time][sta::unit_suffix time]
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/setup_${mode}_${corner}.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/hold_${mode}_${corner}.rpt
+
+set figures [format "setup %s, hold %s %s, %d cells, %d SRAMs derated" \
+    [expr {[string is double -strict $setup] ? [format %.1f $setup] : $setup}] \
+    [expr {[string is double -strict $hold] ? [format %.1f $hold] : $hold}] \
+    $unit [llength [get_cells -hierarchical *]] [llength $srams]]
+
+set problems {}
+foreach {name value} [list setup $setup hold $hold] {
+    if {![string is double -strict $value] || $value > 1e20} {
+        lappend problems "no $name path was timed"
+    } elseif {$value < 0} {
+        lappend problems "negative $name slack"
+    }
+}
+if {[llength $missing] > 0} {
+    lappend problems "no parasitics for [join $missing {, }]"
+}
+
+# A driver with no parasitics at all points to a file that was not read or
+# does not belong to its netlist. Partly annotated nets are the ones that
+# cross a partition edge.
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+    stop "unread parasitics report: $annotation"
+}
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partly
+puts "INFO  parasitics  $mode $corner: $bare drivers without parasitics,\
+      [expr {[info exists partly] ? $partly : 0}] partly annotated"
+if {[llength $missing] == 0 && $bare > 0} {
+    lappend problems "$bare drivers without parasitics"
+}
+
+# -----------------------------------------------------------------------------
+# Clock-pin slew
+# -----------------------------------------------------------------------------
+
+# The limit is taken from set_max_transition -clock_path in any level's SDC
+# of this mode, the smallest where several set one.
+set clock_limit ""
+foreach sdc [setting FLAT_LEVEL_SDC] {
+    set channel [open $sdc]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*set_max_transition\s} $line] || ![regexp -- {-clock_path} $line]} { continue }
+        if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s} $line -> value]} {
+            stop "$sdc: unread clock-path slew limit '$line'"
+        }
+        if {$clock_limit eq "" || $value < $clock_limit} { set clock_limit $value }
+    }
+    close $channel
+}
+
+if {$clock_limit eq ""} {
+    puts "INFO  clock_slew  $mode: no SDC limits the slew on clock paths"
+} else {
+    set clock_pins 0
+    set over {}
+    set worst 0.0
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} { continue }
+        incr clock_pins
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $clock_limit} { lappend over [get_full_name $pin] }
+    }
+    set detail [format "%d clock pins, worst %.1f %s, limit %s" $clock_pins $worst $unit $clock_limit]
+    if {$clock_pins == 0} {
+        lappend problems "no clock pin found for the slew limit"
+    } elseif {[llength $over] > 0} {
+        puts "FAIL  clock_slew  $mode $corner: $detail, [llength $over] over, [lindex $over 0] among them"
+        lappend problems "clock-pin slew over the limit"
+    } else {
+        puts "PASS  clock_slew  $mode $corner: $detail"
+    }
+}
+
+if {[llength $problems] > 0} {
+    puts "FAIL  flat_timing  $mode $corner: $figures: [join $problems {, }]"
+    exit 1
+}
+puts "PASS  flat_timing  $mode $corner: $figures"
+exit 0
