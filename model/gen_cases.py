@@ -7,6 +7,7 @@ import argparse
 import random
 import sys
 from collections import Counter
+from itertools import cycle
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -36,7 +37,7 @@ class CaseError(Exception):
 # =============================================================================
 
 class CoefficientSet:
-    """Table words, feedback taps b_1..b_20 and equalizer taps of one lane."""
+    """Table words, feedback taps b_1..b_26 and equalizer taps of one lane."""
 
     def __init__(self, table=None, feedback=None, emphasis=None):
         self.table = table or {}
@@ -370,7 +371,7 @@ def swap_window():
     first = random_set(rng)
     second = random_set(rng)
     partial = CoefficientSet({a: rng.getrandbits(32) for a in rng.sample(range(256), 24)},
-                             {1: rng.randint(-160, 160), 7: 31, 20: -32},
+                             {1: rng.randint(-160, 160), 7: 31, 26: -32},
                              {(0, 0): 80, (1, 2): -17})
     others = {lane: random_set(rng, table=False) for lane in (1, 2, 3)}
 
@@ -430,8 +431,8 @@ def lane_independence():
     case.swap(2, 98)
     third = random_set(rng, table=False)
     writes = third.messages(3, rng, case.spare_bits)
-    closed = [thp.pre_tap(lane, 3, 1, case.spare_bits()) for lane in (0, 1, 2)] * 10
-    for accepted, rejected in zip(writes, closed):
+    closed = [thp.pre_tap(lane, 3, 1, case.spare_bits()) for lane in (0, 1, 2)]
+    for accepted, rejected in zip(writes, cycle(closed)):
         case.send([accepted])
         case.send([rejected], "rejected")
     case.swap(3, 64)
@@ -470,7 +471,7 @@ def message_errors():
     case.send([thp.table_hi(0, 0x05, 0x1111, spare())], "rejected")
     for opcode in [0x0, 0x6, 0x7, 0x8, 0x9, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF]:
         case.send([(opcode << 28) | rng.getrandbits(28)], "bad_opcode")
-    case.send([thp.pre_tap(1, tap, 7, spare()) for tap in (0, 21, 31)], "rejected")
+    case.send([thp.pre_tap(1, tap, 7, spare()) for tap in (0, 27, 31)], "rejected")
 
     # tricky pairings of the two halves, mixed with other lanes
     def word(address, half):

@@ -37,7 +37,7 @@ module thp_msg_handler (
   localparam logic [3:0] OpEqTap     = 4'h4;
   localparam logic [3:0] OpSwap      = 4'h5;
 
-  localparam logic [4:0]  LastTap     = 5'd20;
+  localparam logic [4:0]  LastTap     = 5'd26;
   localparam logic [15:0] LeadMinimum = 16'd64;
   localparam logic [15:0] LeadMaximum = 16'd32767;
 

@@ -10,18 +10,19 @@ module thp_pre_coefficients (
   input  logic [7:0]         tap,
   input  logic [9:0]         coefficient,
   input  logic               write_bank,
-  input  logic               filter_bank,
+  input  logic [26:3]        filter_bank,
   input  logic               tap2_bank,
+  input  logic               tap2_bypass,
   input  logic               loop_bank,
   input  logic               loop_bypass,
-  output logic [20:3][9:0]   filter_coefficients,
+  output logic [26:3][9:0]   filter_coefficients,
   output logic [9:0]         tap2_coefficient,
   output logic [9:0]         b1,
   output logic [11:0]        b1_triple,
   output logic [7:0]         b1_negative
 );
 
-  localparam int Taps = 20;
+  localparam int Taps = 26;
 
   // --------------------------------------------------------------------------
   // Banks behind clock gates
@@ -92,10 +93,27 @@ module thp_pre_coefficients (
   // --------------------------------------------------------------------------
 
   for (genvar k = 3; k <= Taps; k++) begin : g_filter
-    assign filter_coefficients[k] = filter_bank ? bank_value[1][k] : bank_value[0][k];
+    assign filter_coefficients[k] = filter_bank[k] ? bank_value[1][k] : bank_value[0][k];
   end
 
-  assign tap2_coefficient = tap2_bank ? bank_value[1][2] : bank_value[0][2];
+  // --------------------------------------------------------------------------
+  // Tap 2 for stage 4
+  // --------------------------------------------------------------------------
+
+  logic [9:0] tap2_coefficient_q;
+
+  // Selected and gated by the stage-3 symbol as it enters stage 4. No write
+  // reaches its bank at this edge, because writes go to the bank that the
+  // symbol in stage 3 does not use.
+  always_ff @(posedge clk) begin
+    if (!rst_n || tap2_bypass) begin
+      tap2_coefficient_q <= '0;
+    end else begin
+      tap2_coefficient_q <= tap2_bank ? bank_value[1][2] : bank_value[0][2];
+    end
+  end
+
+  assign tap2_coefficient = tap2_coefficient_q;
 
   // --------------------------------------------------------------------------
   // Leading tap for the loop, stage 5

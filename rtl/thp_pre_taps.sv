@@ -8,15 +8,16 @@ module thp_pre_taps (
   input  logic [3:0]       level,
   input  logic             bypass,
   input  logic             valid,
-  input  logic [20:3][9:0] filter_coefficients,
+  input  logic [26:3][9:0] filter_coefficients,
   input  logic [9:0]       tap2_coefficient,
   input  logic [7:0]       y_history,
   input  logic [7:0]       y_tap2,
   output logic [13:0]      p_term
 );
 
-  localparam int   Taps      = 20;
-  localparam int   SplitTap  = 11;
+  localparam int   Taps      = 26;
+  localparam int   GroupTaps = 4;
+  localparam int   Groups    = (Taps - 2) / GroupTaps;
   localparam logic RoundBias = 1'b0;
 
   function automatic logic [13:0] tap_product(
@@ -29,7 +30,7 @@ module thp_pre_taps (
   endfunction
 
   // --------------------------------------------------------------------------
-  // History y[n-3] to y[n-20] of the symbol in stage 3
+  // History y[n-3] to y[n-26] of the symbol in stage 3
   // --------------------------------------------------------------------------
 
   logic [Taps:3][7:0] sample;
@@ -50,33 +51,29 @@ module thp_pre_taps (
   end
 
   // --------------------------------------------------------------------------
-  // Taps 3 to 20, stage 3 to stage 4
+  // Taps 3 to 26 in six groups of four, stage 3 to stage 4
   // --------------------------------------------------------------------------
 
-  logic [13:0] sum_low;
-  logic [13:0] sum_high;
-  logic [13:0] sum_low_q;
-  logic [13:0] sum_high_q;
+  logic [Groups-1:0][13:0] group_sum;
+  logic [Groups-1:0][13:0] group_sum_q;
 
-  always_comb begin
-    sum_low  = '0;
-    sum_high = '0;
-    for (int k = 3; k <= Taps; k++) begin
-      if (k <= SplitTap) begin
-        sum_low = sum_low + tap_product(filter_coefficients[k], sample[k]);
-      end else begin
-        sum_high = sum_high + tap_product(filter_coefficients[k], sample[k]);
+  for (genvar group = 0; group < Groups; group++) begin : g_group
+    localparam int First = 3 + GroupTaps * group;
+
+    always_comb begin
+      group_sum[group] = '0;
+      for (int k = First; k < First + GroupTaps; k++) begin
+        group_sum[group] = group_sum[group] + tap_product(filter_coefficients[k], sample[k]);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_low_q  <= '0;
-      sum_high_q <= '0;
-    end else begin
-      sum_low_q  <= sum_low;
-      sum_high_q <= sum_high;
+    // Training symbols and empty slots take no tap terms
+    always_ff @(posedge clk) begin
+      if (!rst_n || bypass) begin
+        group_sum_q[group] <= '0;
+      end else begin
+        group_sum_q[group] <= group_sum[group];
+      end
     end
   end
 
@@ -87,8 +84,7 @@ module thp_pre_taps (
   logic        round_bias_q;
   logic [7:0]  x;
   logic [13:0] x_operand;
-  logic [13:0] low_operand;
-  logic [13:0] high_operand;
+  logic [13:0] filter_operand;
   logic [13:0] tap2_operand;
   logic [13:0] p_term_q;
 
@@ -105,16 +101,20 @@ module thp_pre_taps (
   assign x         = valid ? {~level[3], level[2:0], 4'b1000} : 8'd0;
   assign x_operand = {x, round_bias_q, 5'b00000};
 
-  // Training symbols and empty slots take no tap terms
-  assign low_operand  = bypass ? 14'd0 : sum_low_q;
-  assign high_operand = bypass ? 14'd0 : sum_high_q;
-  assign tap2_operand = tap_product(bypass ? 10'd0 : tap2_coefficient, y_tap2);
+  always_comb begin
+    filter_operand = '0;
+    for (int group = 0; group < Groups; group++) begin
+      filter_operand = filter_operand + group_sum_q[group];
+    end
+  end
+
+  assign tap2_operand = tap_product(tap2_coefficient, y_tap2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_term_q <= '0;
     end else begin
-      p_term_q <= x_operand + low_operand + high_operand + tap2_operand;
+      p_term_q <= x_operand + filter_operand + tap2_operand;
     end
   end
 

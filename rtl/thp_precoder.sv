@@ -62,6 +62,7 @@ module thp_precoder (
   logic       stage3_swap_q;
   logic       stage3_bank_q;
   logic       stage3_valid_q;
+  logic       stage3_bypass;
   logic [3:0] stage4_level_q;
   logic       stage4_training_q;
   logic       stage4_swap_q;
@@ -72,10 +73,15 @@ module thp_precoder (
   logic       stage6_swap_q;
   logic       input_bank;
 
+  // Each filter tap has its own copy of the stage-3 bank flag, so that no
+  // register drives all 240 coefficient selects.
+  logic [26:3] stage3_tap_bank_q;
+
   // The symbol that carries the swap flag is the first on the other bank
   assign input_bank = stage3_bank_q ^ in_swap;
 
   // Training symbols and empty slots are sent as x[n] with no feedback terms
+  assign stage3_bypass = stage3_training_q || !stage3_valid_q;
   assign stage4_bypass = stage4_training_q || !stage4_valid_q;
 
   // The first capture after reset takes the top's cleared stage 2, which is
@@ -91,31 +97,33 @@ module thp_precoder (
 
   always_ff @(posedge dsp_clk) begin
     if (!rst_n_q) begin
-      stage3_level_q    <= '0;
-      stage3_training_q <= 1'b0;
-      stage3_swap_q     <= 1'b0;
-      stage3_bank_q     <= 1'b0;
-      stage3_valid_q    <= 1'b0;
-      stage4_level_q    <= '0;
-      stage4_training_q <= 1'b0;
-      stage4_swap_q     <= 1'b0;
-      stage4_bank_q     <= 1'b0;
-      stage4_valid_q    <= 1'b0;
-      stage5_swap_q     <= 1'b0;
-      stage6_swap_q     <= 1'b0;
+      stage3_level_q       <= '0;
+      stage3_training_q    <= 1'b0;
+      stage3_swap_q        <= 1'b0;
+      stage3_bank_q        <= 1'b0;
+      stage3_tap_bank_q    <= '0;
+      stage3_valid_q       <= 1'b0;
+      stage4_level_q       <= '0;
+      stage4_training_q    <= 1'b0;
+      stage4_swap_q        <= 1'b0;
+      stage4_bank_q        <= 1'b0;
+      stage4_valid_q       <= 1'b0;
+      stage5_swap_q        <= 1'b0;
+      stage6_swap_q        <= 1'b0;
     end else begin
-      stage3_level_q    <= in_level;
-      stage3_training_q <= in_training;
-      stage3_swap_q     <= in_swap;
-      stage3_bank_q     <= input_bank;
-      stage3_valid_q    <= started_q;
-      stage4_level_q    <= stage3_level_q;
-      stage4_training_q <= stage3_training_q;
-      stage4_swap_q     <= stage3_swap_q;
-      stage4_bank_q     <= stage3_bank_q;
-      stage4_valid_q    <= stage3_valid_q;
-      stage5_swap_q     <= stage4_swap_q;
-      stage6_swap_q     <= stage5_swap_q;
+      stage3_level_q       <= in_level;
+      stage3_training_q    <= in_training;
+      stage3_swap_q        <= in_swap;
+      stage3_bank_q        <= input_bank;
+      stage3_tap_bank_q    <= {24{input_bank}};
+      stage3_valid_q       <= started_q;
+      stage4_level_q       <= stage3_level_q;
+      stage4_training_q    <= stage3_training_q;
+      stage4_swap_q        <= stage3_swap_q;
+      stage4_bank_q        <= stage3_bank_q;
+      stage4_valid_q       <= stage3_valid_q;
+      stage5_swap_q        <= stage4_swap_q;
+      stage6_swap_q        <= stage5_swap_q;
     end
   end
 
@@ -163,7 +171,7 @@ module thp_precoder (
   // Feedback taps
   // --------------------------------------------------------------------------
 
-  logic [20:3][9:0] filter_coefficients;
+  logic [26:3][9:0] filter_coefficients;
   logic [9:0]       tap2_coefficient;
   logic [9:0]       b1;
   logic [11:0]      b1_triple;
@@ -177,8 +185,9 @@ module thp_precoder (
     .tap          (wr_addr_q),
     .coefficient  (wr_data_q[9:0]),
     .write_bank   (shadow_bank),
-    .filter_bank  (stage3_bank_q),
-    .tap2_bank    (stage4_bank_q),
+    .filter_bank  (stage3_tap_bank_q),
+    .tap2_bank    (stage3_bank_q),
+    .tap2_bypass  (stage3_bypass),
     .loop_bank    (stage4_bank_q),
     .loop_bypass  (stage4_bypass),
     .filter_coefficients (filter_coefficients),
@@ -201,7 +210,7 @@ module thp_precoder (
     .clk          (dsp_clk),
     .rst_n        (rst_n_q),
     .level        (stage4_level_q),
-    .bypass       (stage4_bypass),
+    .bypass       (stage3_bypass),
     .valid        (stage4_valid_q),
     .filter_coefficients (filter_coefficients),
     .tap2_coefficient    (tap2_coefficient),

@@ -6,7 +6,7 @@
 package thp_ref_pkg;
 
   localparam int LANES     = 4;
-  localparam int TAPS      = 20;
+  localparam int TAPS      = 26;
   localparam int LEAD      = 64;
   localparam int SWAP_HOLD = 12;
 

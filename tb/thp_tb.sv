@@ -620,7 +620,7 @@ module thp_tb;
           return 0;
         m = {(rand_below(2) ? 4'h0 : 4'(rand_range(6, 15))), 2'(lane), 26'(rand32())};
       end
-      1: m = fill_ignored(msg_pre_tap(lane, rand_below(2) ? 0 : rand_range(21, 31), 10'(rand32())));
+      1: m = fill_ignored(msg_pre_tap(lane, rand_below(2) ? 0 : rand_range(TAPS + 1, 31), 10'(rand32())));
       2: begin
         int a;
         a = rand_below(256);
@@ -1037,15 +1037,22 @@ module thp_tb;
     int i;
     if (!cfg_judging || (edge_now > cfg_fall_edge && edge_now < cfg_fall_edge + 4))
       return;
+    // The data lane is cleared by the reset and stays 0x00 until the first
+    // byte captured after it comes out.
     if (cfg_in_reset) begin
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b during the cfg reset", ring_out_valid));
+      if (ring_out_data !== 8'h00)
+        fail($sformatf("ring_out_data is %h during the cfg reset, expected 00", ring_out_data));
       return;
     end
     i = int'(edge_now % 64);
     if (rx_edge[i] != edge_now) begin
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring byte %h out at cfg edge %0d with no byte in", ring_out_data, edge_now));
+      else if (ring_out_data !== 8'h00)
+        fail($sformatf("ring_out_data is %h at cfg edge %0d, before the first byte after the cfg reset, expected 00",
+                       ring_out_data, edge_now));
       return;
     end
     if (ring_out_valid !== rx_valid[i]) begin

@@ -80,12 +80,12 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(thp.loop_step(120, history, feedback, 30, rounding=True), -54)
 
     def test_loop_step_far_tap(self):
-        # b_20 = -512 on y[n-20] = -128 adds 1024 levels, which wraps away
+        # b_26 = -512 on y[n-26] = -128 adds 1024 levels, which wraps away
         history = [0] * (thp.TAPS - 1) + [-128]
         feedback = [0] * (thp.TAPS + 1)
-        feedback[20] = -512
+        feedback[26] = -512
         self.assertEqual(thp.loop_step(-120, history, feedback, 0), -120)
-        feedback[20] = -1
+        feedback[26] = -1
         self.assertEqual(thp.loop_step(-120, history, feedback, 0), -118)
 
     def test_saturated_equalizer(self):
@@ -220,11 +220,11 @@ class Pins(unittest.TestCase):
     def test_pre_tap_range(self):
         run_idle(self.model, 1)
         self.assertEqual(self.send(thp.pre_tap(3, 0, 5)), "rejected")
-        self.assertEqual(self.send(thp.pre_tap(3, 21, 5)), "rejected")
+        self.assertEqual(self.send(thp.pre_tap(3, 27, 5)), "rejected")
         self.assertEqual(self.send(thp.pre_tap(3, 1, -512)), "accepted")
-        self.assertEqual(self.send(thp.pre_tap(3, 20, 511)), "accepted")
+        self.assertEqual(self.send(thp.pre_tap(3, 26, 511)), "accepted")
         self.assertEqual(self.model.lanes[3].feedback[1][1], -512)
-        self.assertEqual(self.model.lanes[3].feedback[1][20], 511)
+        self.assertEqual(self.model.lanes[3].feedback[1][26], 511)
 
     def test_unknown_opcodes(self):
         run_idle(self.model, 1)
