@@ -103,6 +103,18 @@ decided something are in the files named in the last column.
      - 4,008
      - 31,230 die
      - first_placement.rst
+   * - 3
+     - 93ae146
+     - thp_precoder (26 taps)
+     - detailed placement
+     - 0 (+10.4)
+     - 0
+     - --
+     - --
+     - --
+     - 6,312 synthesized
+     - 2,977 core
+     - taps26_placement.rst
 
 2. Loop revisions
 =================
@@ -124,5 +136,6 @@ the loop register, at the slow corner, in the run named.
      - radix-4 selection of 0, b1, 2b1, 3b1 (top digit 0, b1, -2b1, -b1),
        three carry-save levels, one 14-bit adder
      - equal to the plain form (47 s)
-     - at least +32.6 ps at placement (run 2), where the partition's
-       worst path ends in the tap filter, not in the loop
+     - at least +32.6 ps at placement with 20 taps (run 2), where the
+       partition's worst path ends in the tap filter; +90.8 ps at placement
+       with 26 taps (run 3)
