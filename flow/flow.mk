@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Layout targets from floorplan through placement
+# flow.mk  Layout targets from floorplan to GDS and partition views
 # ============================================================================
 
 LAYOUT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -10,26 +10,43 @@ LAYOUT_THREADS  ?= 6
 
 # Pictures are drawn from the DEF by OpenROAD's own image writer.
 PICTURE_EXE     ?= openroad
+PICTURE_DIR     ?= $(LAYOUT_ROOT)/doc/images
+PICTURE_MAX_BYTES := 200000
 
 LAYOUT_PARTITIONS := thp_precoder thp_equalizer
 LAYOUT_LEVELS     := $(LAYOUT_PARTITIONS) thp_top
 
 # The platform sets its own list, so this one goes on the command line. No
-# flop may lack a scan twin, and RVT is read for the clock gate alone.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+# flop may lack a scan twin, RVT is read only for the clock gates of older
+# netlists, and no repair may add an SLVT buffer or inverter.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R \
+                   BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL
 
 LAYOUT_SETTINGS := DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    IO_PLACER_H IO_PLACER_V PIN_EDGES SCAN_CHAIN_CLOCKS \
                    SCAN_MAX_LENGTH CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS \
-                   SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR \
+                   SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES PLATFORM_DIR \
                    MACRO_ROWS_HALO_X
+
+# Detailed routing starts only from global routes whose worst setup slack is
+# at least this, in ps. It takes most of the run, and slack has come out 20
+# to 45 ps better after it than at global route.
+ROUTE_SETUP_FLOOR := -20
+
+# Corners of the routed summary and of a partition's timing views.
+SUMMARY_CORNERS := slow fast
+VIEW_CORNERS    := slow typical fast
+
+SLVT_LIMIT_PERCENT := 25
 
 # ----------------------------------------------------------------------------
 # Stock flow call
 # ----------------------------------------------------------------------------
 
 # 1_2_yosys.v and its SDC are written here from the synthesized netlist, and
-# -o keeps the stock flow from running its own synthesis over them.
+# -o keeps the stock flow from running its own synthesis over them. The SDC
+# is passed again under a name of the project's, since the stock flow unsets
+# SDC_FILE before the clock tree.
 layout_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_FLOW_DIR)/$(1)/config.mk \
 	WORK_HOME=$(LAYOUT_BUILD)/$(1) \
@@ -39,6 +56,7 @@ layout_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(LAYOUT_BUILD)/$(1)/objects \
 	SYNTH_NETLIST_FILES=$($(1)_NETLIST) \
 	SDC_FILE=$($(1)_SDC) \
+	LAYOUT_SDC=$($(1)_SDC) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	NUM_CORES=$(LAYOUT_THREADS) \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
@@ -47,21 +65,27 @@ layout_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(2)
 
 layout_save = STAGE_ODB=$(LAYOUT_BUILD)/$(1)/results/$(2).odb \
-	$(OPENROAD_EXE) -exit -no_init $(LAYOUT_FLOW_DIR)/save_stage.tcl \
+	$(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW_DIR)/save_stage.tcl \
 	> $(LAYOUT_BUILD)/$(1)/logs/$(2)_save.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Targets of one level
 # ----------------------------------------------------------------------------
 
+# Floorplan and placement inputs start a level afresh. The scripts of the
+# later stages only send it back to their own stage.
+LAYOUT_LATE_SCRIPTS := $(addprefix $(LAYOUT_FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl route_slack.tcl \
+                         abstract.tcl timing_summary.tcl save_stage.tcl)
+
 define LAYOUT_LEVEL
 $(1)_NETLIST ?= $(LAYOUT_BUILD)/$(1)/synth/$(1).v
 $(1)_SDC     ?= $(LAYOUT_ROOT)/constraints/$(1).flow.sdc
 $(1)_RESULTS := $(LAYOUT_BUILD)/$(1)/results
-$(1)_INPUTS  := $(LAYOUT_FLOW_DIR)/flow.mk $(LAYOUT_FLOW_DIR)/common.mk $(wildcard $(LAYOUT_FLOW_DIR)/*.tcl) \
+$(1)_REPORTS := $(LAYOUT_BUILD)/$(1)/reports
+$(1)_INPUTS  := $(LAYOUT_FLOW_DIR)/common.mk \
+                $(filter-out $(LAYOUT_LATE_SCRIPTS),$(wildcard $(LAYOUT_FLOW_DIR)/*.tcl)) \
                 $(wildcard $(LAYOUT_FLOW_DIR)/$(1)/*)
 
-# Any change of the inputs starts the level afresh.
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS) $(2)
 	$$(if $$(OPENROAD_EXE),,$$(error OPENROAD_EXE names no place-and-route executable))
 	rm -rf $(addprefix $(LAYOUT_BUILD)/$(1)/,results logs reports objects)
@@ -81,20 +105,83 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_3_place_gp.def
 	$$(call layout_run,$(1),place)
 	$$(call layout_save,$(1),3_place)
 
+# Each later stage goes on from the database that the one before saved.
+$$($(1)_RESULTS)/4_cts.def: $$($(1)_RESULTS)/3_place.def $(addprefix $(LAYOUT_FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl)
+	$$(call layout_run,$(1),do-cts)
+	$$(call layout_save,$(1),4_cts)
+
+$$($(1)_RESULTS)/5_1_grt.def: $$($(1)_RESULTS)/4_cts.def $(LAYOUT_FLOW_DIR)/route_slack.tcl
+	$$(call layout_run,$(1),do-5_1_grt)
+	$$(call layout_save,$(1),5_1_grt)
+
+$$($(1)_RESULTS)/5_route.def: $$($(1)_RESULTS)/5_1_grt.def
+	awk -v floor=$(ROUTE_SETUP_FLOOR) '$$$$1 == "setup" && $$$$2 < floor { \
+	    print "Setup slack on global routes is " $$$$2 " ps, under " floor ": detailed routing is not started."; \
+	    bad = 1 } END { exit bad }' $$($(1)_RESULTS)/5_1_grt_slack.txt
+	$$(call layout_run,$(1),do-5_2_route)
+	if [ -s $$($(1)_REPORTS)/5_route_drc.rpt ]; then \
+	  echo "Detailed routing of $(1) ended with violations, listed in $$($(1)_REPORTS)/5_route_drc.rpt."; exit 1; \
+	fi
+	$$(call layout_run,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call layout_save,$(1),5_route)
+
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.def
+	$$(call layout_run,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	test -s $$@ && test -s $$($(1)_RESULTS)/6_final.spef
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(3)
+	$$(call layout_run,$(1),do-gds)
+
 $$($(1)_RESULTS)/settings.txt: $$($(1)_INPUTS)
 	mkdir -p $$($(1)_RESULTS)
 	$$(call layout_run,$(1),$(addprefix print-,$(LAYOUT_SETTINGS))) > $$@
+
+# Routed slack, skew and latency, one corner a session.
+$$($(1)_REPORTS)/6_timing.txt: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt
+	mkdir -p $$($(1)_REPORTS)
+	for corner in $(SUMMARY_CORNERS); do \
+	  SUMMARY_CORNER=$$$$corner LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt \
+	  STAGE_ODB=$$($(1)_RESULTS)/6_final.odb STAGE_SDC=$$($(1)_SDC) \
+	  STAGE_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW_DIR)/timing_summary.tcl \
+	    > $$($(1)_REPORTS)/6_timing_$$$$corner.txt 2>&1 || { tail $$($(1)_REPORTS)/6_timing_$$$$corner.txt; exit 1; }; \
+	done
+	grep -h "setup wns" $(foreach corner,$(SUMMARY_CORNERS),$$($(1)_REPORTS)/6_timing_$(corner).txt) > $$@
+	cat $$@
 
 $(LAYOUT_BUILD)/$(1)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/settings.txt \
                                       $(LAYOUT_ROOT)/scripts/layout_picture.tcl
 	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt LAYOUT_PNG=$$@ \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/layout_picture.tcl
 
-.PHONY: floorplan-$(1) gp-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+# The routed picture goes into the documents too, so it is held to a size.
+$(PICTURE_DIR)/$(1).png: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt \
+                         $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	mkdir -p $(LAYOUT_BUILD)/$(1)/pictures $(PICTURE_DIR)
+	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt LAYOUT_VIEW=tree \
+	LAYOUT_PNG=$(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	size=$$$$(stat -c %s $(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png); \
+	if [ $$$$size -gt $(PICTURE_MAX_BYTES) ]; then \
+	  echo "The routed picture of $(1) takes $$$$size bytes, over $(PICTURE_MAX_BYTES)."; exit 1; \
+	fi
+	cp $(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png $$@
+
+.PHONY: floorplan-$(1) gp-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1) \
+        timing-$(1) vt-$(1) picture-$(1) routed-picture-$(1) check-floorplan-$(1)
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.def
 gp-$(1): $$($(1)_RESULTS)/3_3_place_gp.def
 place-$(1): $$($(1)_RESULTS)/3_place.def
+cts-$(1): $$($(1)_RESULTS)/4_cts.def
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.def
+route-$(1): $$($(1)_RESULTS)/6_final.def
+gds-$(1): $$($(1)_RESULTS)/6_final.gds
+timing-$(1): $$($(1)_REPORTS)/6_timing.txt
 picture-$(1): $(LAYOUT_BUILD)/$(1)/$(1)_placed.png
+routed-picture-$(1): $(PICTURE_DIR)/$(1).png
+
+vt-$(1): $$($(1)_RESULTS)/6_final.def
+	tclsh $(LAYOUT_ROOT)/scripts/check_vt_mix.tcl $$($(1)_RESULTS)/6_final.v $(SLVT_LIMIT_PERCENT)
 
 check-floorplan-$(1): $$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/settings.txt
 	LEVEL=$(1) LAYOUT_ODB=$$($(1)_RESULTS)/3_place.odb LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt \
@@ -102,39 +189,54 @@ check-floorplan-$(1): $$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/settings.txt
 endef
 
 # ----------------------------------------------------------------------------
-# Partition abstracts for the top
+# Partition views for the top
 # ----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own, so that the fast view does
-# not take the slow clock-to-output.
-define LAYOUT_ABSTRACT
-$(LAYOUT_BUILD)/$(1)/abstract/$(1).lef: $$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/settings.txt
+# The LEF and the three timing views come from the routed partition and its
+# extracted wires. Each corner is written in a session of its own.
+define LAYOUT_VIEWS
+$(1)_VIEWS := $(LAYOUT_BUILD)/$(1)/abstract/$(1).lef \
+              $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt $(LAYOUT_FLOW_DIR)/abstract.tcl
 	mkdir -p $(LAYOUT_BUILD)/$(1)/abstract
-	for corner in slow fast; do \
-	  STAGE_ODB=$$($(1)_RESULTS)/3_place.odb STAGE_SDC=$$($(1)_RESULTS)/3_place.sdc \
-	  ABSTRACT_DIR=$(LAYOUT_BUILD)/$(1)/abstract ABSTRACT_CORNER=$$$$corner \
-	  LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt \
-	  $(OPENROAD_EXE) -exit -no_init $(LAYOUT_FLOW_DIR)/abstract.tcl \
-	    > $(LAYOUT_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$$$corner VIEW_DIR=$(LAYOUT_BUILD)/$(1)/abstract \
+	  STAGE_ODB=$$($(1)_RESULTS)/6_final.odb STAGE_SDC=$$($(1)_RESULTS)/6_final.sdc \
+	  STAGE_SPEF=$$($(1)_RESULTS)/6_final.spef LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_FLOW_DIR)/abstract.tcl \
+	    > $(LAYOUT_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
+	    || { tail $(LAYOUT_BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
+	touch $$($(1)_VIEWS)
+
+.PHONY: views-$(1)
+views-$(1): $$($(1)_VIEWS)
 endef
 
-LAYOUT_ABSTRACTS := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/abstract/$(p).lef)
+$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call LAYOUT_LEVEL,$(p),,)))
+$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call LAYOUT_VIEWS,$(p))))
 
-$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call LAYOUT_LEVEL,$(p),)))
-$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call LAYOUT_ABSTRACT,$(p))))
-$(eval $(call LAYOUT_LEVEL,thp_top,$(LAYOUT_ABSTRACTS)))
+LAYOUT_ABSTRACTS     := $(foreach p,$(LAYOUT_PARTITIONS),$($(p)_VIEWS))
+LAYOUT_PARTITION_GDS := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/results/6_final.gds)
+
+$(eval $(call LAYOUT_LEVEL,thp_top,$(LAYOUT_ABSTRACTS),$(LAYOUT_PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
 # All levels
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan place layout-pictures check-floorplan
+# The partitions are finished first, since the top is built on their views
+# and merges their GDS.
+.PHONY: floorplan place layout layout-pictures routed-pictures check-floorplan clean-layout
 floorplan: $(addprefix floorplan-,$(LAYOUT_LEVELS))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 layout-pictures: $(addprefix picture-,$(LAYOUT_LEVELS))
+routed-pictures: $(addprefix routed-picture-,$(LAYOUT_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
-.PHONY: clean-layout
+layout: $(foreach p,$(LAYOUT_PARTITIONS),gds-$(p) views-$(p) timing-$(p) vt-$(p)) \
+        gds-thp_top timing-thp_top vt-thp_top routed-pictures
+
 clean-layout:
-	rm -rf $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_BUILD)/$(level)/,results logs reports objects abstract $(level)_placed.png))
+	rm -rf $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_BUILD)/$(level)/,results logs reports objects abstract pictures $(level)_placed.png))

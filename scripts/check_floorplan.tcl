@@ -8,13 +8,17 @@
 
 # Utilization is cells, taps and macros over the core, in percent, with its
 # allowed window. Edges list port patterns, and ordered groups must run
-# north to south on a side edge or west to east on the others.
+# north to south on a side edge or west to east on the others. The enable
+# depth bounds the buffers between scan_en and a flop. At the top the enable
+# runs about 300 um from its pin to the farthest flop, and placement repair
+# puts a repeater on it every 40 um or so, which a partition never needs.
 set targets {
   thp_precoder {
-    utilization {52 3}
-    top_layer   M5
-    supply_pins M5
-    chains      {dsp_clk dsp_clk dsp_clk}
+    utilization  {52 3}
+    enable_depth 8
+    top_layer    M5
+    supply_pins  M5
+    chains       {dsp_clk dsp_clk dsp_clk}
     edges {
       left   {in_level* in_training in_swap}
       right  {out_sample* out_swap}
@@ -24,10 +28,11 @@ set targets {
     ordered {}
   }
   thp_equalizer {
-    utilization {58 3}
-    top_layer   M5
-    supply_pins M5
-    chains      {dsp_clk dsp_clk dsp_clk dsp_clk}
+    utilization  {58 3}
+    enable_depth 8
+    top_layer    M5
+    supply_pins  M5
+    chains       {dsp_clk dsp_clk dsp_clk dsp_clk}
     edges {
       left   {in_sample* in_swap*}
       right  {out_sample*}
@@ -40,10 +45,11 @@ set targets {
     }
   }
   thp_top {
-    utilization {}
-    top_layer   M7
-    supply_pins M9
-    chains      {dsp_clk dsp_clk cfg_clk}
+    utilization  {}
+    enable_depth 14
+    top_layer    M7
+    supply_pins  M9
+    chains       {dsp_clk dsp_clk cfg_clk}
     edges {
       left   {pcs_*}
       right  {dac_*}
@@ -60,7 +66,6 @@ set targets {
 set max_chain        400
 set max_channel      12.0
 set max_enable_loads 64
-set max_enable_depth 8
 set sync_first_stage *sync_meta_q*
 
 # ----------------------------------------------------------------------------
@@ -593,6 +598,7 @@ if {$enable_port eq "NULL"} {
     }
     set widest [expr {max($widest, $loads)}]
   }
+  set max_enable_depth [dict get $target enable_depth]
   result [expr {$enabled == [dict size $scan_flops] && $widest <= $max_enable_loads \
     && $deepest <= $max_enable_depth}] scan/enable \
     "$enabled of [dict size $scan_flops] flops, widest net drives $widest loads (limit $max_enable_loads),\

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl  Small PNG of a placed layout
+# layout_picture.tcl  Small PNG of a placed or routed layout
 # ============================================================================
 
 proc setting {name} {
@@ -21,16 +21,30 @@ read_def $::env(LAYOUT_DEF)
 # View
 # ----------------------------------------------------------------------------
 
-# Rails, taps and signal wires are left out, so that macros, cells and pins
-# can be told apart at this size.
-set hidden {"Nets/Signal" "Nets/Power" "Nets/Ground" "Nets/Clock" "Instances/Physical/*"}
+# A placed layout shows its cells, macros and pins, without rails, taps and
+# wires. A routed one shows macros, the supply straps from M4 up and the
+# clock tree, and leaves out the cells and signal wires, whose detail
+# would make the file ten times larger at this size.
+set view [expr {[info exists ::env(LAYOUT_VIEW)] ? $::env(LAYOUT_VIEW) : "cells"}]
+switch $view {
+  cells {
+    set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Instances/Physical/*}
+  }
+  tree {
+    set hidden {Nets/Signal Instances/StdCells/* Instances/Physical/* Layers/M1 Layers/M2 Layers/M3}
+  }
+  default {
+    error "LAYOUT_VIEW is $view, which is neither cells nor tree."
+  }
+}
 set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-# The longer side of the die takes 900 pixels.
+
+# The longer side of the die takes 800 pixels.
 set die [[ord::get_db_block] getDieArea]
-set width [expr {round(900.0 * [$die dx] / max([$die dx], [$die dy]))}]
+set width [expr {round(800.0 * [$die dx] / max([$die dx], [$die dy]))}]
 save_image -width $width {*}$options $::env(LAYOUT_PNG)
 if {![file exists $::env(LAYOUT_PNG)]} {
   error "No picture was written to $::env(LAYOUT_PNG)."

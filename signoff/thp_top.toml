@@ -48,6 +48,56 @@ name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Bumps of 16 um stand on the M9 straps of the top's mesh, six columns and
+# three rows of each rail, 40 um apart both ways, the VSS columns 16.8 um
+# east of the VDD ones. Each bump feeds its strap at three points under the
+# pad, 6 um apart.
+[power]
+sources.VDD = [
+    ["M9", 26.28, 18.0], ["M9", 26.28, 24.0], ["M9", 26.28, 30.0],
+    ["M9", 66.28, 18.0], ["M9", 66.28, 24.0], ["M9", 66.28, 30.0],
+    ["M9", 106.28, 18.0], ["M9", 106.28, 24.0], ["M9", 106.28, 30.0],
+    ["M9", 146.28, 18.0], ["M9", 146.28, 24.0], ["M9", 146.28, 30.0],
+    ["M9", 186.28, 18.0], ["M9", 186.28, 24.0], ["M9", 186.28, 30.0],
+    ["M9", 226.28, 18.0], ["M9", 226.28, 24.0], ["M9", 226.28, 30.0],
+    ["M9", 26.28, 58.0], ["M9", 26.28, 64.0], ["M9", 26.28, 70.0],
+    ["M9", 66.28, 58.0], ["M9", 66.28, 64.0], ["M9", 66.28, 70.0],
+    ["M9", 106.28, 58.0], ["M9", 106.28, 64.0], ["M9", 106.28, 70.0],
+    ["M9", 146.28, 58.0], ["M9", 146.28, 64.0], ["M9", 146.28, 70.0],
+    ["M9", 186.28, 58.0], ["M9", 186.28, 64.0], ["M9", 186.28, 70.0],
+    ["M9", 226.28, 58.0], ["M9", 226.28, 64.0], ["M9", 226.28, 70.0],
+    ["M9", 26.28, 98.0], ["M9", 26.28, 104.0], ["M9", 26.28, 110.0],
+    ["M9", 66.28, 98.0], ["M9", 66.28, 104.0], ["M9", 66.28, 110.0],
+    ["M9", 106.28, 98.0], ["M9", 106.28, 104.0], ["M9", 106.28, 110.0],
+    ["M9", 146.28, 98.0], ["M9", 146.28, 104.0], ["M9", 146.28, 110.0],
+    ["M9", 186.28, 98.0], ["M9", 186.28, 104.0], ["M9", 186.28, 110.0],
+    ["M9", 226.28, 98.0], ["M9", 226.28, 104.0], ["M9", 226.28, 110.0],
+]
+sources.VSS = [
+    ["M9", 43.08, 18.0], ["M9", 43.08, 24.0], ["M9", 43.08, 30.0],
+    ["M9", 83.08, 18.0], ["M9", 83.08, 24.0], ["M9", 83.08, 30.0],
+    ["M9", 123.08, 18.0], ["M9", 123.08, 24.0], ["M9", 123.08, 30.0],
+    ["M9", 163.08, 18.0], ["M9", 163.08, 24.0], ["M9", 163.08, 30.0],
+    ["M9", 203.08, 18.0], ["M9", 203.08, 24.0], ["M9", 203.08, 30.0],
+    ["M9", 243.08, 18.0], ["M9", 243.08, 24.0], ["M9", 243.08, 30.0],
+    ["M9", 43.08, 58.0], ["M9", 43.08, 64.0], ["M9", 43.08, 70.0],
+    ["M9", 83.08, 58.0], ["M9", 83.08, 64.0], ["M9", 83.08, 70.0],
+    ["M9", 123.08, 58.0], ["M9", 123.08, 64.0], ["M9", 123.08, 70.0],
+    ["M9", 163.08, 58.0], ["M9", 163.08, 64.0], ["M9", 163.08, 70.0],
+    ["M9", 203.08, 58.0], ["M9", 203.08, 64.0], ["M9", 203.08, 70.0],
+    ["M9", 243.08, 58.0], ["M9", 243.08, 64.0], ["M9", 243.08, 70.0],
+    ["M9", 43.08, 98.0], ["M9", 43.08, 104.0], ["M9", 43.08, 110.0],
+    ["M9", 83.08, 98.0], ["M9", 83.08, 104.0], ["M9", 83.08, 110.0],
+    ["M9", 123.08, 98.0], ["M9", 123.08, 104.0], ["M9", 123.08, 110.0],
+    ["M9", 163.08, 98.0], ["M9", 163.08, 104.0], ["M9", 163.08, 110.0],
+    ["M9", 203.08, 98.0], ["M9", 203.08, 104.0], ["M9", 203.08, 110.0],
+    ["M9", 243.08, 98.0], ["M9", 243.08, 104.0], ["M9", 243.08, 110.0],
+]
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 

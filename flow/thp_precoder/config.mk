@@ -9,12 +9,16 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 64.80 49.68
-export CORE_AREA = 1.08 1.08 63.72 48.60
+# The core is 1,340 sites by 176 rows. With 26 taps, scan and the placement
+# repairs the cells and the two SRAMs take 1,771 um2, which is 51.5% of it.
+# The height is set by the SRAMs, so the core grows in width alone.
+export DIE_AREA  = 0 0 74.52 49.68
+export CORE_AREA = 1.08 1.08 73.44 48.60
 
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(RAM_NAME).lef
 LEVEL_SLOW_LIBS         = $(LIB_DIR)/$(RAM_NAME).lib
 LEVEL_FAST_LIBS         = $(LIB_DIR)/$(RAM_NAME).lib
+LEVEL_TYPICAL_LIBS      = $(LIB_DIR)/$(RAM_NAME).lib
 
 export PDN_TCL             = $(FLOW_DIR)/pdn_partition.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl

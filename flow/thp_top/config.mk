@@ -9,22 +9,30 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The partitions come in as blocks from their placed layouts.
+# The partitions come in as blocks, with the LEF and timing views written
+# from their routed layouts, and their GDS is merged into the top's.
 PARTITION_VIEWS = $(PROJECT_DIR)/build/$(1)/abstract/$(1)
+PARTITION_GDS   = $(PROJECT_DIR)/build/$(1)/results/6_final.gds
 
 export ADDITIONAL_LEFS += $(call PARTITION_VIEWS,thp_precoder).lef \
                           $(call PARTITION_VIEWS,thp_equalizer).lef
-LEVEL_SLOW_LIBS = $(call PARTITION_VIEWS,thp_precoder)_slow.lib \
-                  $(call PARTITION_VIEWS,thp_equalizer)_slow.lib
-LEVEL_FAST_LIBS = $(call PARTITION_VIEWS,thp_precoder)_fast.lib \
-                  $(call PARTITION_VIEWS,thp_equalizer)_fast.lib
+export ADDITIONAL_GDS  += $(call PARTITION_GDS,thp_precoder) \
+                          $(call PARTITION_GDS,thp_equalizer)
+LEVEL_SLOW_LIBS    = $(call PARTITION_VIEWS,thp_precoder)_slow.lib \
+                     $(call PARTITION_VIEWS,thp_equalizer)_slow.lib
+LEVEL_FAST_LIBS    = $(call PARTITION_VIEWS,thp_precoder)_fast.lib \
+                     $(call PARTITION_VIEWS,thp_equalizer)_fast.lib
+LEVEL_TYPICAL_LIBS = $(call PARTITION_VIEWS,thp_precoder)_typical.lib \
+                     $(call PARTITION_VIEWS,thp_equalizer)_typical.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA  = 0 0 243.00 128.52
-export CORE_AREA = 1.08 1.08 241.92 127.44
+# Two precoders of 74.52 um, the equalizer, two channels and the top's own
+# strips, as the macro script places them.
+export DIE_AREA  = 0 0 262.44 128.52
+export CORE_AREA = 1.08 1.08 261.36 127.44
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
 export PARTITION_CHANNEL   = 10.8
