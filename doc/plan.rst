@@ -216,17 +216,18 @@ the core area.
 =============  ===============  ===============  =====================================
 Level          Die (um)         Core (um)        Derivation
 =============  ===============  ===============  =====================================
-thp_precoder   64.80 x 49.68    62.64 x 47.52    height: 42 um SRAM and a 5.5 um band
-                                                 of rows and side pins; width: 52%
+thp_precoder   74.52 x 49.68    72.36 x 47.52    height: 42 um SRAM and a 5.5 um band
+                                                 of rows and side pins; width: 52% at
+                                                 26 taps
 thp_equalizer  22.14 x 110.16   19.98 x 108.0    height: the two-precoder column;
                                                  width: 58%
-thp_top        243.0 x 128.52   inset 1.08       height: south rows 5.4, two
+thp_top        262.44 x 128.52  inset 1.08       height: south rows 5.4, two
                                                  precoders, a 10.8 channel, north
                                                  strip 10.8; width: west strip,
                                                  two precoders, two 10.8 channels,
                                                  equalizer, east rows 8.64
 =============  ===============  ===============  =====================================
 
-The die keeps the requirement's outline of about 2:1 (1.89:1), so the west
+The die keeps the requirement's outline of about 2:1 (2.04:1), so the west
 strip is wider than the top's own cells need. Channels between partitions
 are 10.8 um, under the 12 um limit.
