@@ -49,9 +49,10 @@ SIGNOFF := signoff run -j $(THREADS)
 sources: $(addprefix sources-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-# The top's design holds every module, so its mutant draw covers the whole
-# RTL; the partitions are tested where they stand, by the same bench.
-SOURCE_CHECKS_thp_top       := lock,design,bench,mutants
+# The top's design holds every module, so its coverage and its mutant draw
+# cover the whole RTL; the partitions are tested where they stand, by the
+# same bench.
+SOURCE_CHECKS_thp_top       := lock,design,bench,coverage,mutants
 SOURCE_CHECKS_thp_precoder  := lock,design,bench
 SOURCE_CHECKS_thp_equalizer := lock,design,bench
 
