@@ -108,12 +108,6 @@ modes = ["func"]
 reason = "each reset pin is asserted and released asynchronously and goes only to the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["dsp_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan_en selects the chain at every flop in shift, so the path from a reset pin into its synchronizer is cut at the scan mux"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_q"]
 reason = "the ring node's access request, synchronized into dsp_clk by u_reg_access.u_request_sync"

@@ -1,0 +1,45 @@
+name,figure,value
+thp_equalizer,bench_latency_cycles,10
+thp_equalizer,bench_symbols_per_cycle,4
+thp_equalizer,cell_area_um2,1257.07
+thp_equalizer,core_area_um2,2157.84
+thp_equalizer,die_area_um2,2438.94
+thp_equalizer,excepted_endpoints,0
+thp_equalizer,exceptions,2
+thp_equalizer,hold_slack_ns,0.009756
+thp_equalizer,period_ns,1
+thp_equalizer,power_mw,5.29062
+thp_equalizer,setup_slack_ns,0.030912
+thp_equalizer,synth_cells,7190
+thp_equalizer,timed_endpoints,5604
+thp_equalizer,wire_length_um,75583.7
+thp_precoder,bench_latency_cycles,10
+thp_precoder,bench_symbols_per_cycle,4
+thp_precoder,cell_area_um2,1118.27
+thp_precoder,core_area_um2,3438.55
+thp_precoder,die_area_um2,3702.15
+thp_precoder,excepted_endpoints,0
+thp_precoder,exceptions,2
+thp_precoder,hold_slack_ns,0.006792
+thp_precoder,period_ns,1
+thp_precoder,power_mw,15.7318
+thp_precoder,setup_slack_ns,0.043544
+thp_precoder,synth_cells,6310
+thp_precoder,timed_endpoints,4770
+thp_precoder,wire_length_um,46264.7
+thp_top,bench_latency_cycles,10
+thp_top,bench_symbols_per_cycle,4
+thp_top,cell_area_um2,665.81
+thp_top,core_area_um2,32889
+thp_top,die_area_um2,33728.8
+thp_top,excepted_endpoints,188
+thp_top,exceptions,14
+thp_top,hold_slack_ns,0.008068
+thp_top,latency_spread_cycles,0
+thp_top,max_delays_ns,6
+thp_top,period_ns,1
+thp_top,power_mw,70.5058
+thp_top,setup_slack_ns,0.107432
+thp_top,synth_cells,3091
+thp_top,timed_endpoints,4130
+thp_top,wire_length_um,45169.3
