@@ -131,15 +131,39 @@ if {[llength $missing] > 0} {
 }
 
 # A driver with no parasitics at all points to a file that was not read or
-# does not belong to its netlist. Partly annotated nets are the ones that
-# cross a partition edge.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+# does not belong to its netlist. A driver whose net has no load needs none:
+# synthesis leaves the unused complement outputs of adder cells so. Partly
+# annotated nets are the ones that cross a partition edge.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     stop "unread parasitics report: $annotation"
 }
+set bare 0
+set unloaded 0
+set section [lindex [regexp -inline {Found \d+ unannotated drivers.(.*?)Found \d+ partially} $annotation] 1]
+foreach name [split [string trim $section] \n] {
+    set name [string trim $name]
+    if {$name eq ""} { continue }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} { set pin [get_ports -quiet $name] }
+    if {[llength $pin] == 0} { stop "unannotated driver $name is not in the netlist" }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {[llength $net] > 0} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads] == 0} {
+        incr unloaded
+    } else {
+        incr bare
+    }
+}
+if {$bare + $unloaded != $listed} {
+    stop "unannotated drivers: $listed reported, [expr {$bare + $unloaded}] read"
+}
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partly
-puts "INFO  parasitics  $mode $corner: $bare drivers without parasitics,\
-      [expr {[info exists partly] ? $partly : 0}] partly annotated"
+puts "INFO  parasitics  $mode $corner: $bare loaded drivers without parasitics,\
+      $unloaded without loads, [expr {[info exists partly] ? $partly : 0}] partly annotated"
 if {[llength $missing] == 0 && $bare > 0} {
     lappend problems "$bare drivers without parasitics"
 }
