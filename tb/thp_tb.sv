@@ -1324,6 +1324,22 @@ module thp_tb;
     end
   endtask
 
+  // A lane rejects its messages up to I+12 and takes them again from I+13
+  task automatic check_window_end(int p);
+    logic [15:0] tag;
+    int          earlier;
+    tag = send_tagged(msg_swap(p, 0), DIR_LEAD, LEAD);
+    wait_sent();
+    while (model.symbol_count != captured_index[tag] + 16'(LEAD) + 16'd12)
+      @(dsp_tick);
+    earlier = model.rejected[p];
+    send(msg_pre_tap(p, 2, 10'h3F0));
+    send(msg_pre_tap(p, 3, 10'h00F));
+    wait_sent();
+    check_model(model.rejected[p] == earlier + 1, $sformatf("window end on lane %0d", p));
+    check_model(!model.pending(p), $sformatf("lane %0d still pending at I+13", p));
+  endtask
+
   task automatic swap_lane(int p, int lead);
     directed_t entry;
     entry.kind = 2'(DIR_LEAD);
@@ -1573,6 +1589,11 @@ module thp_tb;
     wait_sent();
     check_model(model.rejected[1] == earlier + 1, "window end on lane 1");
     check_model(!model.pending(1), "lane 1 still pending at I+13");
+
+    // The same window end on every other lane
+    for (int p = 0; p < 4; p++)
+      if (p != 1)
+        check_window_end(p);
 
     // Back-to-back accepted swaps on lane 2
     s = send_tagged(msg_swap(2, 0), DIR_LEAD, LEAD);
