@@ -115,6 +115,42 @@ decided something are in the files named in the last column.
      - 6,312 synthesized
      - 2,977 core
      - taps26_placement.rst
+   * - 4
+     - f52327e
+     - thp_precoder
+     - sign-off
+     - +43.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,176
+     - 1,118 cells
+     - first_signoff.rst
+   * - 4
+     - f52327e
+     - thp_equalizer
+     - sign-off
+     - +30.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,078
+     - 1,257 cells
+     - first_signoff.rst
+   * - 4
+     - f52327e
+     - thp_top
+     - sign-off
+     - +107.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,763
+     - 666 cells
+     - first_signoff.rst
 
 2. Loop revisions
 =================
@@ -138,4 +174,5 @@ the loop register, at the slow corner, in the run named.
      - equal to the plain form (47 s)
      - at least +32.6 ps at placement with 20 taps (run 2), where the
        partition's worst path ends in the tap filter; +90.8 ps at placement
-       with 26 taps (run 3)
+       with 26 taps (run 3); +101.9 ps with the sign-off parasitics of run 4
+       (``u_loop.y_loop_q[7]`` to itself)
