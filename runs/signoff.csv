@@ -29,17 +29,17 @@ thp_precoder,timed_endpoints,4770
 thp_precoder,wire_length_um,46264.7
 thp_top,bench_latency_cycles,10
 thp_top,bench_symbols_per_cycle,4
-thp_top,cell_area_um2,665.81
+thp_top,cell_area_um2,656.129
 thp_top,core_area_um2,32889
 thp_top,die_area_um2,33728.8
 thp_top,excepted_endpoints,188
 thp_top,exceptions,14
-thp_top,hold_slack_ns,0.008068
+thp_top,hold_slack_ns,0.010286
 thp_top,latency_spread_cycles,0
 thp_top,max_delays_ns,6
 thp_top,period_ns,1
-thp_top,power_mw,70.5058
-thp_top,setup_slack_ns,0.107432
+thp_top,power_mw,70.4684
+thp_top,setup_slack_ns,0.095559
 thp_top,synth_cells,3091
 thp_top,timed_endpoints,4130
-thp_top,wire_length_um,45169.3
+thp_top,wire_length_um,44990.8
