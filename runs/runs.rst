@@ -151,6 +151,18 @@ decided something are in the files named in the last column.
      - 4,763
      - 666 cells
      - first_signoff.rst
+   * - 5
+     - a7e0327
+     - thp_top
+     - sign-off
+     - +95.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,664
+     - 656 cells
+     - top_power_grid.rst
 
 2. Loop revisions
 =================
