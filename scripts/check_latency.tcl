@@ -14,9 +14,8 @@ proc stop {text} {
 }
 
 # One log for each run of the testbench, as sign-off leaves them, where the
-# simulator's own summary may follow the bench's verdict. The bench
-# fails a run whose ports differ in latency, so a passing run's single figure
-# holds for all four ports.
+# simulator's own summary may follow the bench's verdict. Each run that
+# measures the latency prints it for every port and then as one figure.
 set logs [lsort [glob -nocomplain -directory $folder run.*.log]]
 if {[llength $logs] == 0} { stop "no testbench run logs in $folder" }
 
@@ -42,11 +41,34 @@ foreach log $logs {
             lappend problems "$run: $value cycles"
         }
     }
+    set ports [lsearch -all -inline -regexp $lines {^latency port }]
+    if {[llength $found] > 0 && [llength $ports] != 4} {
+        lappend problems "$run: [llength $ports] port latencies for 4 ports"
+    }
+    foreach line $ports {
+        if {![regexp {^latency port ([0-3]) (\d+) cycles$} $line -> port value]} {
+            lappend problems "$run: unread line '$line'"
+            continue
+        }
+        dict lappend per_port $port $value
+        if {$value != $cycles || $value > $limit} {
+            lappend problems "$run: port $port $value cycles"
+        }
+    }
+}
+
+set port_text {}
+foreach port {0 1 2 3} {
+    if {![info exists per_port] || ![dict exists $per_port $port]} {
+        lappend problems "no run measured port $port"
+        continue
+    }
+    lappend port_text "port $port [lsort -unique [dict get $per_port $port]]"
 }
 
 if {[dict size $figures] == 0} { lappend problems "no run printed its latency" }
-set summary "[dict size $figures] runs measured [lsort -unique [dict values $figures]] cycles,\
-    specified $cycles, at most $limit"
+set summary "[dict size $figures] runs measured [lsort -unique [dict values $figures]] cycles\
+    ([join $port_text {, }]), specified $cycles, at most $limit"
 if {[llength $problems] > 0} {
     stop "$summary: [join $problems {; }]"
 }

@@ -453,6 +453,8 @@ module thp_tb;
       fail_loud($sformatf("latency %0d cycles at the pins, the specification gives %0d", latency, LATENCY));
     if (!latency_printed && latency >= 0) begin
       latency_printed = 1;
+      for (int p = 0; p < 4; p++)
+        $display("latency port %0d %0d cycles", p, lag_of[p]);
       $display("FIGURE latency_cycles %0d", latency);
     end
   endfunction
