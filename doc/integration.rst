@@ -74,7 +74,8 @@ chain lengths and orders are written by the layout flow with each build.
 ========
 
 The block's supply is a mesh on M8 and M9 over the whole die, which the chip
-grid joins from above. The static IR drop inside the block is at most 2.0%
+grid joins from above through bumps. The drop figures assume 16 um pads with
+each rail's bumps 40 um apart and the two rails offset by 20 um. The static IR drop inside the block is at most 2.0%
 at the top level and 1.0% within each partition, so the chip grid may spend
 the rest of the 3% rail budget. Each of the eight SRAMs is taken at 3 mW.
 

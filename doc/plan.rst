@@ -189,9 +189,26 @@ South  dsp_clk, dsp_rst_n, scan_en, scan_in, scan_out
 =====  ===================================================
 
 Partitions route on M1 to M5 and present their supply pins on M5 straps. The
-top routes signals up to M7, over the partitions on M6 and M7. The top's
-power is a mesh on M8 and M9 over the whole die, joined by via stacks to the
-M5 straps of the partitions and of the top's own areas.
+top routes signals up to M7, over the partitions on M6 and M7.
+
+6.1 Power grid
+--------------
+
+The top's power is a mesh on M8 (1.6 um straps at a 7.56 um pitch) and M9
+(1.6 um at 8 um) over the whole die, fed from flip-chip bumps. A
+partition's current enters at the centre of its thin M5 strap pins, where
+each micron of 0.12 um strap adds almost 4 ohm, so a pair of 0.544 um M6
+spines runs along the supply centre row of every partition. The rows are
+found from the placed partitions, and one pitch of 30.24 um serves the
+precoder rows and the equalizer's centre between them. M7 columns of
+0.544 um over every second strap pair join the spines to the mesh, and take
+9.7% of M7 over the partitions, which leaves M6 and M7 to the top's
+signals. Via arrays use explicit cut pitches (0.078 um on V6, 0.114 um on
+V8), because the default arrays break the cut spacing rules.
+
+The bumps are taken as 16 um pads in a staggered array, each rail's bumps
+40 um apart, the two rails offset by 20 um both ways. Sign-off feeds each
+bump at eight points on the M9 strap under its pad.
 
 7. Sizes and outlines
 =====================

@@ -42,8 +42,8 @@ Diagnosis and fix.
   was removed; the func-mode reset entry covers the pins.
 - The IR drop is set by the top's grid: M8 and M9 straps of 1.6 um at a
   20 um pitch feed the partitions' M5 straps through single via stacks,
-  with 18 bumps a rail given as three points each. The grid is being
-  rebuilt (run 5).
+  with 18 bumps a rail given as three points each. The grid was rebuilt
+  in run 5.
 - The DRC markers all lie in the via stacks from M5 to M8: the stack's M6
   landing takes the width of the M8 strap (over 640 nm), and the V6 cuts
   of pdngen's default arrays stand closer than 45 nm. Both are faults of the
