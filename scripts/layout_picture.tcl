@@ -22,16 +22,17 @@ read_def $::env(LAYOUT_DEF)
 # ----------------------------------------------------------------------------
 
 # A placed layout shows its cells, macros and pins, without rails, taps and
-# wires. A routed one shows macros, the supply straps from M4 up and the
-# clock tree, and leaves out the cells and signal wires, whose detail
-# would make the file ten times larger at this size.
+# wires. A routed one shows macros, the supply straps on M4 to M7 and the
+# clock tree, and leaves out the cells, the signal wires and the top's M8
+# and M9 mesh, whose detail would make the file several times larger at
+# this size.
 set view [expr {[info exists ::env(LAYOUT_VIEW)] ? $::env(LAYOUT_VIEW) : "cells"}]
 switch $view {
   cells {
     set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Instances/Physical/*}
   }
   tree {
-    set hidden {Nets/Signal Instances/StdCells/* Instances/Physical/* Layers/M1 Layers/M2 Layers/M3}
+    set hidden {Nets/Signal Instances/StdCells/* Instances/Physical/* Layers/M1 Layers/M2 Layers/M3 Layers/M8 Layers/M9}
   }
   default {
     error "LAYOUT_VIEW is $view, which is neither cells nor tree."
