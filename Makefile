@@ -26,6 +26,7 @@ include tools/tools.mk
 include tools/loop_proof.mk
 include tools/simulation.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -1,0 +1,151 @@
+# =============================================================================
+# eco.mk  Rounding ECO on the routed precoder, and its sign-off
+# =============================================================================
+
+ECO_DIR      := eco
+ECO_BUILD    := $(BUILD)/eco
+ECO_LAYOUT   := $(abspath $(ECO_BUILD))
+ECO_SOURCES  := $(ECO_BUILD)/src
+ECO_PRECODER := $(ECO_BUILD)/thp_precoder
+ECO_TOP      := $(ECO_BUILD)/thp_top
+
+# The stock flow, pointed at a level's own settings and at a build folder
+# under the ECO's.
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(ECO_LAYOUT)/$(1) \
+	RESULTS_DIR=$(ECO_LAYOUT)/$(1)/results \
+	LOG_DIR=$(ECO_LAYOUT)/$(1)/logs \
+	REPORTS_DIR=$(ECO_LAYOUT)/$(1)/reports \
+	OBJECTS_DIR=$(ECO_LAYOUT)/$(1)/objects \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	NUM_CORES=$(THREADS) \
+	$(2)
+
+# -----------------------------------------------------------------------------
+# Patched sources and cases
+# -----------------------------------------------------------------------------
+
+# The base RTL, bench and cases stay as they are. The patch is applied to a
+# copy, and the cases of the copy expect rounded samples.
+ECO_BASE_SOURCES := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
+
+$(ECO_SOURCES)/patched: $(ECO_DIR)/rounding.patch $(ECO_BASE_SOURCES)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_DIR)/rounding.patch
+	touch $@
+
+$(ECO_SOURCES)/tests/cases/manifest.txt: $(ECO_SOURCES)/patched model/gen_cases.py model/thp_model.py
+	python3 model/gen_cases.py --rounding --out $(@D) > $(ECO_BUILD)/cases.log \
+	    || { cat $(ECO_BUILD)/cases.log; exit 1; }
+	@tail -n 2 $(ECO_BUILD)/cases.log
+
+include tools/eco_synth.mk
+
+# -----------------------------------------------------------------------------
+# ECO round on the routed precoder
+# -----------------------------------------------------------------------------
+
+ECO_START := $(thp_precoder_RESULTS)/6_final.odb
+
+$(ECO_PRECODER)/results/6_final.def: $(thp_precoder_RESULTS)/6_final.def $(thp_precoder_RESULTS)/settings.txt \
+                                     $(ECO_DIR)/rounding_eco.tcl
+	rm -rf $(ECO_PRECODER)
+	mkdir -p $(ECO_PRECODER)/logs
+	ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_PRECODER)/results ECO_REPORTS=$(ECO_PRECODER)/reports \
+	LAYOUT_SETTINGS=$(thp_precoder_RESULTS)/settings.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(ECO_DIR)/rounding_eco.tcl \
+	    > $(ECO_PRECODER)/logs/eco.log 2>&1 || { tail -n 20 $(ECO_PRECODER)/logs/eco.log; exit 1; }
+	@cat $(ECO_PRECODER)/reports/eco_changes.txt
+	test -s $@ && test -s $(ECO_PRECODER)/results/6_final.spef
+
+$(ECO_PRECODER)/results/6_final.gds: $(ECO_PRECODER)/results/6_final.def
+	$(call eco_flow,thp_precoder,do-gds) > $(ECO_PRECODER)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(ECO_PRECODER)/logs/gds.log; exit 1; }
+	test -s $@
+
+# Routed slack at each corner, as for the base layout
+$(ECO_PRECODER)/reports/6_timing.txt: $(ECO_PRECODER)/results/6_final.def $(LAYOUT_FLOW_DIR)/timing_summary.tcl
+	for corner in $(SUMMARY_CORNERS); do \
+	  SUMMARY_CORNER=$$corner LAYOUT_SETTINGS=$(thp_precoder_RESULTS)/settings.txt \
+	  STAGE_ODB=$(ECO_PRECODER)/results/6_final.odb STAGE_SDC=$(thp_precoder_SDC) \
+	  STAGE_SPEF=$(ECO_PRECODER)/results/6_final.spef \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(LAYOUT_FLOW_DIR)/timing_summary.tcl \
+	    > $(ECO_PRECODER)/reports/6_timing_$$corner.txt 2>&1 \
+	    || { tail $(ECO_PRECODER)/reports/6_timing_$$corner.txt; exit 1; }; \
+	done
+	grep -h "setup wns" $(foreach corner,$(SUMMARY_CORNERS),$(ECO_PRECODER)/reports/6_timing_$(corner).txt) > $@
+	cat $@
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+
+# Written as for the base partition, one corner a session, from the base
+# constraints and the ECO layout's own extraction.
+ECO_VIEWS := $(ECO_PRECODER)/abstract/thp_precoder.lef \
+             $(foreach corner,$(VIEW_CORNERS),$(ECO_PRECODER)/abstract/thp_precoder_$(corner).lib)
+
+$(ECO_VIEWS) &: $(ECO_PRECODER)/results/6_final.def $(LAYOUT_FLOW_DIR)/abstract.tcl
+	mkdir -p $(ECO_PRECODER)/abstract
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(ECO_PRECODER)/abstract \
+	  STAGE_ODB=$(ECO_PRECODER)/results/6_final.odb STAGE_SDC=$(thp_precoder_RESULTS)/6_final.sdc \
+	  STAGE_SPEF=$(ECO_PRECODER)/results/6_final.spef LAYOUT_SETTINGS=$(thp_precoder_RESULTS)/settings.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(LAYOUT_FLOW_DIR)/abstract.tcl \
+	    > $(ECO_PRECODER)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail $(ECO_PRECODER)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	touch $(ECO_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Top with the ECO precoder
+# -----------------------------------------------------------------------------
+
+# The top's routed layout is the base one. Its GDS is merged again by the
+# stock flow, with the precoder's LEF and GDS taken from the ECO.
+$(ECO_TOP)/results/6_final.def: $(thp_top_RESULTS)/6_final.def
+	rm -rf $(ECO_TOP)
+	mkdir -p $(@D) $(ECO_TOP)/logs
+	cp $< $@
+
+$(ECO_TOP)/results/6_final.gds: $(ECO_TOP)/results/6_final.def $(ECO_PRECODER)/results/6_final.gds $(ECO_VIEWS) \
+                                $(LAYOUT_BUILD)/thp_equalizer/results/6_final.gds
+	$(call eco_flow,thp_top,-s print-ADDITIONAL_GDS print-ADDITIONAL_LEFS) \
+	    | sed 's#$(LAYOUT_BUILD)/thp_precoder/#$(ECO_LAYOUT)/thp_precoder/#g' > $(ECO_TOP)/views.txt
+	grep -q '$(ECO_LAYOUT)/thp_precoder/results/6_final.gds' $(ECO_TOP)/views.txt \
+	    || { echo "The top's GDS list names no precoder GDS to replace."; exit 1; }
+	gds="$$(sed -n 's/^ADDITIONAL_GDS: //p' $(ECO_TOP)/views.txt)"; \
+	lefs="$$(sed -n 's/^ADDITIONAL_LEFS: //p' $(ECO_TOP)/views.txt)"; \
+	$(call eco_flow,thp_top,"ADDITIONAL_GDS=$$gds" "ADDITIONAL_LEFS=$$lefs" do-gds) \
+	    > $(ECO_TOP)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/logs/gds.log; exit 1; }
+	test -s $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: eco eco-precoder signoff-eco clean-eco
+eco-precoder: $(ECO_SOURCES)/tests/cases/manifest.txt $(ECO_SYNTH)/thp_precoder.v \
+              $(ECO_PRECODER)/results/6_final.gds $(ECO_PRECODER)/reports/6_timing.txt $(ECO_VIEWS)
+
+eco: eco-precoder $(ECO_TOP)/results/6_final.gds
+
+# The precoder is judged first, since the top's check of its levels reads
+# that run's report. Both run even after a failure, and only SIGNOFF PASS
+# counts.
+ECO_SIGNOFF_RUNS := thp_precoder_eco:so_precoder thp_top_eco:so_top
+
+signoff-eco: eco
+	@status=0; \
+	for run in $(ECO_SIGNOFF_RUNS); do \
+	    config=$${run%%:*}; out=$(ECO_BUILD)/$${run#*:}; \
+	    $(SIGNOFF) signoff/$$config.toml --out $$out > $$out.log 2>&1; tail -n 3 $$out.log; \
+	    tail -n 1 $$out.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	exit $$status
+
+clean-eco:
+	rm -rf $(ECO_BUILD)

@@ -1,0 +1,79 @@
+--- a/rtl/thp_pre_taps.sv
++++ b/rtl/thp_pre_taps.sv
+@@ -18,7 +18,7 @@
+   localparam int   Taps      = 26;
+   localparam int   GroupTaps = 4;
+   localparam int   Groups    = (Taps - 2) / GroupTaps;
+-  localparam logic RoundBias = 1'b0;
++  localparam logic RoundBias = 1'b1;
+ 
+   function automatic logic [13:0] tap_product(
+     input logic [9:0] coefficient,
+--- a/tb/thp_ref_pkg.sv
++++ b/tb/thp_ref_pkg.sv
+@@ -10,6 +10,9 @@
+   localparam int LEAD      = 64;
+   localparam int SWAP_HOLD = 12;
+ 
++  // Rounding revision: half an output step is added to P[n]
++  localparam int ROUND_BIAS = 32;
++
+   // --------------------------------------------------------------------------
+   // Register addresses
+   // --------------------------------------------------------------------------
+@@ -384,7 +387,7 @@
+       if (training) begin
+         y = 8'(x);
+       end else begin
+-        sum = x * 64;
++        sum = x * 64 + ROUND_BIAS;
+         for (int k = 1; k <= TAPS; k++)
+           sum += int'($signed(pre_tap[p][bank][k])) * int'($signed(history[p][k]));
+         if (loaded[p][bank]) begin
+--- a/tb/thp_tb.sv
++++ b/tb/thp_tb.sv
+@@ -1369,10 +1369,13 @@
+   task automatic run_cases();
+     int    manifest;
+     string name;
++    string folder;
+     int    count;
+-    manifest = $fopen("tests/cases/manifest.txt", "r");
++    if (!$value$plusargs("cases=%s", folder))
++      folder = "tests/cases";
++    manifest = $fopen({folder, "/manifest.txt"}, "r");
+     if (manifest == 0) begin
+-      fail("tests/cases/manifest.txt cannot be read");
++      fail({folder, "/manifest.txt cannot be read"});
+       return;
+     end
+     count           = 0;
+@@ -1382,23 +1385,23 @@
+       logic [19:0] regs [1024];
+       int          reg_lines;
+       int          fd;
+-      fd = $fopen({"tests/cases/", name, ".stim.hex"}, "r");
++      fd = $fopen({folder, "/", name, ".stim.hex"}, "r");
+       if (fd == 0) begin
+         fail({"case ", name, ": stimulus file missing"});
+         continue;
+       end
+       $fclose(fd);
+       length[0] = 32'hFFFF_FFFF;
+-      $readmemh({"tests/cases/", name, ".len.hex"}, length);
++      $readmemh({folder, "/", name, ".len.hex"}, length);
+       if (length[0] == 32'hFFFF_FFFF || length[0] == 0 || length[0] > CASE_ROWS) begin
+         fail($sformatf("case %s: length %h unreadable or out of range", name, length[0]));
+         continue;
+       end
+       for (int i = 0; i < 1024; i++)
+         regs[i] = 20'hFFFFF;
+-      $readmemh({"tests/cases/", name, ".stim.hex"}, case_stim, 0, int'(length[0]) - 1);
+-      $readmemh({"tests/cases/", name, ".expect.hex"}, case_expect, 0, int'(length[0]) - 1);
+-      $readmemh({"tests/cases/", name, ".regs.hex"}, regs);
++      $readmemh({folder, "/", name, ".stim.hex"}, case_stim, 0, int'(length[0]) - 1);
++      $readmemh({folder, "/", name, ".expect.hex"}, case_expect, 0, int'(length[0]) - 1);
++      $readmemh({folder, "/", name, ".regs.hex"}, regs);
+       reg_lines = 0;
+       while (reg_lines < 1024 && regs[reg_lines] != 20'hFFFFF)
+         reg_lines++;
