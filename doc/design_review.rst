@@ -83,7 +83,8 @@ The following table lists each finding with its failing case and fix.
      - medium
      - A kept register bit drives bit 5 of the x[n] operand of P[n] at
        stage 5, so the ECO changes one register input.
-     - ECO size estimate in the runs record; ECO sign-off
+     - ECO sign-off of the precoder (runs record, run 6: 1 cell added, 0
+       moved)
    * - R8
      - One scan_in and one scan_out cannot carry chains of at most 400
        flops.

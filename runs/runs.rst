@@ -163,6 +163,18 @@ decided something are in the files named in the last column.
      - 4,664
      - 656 cells
      - top_power_grid.rst
+   * - 6
+     - 7ede049
+     - thp_precoder, rounding ECO
+     - sign-off
+     - +43.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,176
+     - 1,118 cells
+     - rounding_eco.rst
 
 2. Loop revisions
 =================

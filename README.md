@@ -28,8 +28,12 @@ RTL freeze is declared at this commit. The die outline at freeze is
 and the equalizer at 22.14 x 110.16 um. Later RTL changes need a reason from
 a report, a review finding or a failing test.
 
-The rounding ECO on the precoder master is not part of this state; see
-`eco/` where it exists.
+The rounding ECO on the precoder master (`eco/`, `make eco`) is a scripted
+stage on the signed-off routed precoder: one tie cell is replaced by an
+inverter in the same site (1 cell added, 1 removed, 0 moved, 3 nets
+rerouted). Its sign-off run passes 29 checks with the frozen pins, outline,
+clock tree and placement unchanged, but has no record row yet, and the
+top's ECO run has not been made, so the ECO revision is not signed off.
 
 ## Targets and results
 
@@ -79,9 +83,16 @@ Closed:
 
 Open:
 
-- The rounding ECO, with both revisions signed off.
+- Sign-off of the rounding ECO: the precoder's ECO run needs its record row
+  (`--record`), and the top's ECO configuration (`signoff/thp_top_eco.toml`)
+  has not had its whole run.
 - `make signoff` from a clean checkout has not been run end to end; each of
-  its steps has been run on this tree.
+  its steps has been run on this tree, and a clean checkout rebuilt every
+  final DEF identical to the signed-off ones.
+- The latency check of `make own-checks` reads the per-port lines that the
+  bench prints since commit 7e06e72's parent; the top's signed-off bench
+  logs predate them, so that check passes only after the next whole run
+  (it passed on a fresh bench run, all four ports 10 cycles).
 - The SRAM timing and power rest on the kit's typical-only view, derated by
   10%, so those figures are estimates.
 
