@@ -90,7 +90,7 @@ Open:
   its steps has been run on this tree, and a clean checkout rebuilt every
   final DEF identical to the signed-off ones.
 - The latency check of `make own-checks` reads the per-port lines that the
-  bench prints since commit 7e06e72's parent; the top's signed-off bench
+  bench prints since commit b4882dd; the top's signed-off bench
   logs predate them, so that check passes only after the next whole run
   (it passed on a fresh bench run, all four ports 10 cycles).
 - The SRAM timing and power rest on the kit's typical-only view, derated by
