@@ -2,9 +2,9 @@
 .. design_review.rst -- review findings of the Naranjilla-THP plan
 .. ===========================================================================
 
-===========================
+============================
 Naranjilla-THP design review
-===========================
+============================
 
 1. Scope
 ========

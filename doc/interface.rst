@@ -2,9 +2,9 @@
 .. interface.rst -- ports, messages and registers of Naranjilla-THP
 .. ===========================================================================
 
-=====================================
+======================================
 Naranjilla-THP interface specification
-=====================================
+======================================
 
 1. Design
 =========

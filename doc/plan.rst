@@ -94,12 +94,12 @@ die in one cycle.
 4.4 Modes
 ---------
 
-====  ========================================  ============================
-Mode  Setting                                   Timed paths
-====  ========================================  ============================
-func  scan_en = 0, dsp_clk 1.0 ns, cfg_clk 10   capture and functional paths
-shift scan_en = 1, both clocks 5.0 ns           scan shift paths
-====  ========================================  ============================
+=====  ========================================  ============================
+Mode   Setting                                   Timed paths
+=====  ========================================  ============================
+func   scan_en = 0, dsp_clk 1.0 ns, cfg_clk 10   capture and functional paths
+shift  scan_en = 1, both clocks 5.0 ns           scan shift paths
+=====  ========================================  ============================
 
 4.5 Scan
 --------

@@ -12,13 +12,13 @@ f52327e) and run through the whole sign-off command, the partitions first
 sign-off parasitics, in ps, the worst over the slow, typical and fast
 corners in both modes.
 
-=============  =========  =====  =====  ======  ======  ====================
-Level          Verdict    Setup  Hold   Power   IR      Failed checks
-=============  =========  =====  =====  ======  ======  ====================
-thp_precoder   PASS       +43.5  +6.8   15.7    0.34%   --
-thp_equalizer  PASS       +30.9  +9.8   5.3     0.26%   --
-thp_top        FAIL       +107.4 +8.1   70.5    5.35%   crossings, ir, drc
-=============  =========  =====  =====  ======  ======  ====================
+=============  =========  ======  =====  ======  ======  ====================
+Level          Verdict    Setup   Hold   Power   IR      Failed checks
+=============  =========  ======  =====  ======  ======  ====================
+thp_precoder   PASS       +43.5   +6.8   15.7    0.34%   --
+thp_equalizer  PASS       +30.9   +9.8   5.3     0.26%   --
+thp_top        FAIL       +107.4  +8.1   70.5    5.35%   crossings, ir, drc
+=============  =========  ======  =====  ======  ======  ====================
 
 Power is in mW on the bench's workload at 1.0 GHz. The SRAM figures rest on
 the kit's typical-only view and the 3 mW a macro that the specification
