@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 22.14 x 110.16 um, set by 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2439

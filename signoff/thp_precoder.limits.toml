@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 74.52 x 49.68 um, set by 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3703

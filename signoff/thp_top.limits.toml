@@ -77,3 +77,8 @@ max = 13
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Die outline at RTL freeze: 262.44 x 128.52 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 33729
