@@ -6,8 +6,8 @@
 # the base precoder, so that the two netlists differ only where the RTL does.
 ECO_SYNTH := $(ECO_BUILD)/synth
 
-$(ECO_SYNTH)/thp_precoder.v: $(TOOLS_DIR)/synth.tcl constraints/thp_precoder.func.sdc \
-                             designs/thp_precoder_eco.json $(ECO_SOURCES)/patched
+$(ECO_SYNTH)/thp_precoder.v: $(call content,$(TOOLS_DIR)/synth.tcl constraints/thp_precoder.func.sdc \
+                             designs/thp_precoder_eco.json) $(ECO_SOURCES)/patched
 	@rm -f $@
 	@mkdir -p $(@D)
 	gatesyn $(TOOLS_DIR)/synth.tcl top=thp_precoder sdc=constraints/thp_precoder.func.sdc out=$(@D) \

@@ -29,21 +29,21 @@ LOOP_LIBERTY   := $(subst ' ','$(LOOP_COMMA) ',$(patsubst %,'$(LOOP_LIB_DIR)/%',
 .PHONY: loop_proof
 loop_proof: $(LOOP_PROOF_DIR)/rtl.pass $(LOOP_PROOF_DIR)/plain.pass
 
-$(LOOP_PROOF_DIR)/in/rtl.v: $(LOOP_RTL_FILES)
+$(LOOP_PROOF_DIR)/in/rtl.v: $(call content,$(LOOP_RTL_FILES))
 	mkdir -p $(@D)
 	gatesyn ref --top thp_loop_candidate -o $@ $(LOOP_RTL_FILES)
 
-$(LOOP_PROOF_DIR)/in/plain.v: $(LOOP_PLAIN_FILES)
+$(LOOP_PROOF_DIR)/in/plain.v: $(call content,$(LOOP_PLAIN_FILES))
 	mkdir -p $(@D)
 	gatesyn ref --top thp_loop_plain -o $@ $(LOOP_PLAIN_FILES)
 
-$(LOOP_PROOF_DIR)/in/net.v: $(LOOP_RTL_FILES) $(LOOP_ROOT)/tools/loop_synth.tcl
+$(LOOP_PROOF_DIR)/in/net.v: $(call content,$(LOOP_RTL_FILES) $(LOOP_ROOT)/tools/loop_synth.tcl)
 	mkdir -p $(@D)
 	gatesyn $(LOOP_ROOT)/tools/loop_synth.tcl $(@D) $(LOOP_PROOF_THREADS) $(LOOP_LIB_DIR) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 
 # The checker refuses paths through links, so it runs in the resolved folder
-$(LOOP_PROOF_DIR)/%.pass: $(LOOP_ROOT)/tools/loop_%.yaml $(LOOP_PROOF_DIR)/in/%.v $(LOOP_PROOF_DIR)/in/net.v
+$(LOOP_PROOF_DIR)/%.pass: $(call content,$(LOOP_ROOT)/tools/loop_%.yaml) $(LOOP_PROOF_DIR)/in/%.v $(LOOP_PROOF_DIR)/in/net.v
 	rm -f $@
 	sed -e "s|@LIBERTY@|$(LOOP_LIBERTY)|" -e "s|@THREADS@|$(LOOP_PROOF_THREADS)|" $< > $(LOOP_PROOF_DIR)/$*.yaml
 	cd "$$(realpath $(LOOP_PROOF_DIR))" && eqcheck --config $*.yaml

@@ -34,7 +34,7 @@ SYNTH_RESETS_thp_equalizer     := dsp_rst_n
 
 # A failed run leaves no netlist behind, so make starts it again next time.
 define SYNTH_LEVEL
-$(BUILD)/$(1)/synth/$(1).v: $(TOOLS_DIR)/synth.tcl constraints/$(1).func.sdc designs/$(1).json $(call rtl_files,$(1))
+$(BUILD)/$(1)/synth/$(1).v: $(call content,$(TOOLS_DIR)/synth.tcl constraints/$(1).func.sdc designs/$(1).json $(call rtl_files,$(1)))
 	@test -n "$(call rtl_files,$(1))" || { echo "designs/$(1).json lists no RTL"; exit 1; }
 	@rm -f $$@
 	@mkdir -p $$(@D)
@@ -59,7 +59,7 @@ $(foreach level,$(LEVELS),$(eval $(call SYNTH_LEVEL,$(level))))
 PLACED_STAGE   := $(LAYOUT_BUILD)/thp_precoder/results/3_3_place_gp
 EQUIV_BUDGET_S := 1200
 
-$(BUILD)/eq/thp_precoder/proved: $(PLACED_STAGE).def $(BUILD)/thp_precoder/synth/thp_precoder.v $(TOOLS_DIR)/equivalence.tcl
+$(BUILD)/eq/thp_precoder/proved: $(PLACED_STAGE).def $(BUILD)/thp_precoder/synth/thp_precoder.v $(call content,$(TOOLS_DIR)/equivalence.tcl)
 	@rm -f $@
 	@mkdir -p $(@D)
 	tclsh $(TOOLS_DIR)/equivalence.tcl top=thp_precoder netlist=$(PLACED_STAGE).v \
