@@ -10,6 +10,24 @@ THREADS    := 4
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
+# -----------------------------------------------------------------------------
+# Content of sources
+# -----------------------------------------------------------------------------
+
+# Targets depend on a stamp of each source's content, which is rewritten only
+# when the content changes. A fresh checkout or a touched file, whose date
+# alone is new, then redoes no stage.
+STAMPS  := $(BUILD)/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(patsubst $(CURDIR)/%,%,$(abspath $(1)))))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # RTL of a level as its design description lists it, without the simulation
 # models of macros.
 rtl_files = $(filter-out rtl/models/%,$(shell python3 scripts/design_files.py designs/$(1).json))
@@ -44,7 +62,12 @@ $(BUILD)/synth/cell_counts.txt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synt
 # -----------------------------------------------------------------------------
 
 # Each run of the sign-off command gets a folder of its own, which it empties.
-SIGNOFF := signoff run -j $(THREADS)
+# Whole runs take SIGNOFF_FLAGS as well, for instance --record or --release,
+# and run on a fixed number of threads of their own.
+SIGNOFF         := signoff run -j $(THREADS)
+SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS   ?=
+SIGNOFF_WHOLE   := signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: sources early $(addprefix sources-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 sources: $(addprefix sources-,$(LEVELS))
@@ -110,34 +133,65 @@ check-vt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 	done; exit $$status
 
 # -----------------------------------------------------------------------------
+# Bump array
+# -----------------------------------------------------------------------------
+
+# The top's sign-off reads its supply points from a file written from the
+# same bump array as the power grid. The check fails when the two differ.
+BUMP_ARRAY   ?= flow/thp_top/bumps.tcl
+BUMP_SOURCES := signoff/thp_top.bumps.toml
+bump_sources  = python3 scripts/bump_sources.py --bumps $(BUMP_ARRAY) --config flow/thp_top/config.mk --out $(1)
+
+.PHONY: bumps check-bumps
+bumps:
+	$(call bump_sources,$(BUMP_SOURCES))
+
+check-bumps:
+	@mkdir -p $(BUILD)/bumps
+	$(call bump_sources,$(BUILD)/bumps/thp_top.bumps.toml)
+	@cmp -s $(BUILD)/bumps/thp_top.bumps.toml $(BUMP_SOURCES) \
+	    || { echo "$(BUMP_SOURCES) differs from what $(BUMP_ARRAY) gives: run make bumps"; exit 1; }
+	@echo "$(BUMP_SOURCES) matches $(BUMP_ARRAY)"
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: sources synth check-placed equivalence early check-floorplan-thp_precoder
+ci: check-bumps sources synth check-placed equivalence early check-floorplan-thp_precoder
 	@cat $(BUILD)/synth/cell_counts.txt
-	@echo "ci: sources, synthesis, placed precoder, equivalence, early sign-off and floorplan checks passed"
+	@echo "ci: bump array, sources, synthesis, placed precoder, equivalence, early sign-off and floorplan checks passed"
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# From a clean checkout every level is built to GDS with its views, the
-# sign-off command judges the partitions and then the top, one run at a time,
-# and the project's own checks follow. Every step runs even after one has
-# failed, so that one run lists all misses, and only SIGNOFF PASS counts.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: layout
-	@status=0; \
-	for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory signoff-$$level || status=1; \
+# From a clean checkout every level is synthesized and built to GDS with its
+# views, the sign-off command judges the partitions and then the top, one run
+# at a time, and the project's own checks follow. Every step runs even after
+# one has failed, so that one run lists all misses, and only SIGNOFF PASS
+# counts. Each step's wall time and peak memory go to a list of stages.
+SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) own-checks
+STAGE_TIMES    := $(BUILD)/signoff/stages.txt
+
+# $(call run_stages,STAGES,LIST) makes each stage in turn and appends its
+# time to LIST.
+run_stages = status=0; \
+	for stage in $(1); do \
+	    /usr/bin/time -a -o $(2) -f "$$stage %e s %M kB exit %x" \
+	        $(MAKE) --no-print-directory $$stage || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	cat $(2); exit $$status
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')" > $(STAGE_TIMES)
+	@$(call run_stages,$(SIGNOFF_STAGES),$(STAGE_TIMES))
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) signoff/$*.toml > $(BUILD)/signoff/$*.log 2>&1; tail -n 3 $(BUILD)/signoff/$*.log
+	$(SIGNOFF_WHOLE) signoff/$*.toml > $(BUILD)/signoff/$*.log 2>&1; tail -n 3 $(BUILD)/signoff/$*.log
 	@tail -n 1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF PASS'
 
 # -----------------------------------------------------------------------------

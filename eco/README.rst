@@ -37,9 +37,10 @@ folder.
 =====================  =====================================================
 File                   Content
 =====================  =====================================================
-rounding.patch         ``RoundBias`` set to 1 in ``thp_pre_taps``, the
-                       rounding term in the testbench reference, and a
-                       ``+cases=FOLDER`` option for the testbench's cases
+rounding.patch         ``RoundBias`` set to 1 in ``thp_pre_taps``,
+                       ``ROUND_BIAS`` set to 32 in the testbench reference,
+                       and a ``+cases=FOLDER`` option for the testbench's
+                       cases
 rounding_eco.tcl       the ECO round on the routed base precoder
 eco.mk                 make rules and targets of the ECO
 =====================  =====================================================

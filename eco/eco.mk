@@ -30,14 +30,14 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # copy, and the cases of the copy expect rounded samples.
 ECO_BASE_SOURCES := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv)
 
-$(ECO_SOURCES)/patched: $(ECO_DIR)/rounding.patch $(ECO_BASE_SOURCES)
+$(ECO_SOURCES)/patched: $(call content,$(ECO_DIR)/rounding.patch $(ECO_BASE_SOURCES))
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
 	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_DIR)/rounding.patch
 	touch $@
 
-$(ECO_SOURCES)/tests/cases/manifest.txt: $(ECO_SOURCES)/patched model/gen_cases.py model/thp_model.py
+$(ECO_SOURCES)/tests/cases/manifest.txt: $(ECO_SOURCES)/patched $(call content,model/gen_cases.py model/thp_model.py)
 	python3 model/gen_cases.py --rounding --out $(@D) > $(ECO_BUILD)/cases.log \
 	    || { cat $(ECO_BUILD)/cases.log; exit 1; }
 	@tail -n 2 $(ECO_BUILD)/cases.log
@@ -51,7 +51,7 @@ include tools/eco_synth.mk
 ECO_START := $(thp_precoder_RESULTS)/6_final.odb
 
 $(ECO_PRECODER)/results/6_final.def: $(thp_precoder_RESULTS)/6_final.def $(thp_precoder_RESULTS)/settings.txt \
-                                     $(ECO_DIR)/rounding_eco.tcl
+                                     $(call content,$(ECO_DIR)/rounding_eco.tcl)
 	rm -rf $(ECO_PRECODER)
 	mkdir -p $(ECO_PRECODER)/logs
 	ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_PRECODER)/results ECO_REPORTS=$(ECO_PRECODER)/reports \
@@ -67,7 +67,7 @@ $(ECO_PRECODER)/results/6_final.gds: $(ECO_PRECODER)/results/6_final.def
 	test -s $@
 
 # Routed slack at each corner, as for the base layout
-$(ECO_PRECODER)/reports/6_timing.txt: $(ECO_PRECODER)/results/6_final.def $(LAYOUT_FLOW_DIR)/timing_summary.tcl
+$(ECO_PRECODER)/reports/6_timing.txt: $(ECO_PRECODER)/results/6_final.def $(call content,$(LAYOUT_FLOW_DIR)/timing_summary.tcl)
 	for corner in $(SUMMARY_CORNERS); do \
 	  SUMMARY_CORNER=$$corner LAYOUT_SETTINGS=$(thp_precoder_RESULTS)/settings.txt \
 	  STAGE_ODB=$(ECO_PRECODER)/results/6_final.odb STAGE_SDC=$(thp_precoder_SDC) \
@@ -88,7 +88,7 @@ $(ECO_PRECODER)/reports/6_timing.txt: $(ECO_PRECODER)/results/6_final.def $(LAYO
 ECO_VIEWS := $(ECO_PRECODER)/abstract/thp_precoder.lef \
              $(foreach corner,$(VIEW_CORNERS),$(ECO_PRECODER)/abstract/thp_precoder_$(corner).lib)
 
-$(ECO_VIEWS) &: $(ECO_PRECODER)/results/6_final.def $(LAYOUT_FLOW_DIR)/abstract.tcl
+$(ECO_VIEWS) &: $(ECO_PRECODER)/results/6_final.def $(call content,$(LAYOUT_FLOW_DIR)/abstract.tcl)
 	mkdir -p $(ECO_PRECODER)/abstract
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(ECO_PRECODER)/abstract \
@@ -135,17 +135,23 @@ eco: eco-precoder $(ECO_TOP)/results/6_final.gds
 
 # The precoder is judged first, since the top's check of its levels reads
 # that run's report. Both run even after a failure, and only SIGNOFF PASS
-# counts.
-ECO_SIGNOFF_RUNS := thp_precoder_eco:so_precoder thp_top_eco:so_top
+# counts. Each stage's wall time and peak memory go to a list, as for the
+# base revision.
+ECO_STAGES      := eco signoff-thp_precoder_eco signoff-thp_top_eco
+ECO_STAGE_TIMES := $(ECO_BUILD)/stages.txt
+ECO_RUN_thp_precoder_eco := so_precoder
+ECO_RUN_thp_top_eco      := so_top
 
-signoff-eco: eco
-	@status=0; \
-	for run in $(ECO_SIGNOFF_RUNS); do \
-	    config=$${run%%:*}; out=$(ECO_BUILD)/$${run#*:}; \
-	    $(SIGNOFF) signoff/$$config.toml --out $$out > $$out.log 2>&1; tail -n 3 $$out.log; \
-	    tail -n 1 $$out.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
-	exit $$status
+.PHONY: signoff-thp_precoder_eco signoff-thp_top_eco
+signoff-eco:
+	@mkdir -p $(ECO_BUILD)
+	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')" > $(ECO_STAGE_TIMES)
+	@$(call run_stages,$(ECO_STAGES),$(ECO_STAGE_TIMES))
+
+signoff-thp_precoder_eco signoff-thp_top_eco: signoff-%:
+	$(SIGNOFF_WHOLE) signoff/$*.toml --out $(ECO_BUILD)/$(ECO_RUN_$*) > $(ECO_BUILD)/$(ECO_RUN_$*).log 2>&1; \
+	    tail -n 3 $(ECO_BUILD)/$(ECO_RUN_$*).log
+	@tail -n 1 $(ECO_BUILD)/$(ECO_RUN_$*).log | grep -q '^SIGNOFF PASS'
 
 clean-eco:
 	rm -rf $(ECO_BUILD)

@@ -86,7 +86,7 @@ $(1)_INPUTS  := $(LAYOUT_FLOW_DIR)/common.mk \
                 $(filter-out $(LAYOUT_LATE_SCRIPTS),$(wildcard $(LAYOUT_FLOW_DIR)/*.tcl)) \
                 $(wildcard $(LAYOUT_FLOW_DIR)/$(1)/*)
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_INPUTS) $(2)
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$(call content,$$($(1)_SDC) $$($(1)_INPUTS)) $(2)
 	$$(if $$(OPENROAD_EXE),,$$(error OPENROAD_EXE names no place-and-route executable))
 	rm -rf $(addprefix $(LAYOUT_BUILD)/$(1)/,results logs reports objects)
 	mkdir -p $$($(1)_RESULTS) $(LAYOUT_BUILD)/$(1)/logs
@@ -106,11 +106,11 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_3_place_gp.def
 	$$(call layout_save,$(1),3_place)
 
 # Each later stage goes on from the database that the one before saved.
-$$($(1)_RESULTS)/4_cts.def: $$($(1)_RESULTS)/3_place.def $(addprefix $(LAYOUT_FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl)
+$$($(1)_RESULTS)/4_cts.def: $$($(1)_RESULTS)/3_place.def $$(call content,$(addprefix $(LAYOUT_FLOW_DIR)/,cts_prepare.tcl cts_repair.tcl))
 	$$(call layout_run,$(1),do-cts)
 	$$(call layout_save,$(1),4_cts)
 
-$$($(1)_RESULTS)/5_1_grt.def: $$($(1)_RESULTS)/4_cts.def $(LAYOUT_FLOW_DIR)/route_slack.tcl
+$$($(1)_RESULTS)/5_1_grt.def: $$($(1)_RESULTS)/4_cts.def $$(call content,$(LAYOUT_FLOW_DIR)/route_slack.tcl)
 	$$(call layout_run,$(1),do-5_1_grt)
 	$$(call layout_save,$(1),5_1_grt)
 
@@ -132,7 +132,7 @@ $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.def
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(3)
 	$$(call layout_run,$(1),do-gds)
 
-$$($(1)_RESULTS)/settings.txt: $$($(1)_INPUTS)
+$$($(1)_RESULTS)/settings.txt: $$(call content,$$($(1)_INPUTS))
 	mkdir -p $$($(1)_RESULTS)
 	$$(call layout_run,$(1),$(addprefix print-,$(LAYOUT_SETTINGS))) > $$@
 
@@ -150,13 +150,13 @@ $$($(1)_REPORTS)/6_timing.txt: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/set
 	cat $$@
 
 $(LAYOUT_BUILD)/$(1)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/settings.txt \
-                                      $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+                                      $$(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
 	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt LAYOUT_PNG=$$@ \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/layout_picture.tcl
 
 # The routed picture goes into the documents too, so it is held to a size.
 $(PICTURE_DIR)/$(1).png: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt \
-                         $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+                         $$(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
 	mkdir -p $(LAYOUT_BUILD)/$(1)/pictures $(PICTURE_DIR)
 	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt LAYOUT_VIEW=tree \
 	LAYOUT_PNG=$(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png \
@@ -198,7 +198,7 @@ define LAYOUT_VIEWS
 $(1)_VIEWS := $(LAYOUT_BUILD)/$(1)/abstract/$(1).lef \
               $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
-$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt $(LAYOUT_FLOW_DIR)/abstract.tcl
+$$($(1)_VIEWS) &: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt $$(call content,$(LAYOUT_FLOW_DIR)/abstract.tcl)
 	mkdir -p $(LAYOUT_BUILD)/$(1)/abstract
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$$$corner VIEW_DIR=$(LAYOUT_BUILD)/$(1)/abstract \
@@ -235,8 +235,11 @@ layout-pictures: $(addprefix picture-,$(LAYOUT_LEVELS))
 routed-pictures: $(addprefix routed-picture-,$(LAYOUT_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
-layout: $(foreach p,$(LAYOUT_PARTITIONS),gds-$(p) views-$(p) timing-$(p) vt-$(p)) \
-        gds-thp_top timing-thp_top vt-thp_top routed-pictures
+.PHONY: $(addprefix layout-,$(LAYOUT_LEVELS))
+$(foreach p,$(LAYOUT_PARTITIONS),layout-$(p)): layout-%: gds-% views-% timing-% vt-% routed-picture-%
+layout-thp_top: gds-thp_top timing-thp_top vt-thp_top routed-picture-thp_top
+
+layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 
 clean-layout:
 	rm -rf $(foreach level,$(LAYOUT_LEVELS),$(addprefix $(LAYOUT_BUILD)/$(level)/,results logs reports objects abstract pictures $(level)_placed.png))

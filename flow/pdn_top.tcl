@@ -88,8 +88,7 @@ foreach row $rows {
 
 # The M6 and M7 widths are the largest of their width tables, below the
 # deck's 640 nm limit. The M8 straps of each centre row stand 0.5 um either
-# side of it. M8 repeats at a quarter of the spine pitch and M9 every 8 um, so
-# that the 40 um bump columns of both rails fall on straps of their own net.
+# side of it. M8 repeats at a quarter of the spine pitch and M9 every 8 um.
 set spine_width    0.544
 set spine_spacing  0.072
 set column_width   0.544
@@ -106,8 +105,29 @@ set row_offset   [microns [expr {$first_row - [$core yMin]}]]
 set spine_offset [expr {fmod($row_offset - ($spine_width + $spine_spacing) / 2, [microns $spine_pitch])}]
 set m8_offset    [expr {fmod($row_offset - ($m8_width + $m8_spacing) / 2, $m8_pitch)}]
 
-utl::info FLW 994 [format "Spines at %.3f um pitch from %.3f um, M8 at %.3f um pitch" \
-  [microns $spine_pitch] [microns $first_row] $m8_pitch]
+# The M9 straps are placed from the bump array, which the sign-off's supply
+# points are also written from, so that every bump column of each rail stands
+# on a strap of its own net. VSS comes first in each pair.
+source $::env(BUMP_ARRAY)
+
+set core_x0    [microns [$core xMin]]
+set pair_pitch [expr {$m9_width + $m9_spacing}]
+set m9_offset  [expr {fmod($bump_vdd_x_um - $core_x0 - $pair_pitch, $m9_pitch)}]
+set m9_vss_x0  [expr {$core_x0 + $m9_offset}]
+
+foreach {net column} [list VDD $bump_vdd_x_um VSS [expr {$bump_vdd_x_um + $bump_stagger_um}]] {
+  set first_strap [expr {$net eq "VSS" ? $m9_vss_x0 : $m9_vss_x0 + $pair_pitch}]
+  foreach pitch [list $bump_pitch_um [expr {$column - $first_strap}]] {
+    set remainder [expr {fmod($pitch, $m9_pitch)}]
+    if {min($remainder, $m9_pitch - $remainder) > 0.001} {
+      utl::error FLW 995 [format "%s bumps at x = %.3f um, %.3f um apart, miss the %s M9 straps at %.3f um pitch." \
+        $net $column $bump_pitch_um $net $m9_pitch]
+    }
+  }
+}
+
+utl::info FLW 994 [format "Spines at %.3f um pitch from %.3f um, M8 at %.3f um pitch, M9 from %.3f um" \
+  [microns $spine_pitch] [microns $first_row] $m8_pitch $m9_offset]
 
 # ----------------------------------------------------------------------------
 # Mesh and the top's own rows
@@ -124,7 +144,7 @@ add_pdn_stripe  -grid core -layer M6 -width $spine_width -spacing $spine_spacing
   -pitch [microns $spine_pitch] -offset $spine_offset
 add_pdn_stripe  -grid core -layer M7 -width $column_width -spacing $column_spacing -pitch 10.8 -offset 5.0
 add_pdn_stripe  -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe  -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
+add_pdn_stripe  -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 # The default cut arrays on V6 stand 34 nm apart, where the deck wants 45 nm,
 # and those on V8 break its spacing too, so both are given a cut pitch.

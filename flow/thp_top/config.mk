@@ -39,7 +39,8 @@ export PARTITION_CHANNEL   = 10.8
 export SOUTH_ROWS          = 5.4
 export EAST_ROWS           = 8.64
 
-export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export PDN_TCL    = $(FLOW_DIR)/pdn_top.tcl
+export BUMP_ARRAY = $(FLOW_DIR)/$(DESIGN_NAME)/bumps.tcl
 
 # ----------------------------------------------------------------------------
 # Pins
