@@ -11,33 +11,24 @@
      input logic [9:0] coefficient,
 --- a/tb/thp_ref_pkg.sv
 +++ b/tb/thp_ref_pkg.sv
-@@ -10,6 +10,9 @@
-   localparam int LEAD      = 64;
+@@ -11,7 +11,7 @@
    localparam int SWAP_HOLD = 12;
  
-+  // Rounding revision: half an output step is added to P[n]
+   // Added to P[n]: 0 truncates y[n], 32 rounds it half up
+-  localparam int ROUND_BIAS = 0;
 +  localparam int ROUND_BIAS = 32;
-+
+ 
    // --------------------------------------------------------------------------
    // Register addresses
-   // --------------------------------------------------------------------------
-@@ -384,7 +387,7 @@
-       if (training) begin
-         y = 8'(x);
-       end else begin
--        sum = x * 64;
-+        sum = x * 64 + ROUND_BIAS;
-         for (int k = 1; k <= TAPS; k++)
-           sum += int'($signed(pre_tap[p][bank][k])) * int'($signed(history[p][k]));
-         if (loaded[p][bank]) begin
 --- a/tb/thp_tb.sv
 +++ b/tb/thp_tb.sv
-@@ -1369,10 +1369,13 @@
+@@ -1437,11 +1437,14 @@
    task automatic run_cases();
      int    manifest;
      string name;
 +    string folder;
      int    count;
+     bit    error_judged;
 -    manifest = $fopen("tests/cases/manifest.txt", "r");
 +    if (!$value$plusargs("cases=%s", folder))
 +      folder = "tests/cases";
@@ -48,7 +39,7 @@
        return;
      end
      count           = 0;
-@@ -1382,23 +1385,23 @@
+@@ -1452,23 +1455,23 @@
        logic [19:0] regs [1024];
        int          reg_lines;
        int          fd;

@@ -27,6 +27,13 @@ REGISTERS    = [thp.REG_ID, thp.REG_SCRATCH, thp.REG_SWAP_PENDING, thp.REG_BAD_O
 # Sample values on both sides of every region boundary
 BOUNDARIES   = [0, 63, 64, 127, -128, -65, -64, -1]
 
+# Mean quantization error of uniform fractions, in LSB, and how far the
+# quantization case may lie from it
+TRUNCATION_MEAN   = -63 / 128
+ROUNDING_MEAN     = 1 / 128
+MEAN_SPREAD       = 0.01
+QUANTIZATION_ROWS = 4000
+
 
 class CaseError(Exception):
     pass
@@ -145,6 +152,8 @@ class Case:
         self.expected = []
         self.swap_rows = []
         self.coverage = Counter()
+        self.half_row = None
+        self.errors = {}
 
     @property
     def row(self):
@@ -573,8 +582,82 @@ def saturation_regions():
     return case.finish()
 
 
+def quantization():
+    """Half-step samples on port 0, then random taps and data on every port.
+
+    The equalizer keeps its reset identity throughout, so the DAC codes are
+    the precoded samples themselves.
+    """
+    case = Case("quantization", seed=808)
+    rng = case.random
+    half_step = {(high << 4) | low: 0x08080808 for high in (7, 8) for low in (7, 8)}
+    taps = {lane: CoefficientSet(feedback=random_feedback(rng)) for lane in range(LANES)}
+
+    case.idle(1)
+    case.load({0: CoefficientSet(half_step), 1: taps[1], 2: taps[2], 3: taps[3]})
+    half_row = case.swap(0, 64)
+    for lane in (1, 2, 3):
+        case.swap(lane, 64)
+
+    # levels +1 and -1 with a correction of half a step, taps still zero
+    levels = [8, 7] * 100
+    case.force(0, half_row - 1, levels)
+    case.settle()
+    case.load({0: taps[0]})
+    taps_row = case.swap(0, 64)
+    if taps_row >= half_row - 1 + len(levels):
+        raise CaseError(f"{case.name}: the half-step run ends before row {taps_row}")
+    for row in range(taps_row, half_row - 1 + len(levels)):
+        del case.plan[0][row]
+    case.idle(QUANTIZATION_ROWS)
+    case.finish()
+
+    rounded = list(samples(case.stimulus, {"rounding": True}))
+    for row in range(half_row, taps_row):
+        if (rounded[row] & 0xFFFF) - (case.expected[row] & 0xFFFF) != 0x0101:
+            raise CaseError(f"{case.name} row {row}: port 0 is {case.expected[row] & 0xFFFF:04x} "
+                            f"truncated and {rounded[row] & 0xFFFF:04x} rounded")
+    for rounding, expected in ((False, TRUNCATION_MEAN), (True, ROUNDING_MEAN)):
+        mean, count = mean_error(case.stimulus, rounding)
+        if count < QUANTIZATION_ROWS * LANES or abs(mean - expected) > MEAN_SPREAD:
+            raise CaseError(f"{case.name}: mean error {mean:+.4f} LSB over {count} symbols, "
+                            f"rounding {rounding}")
+        case.errors[rounding] = mean, count
+    case.half_row = half_row
+    return case
+
+
 CASES = [plain_data, training_modes, swap_traffic, swap_window,
-         lane_independence, message_errors, saturation_regions]
+         lane_independence, message_errors, saturation_regions, quantization]
+
+
+# =============================================================================
+# Quantization error
+# =============================================================================
+
+IDENTITY = [[64, 0, 0, 0], [64, 0, 0, 0]]
+
+
+def counted(lane, cycle):
+    """A data symbol that the feedback filter acts on, sent by an identity equalizer."""
+    return (lane.value is not None
+            and lane.emphasis[lane.bank(cycle, "emphasis")] == IDENTITY
+            and any(lane.feedback[lane.bank(cycle, "feedback")][1:]))
+
+
+def mean_error(stimulus, rounding):
+    """Mean quantization error in LSB over the counted symbols, and their number."""
+    model = thp.ThpModel(rounding=rounding)
+    total = 0
+    count = 0
+    for word in stimulus:
+        model.step(thp.field(word, 55, 40), thp.field(word, 39, 36),
+                   thp.field(word, 32, 32), thp.field(word, 31, 0))
+        for lane in model.lanes:
+            if counted(lane, model.cycle - 1):
+                total += thp.quantization_error(lane.history[0], lane.value)
+                count += 1
+    return (total / 64 / count if count else 0.0), count
 
 
 # =============================================================================
@@ -666,6 +749,15 @@ def main():
         print(f"{case.name:<22}{case.row:>6}  {counts['accepted']:>8}{counts['rejected']:>9}"
               f"{counts['bad_opcode']:>7}")
     print(f"{'total':<22}{sum(case.row for case in cases):>6}")
+
+    for case in cases:
+        if case.half_row is not None:
+            row = case.half_row
+            print(f"{case.name}: half-step samples from row {row}, port 0 codes "
+                  f"{case.expected[row] & 0xFF:02x} (-7.5) and {case.expected[row + 1] & 0xFF:02x} (+8.5)")
+        for rounding, (mean, count) in sorted(case.errors.items()):
+            print(f"{case.name}: mean error {mean:+.4f} LSB {'rounded' if rounding else 'truncated'}, "
+                  f"{count} symbols")
 
     if arguments.mutants:
         print()

@@ -99,21 +99,33 @@ def region(sample):
 # Precoder loop and equalizer arithmetic
 # =============================================================================
 
-def loop_step(level, history, feedback, correction, rounding=False):
-    """One data symbol of the precoder loop.
+def loop_value(level, history, feedback, correction, bias=0):
+    """v[n] of one data symbol as 14 bits, with bias added to P[n].
 
     history[0] is y[n-1], feedback[k] is b_k and correction is the
     signed byte already selected by region.
     """
-    prepared = level << FRACTION
+    prepared = (level << FRACTION) + bias
     for k in range(2, TAPS + 1):
         prepared += feedback[k] * history[k - 1]
-    if rounding:
-        prepared += 1 << (FRACTION - 1)
     prepared = wrap(prepared, LOOP_BITS)
 
-    loop = prepared + feedback[1] * history[0] + (correction << 2)
-    return signed(wrap(loop, LOOP_BITS) >> FRACTION, 8)
+    return wrap(prepared + feedback[1] * history[0] + (correction << 2), LOOP_BITS)
+
+
+def loop_step(level, history, feedback, correction, rounding=False):
+    """One data symbol of the precoder loop, returning y[n]."""
+    bias = 1 << (FRACTION - 1) if rounding else 0
+    return signed(loop_value(level, history, feedback, correction, bias) >> FRACTION, 8)
+
+
+def quantization_error(sample, value):
+    """y[n] minus v[n] / 64 in 1/64 of an output step, modulo 256 steps.
+
+    value is v[n] without the rounding term, so truncation gives -63 to 0
+    and rounding half up gives -31 to +32.
+    """
+    return signed((sample << FRACTION) - value, LOOP_BITS)
 
 
 def emphasis_step(coefficients, samples):
@@ -185,6 +197,7 @@ class Lane:
         self.swaps = 0
         self.rejected = 0
         self.last = None
+        self.value = None
 
     # Banks
 
@@ -266,10 +279,12 @@ class Lane:
 
     def precode(self, cycle, index, training):
         level = level_code(index)
+        self.value = None
         if training:
             return level
         feedback = self.feedback[self.bank(cycle, "feedback")]
         correction = self.correction(cycle, index)
+        self.value = loop_value(level, self.history, feedback, correction)
         return loop_step(level, self.history, feedback, correction, self.rounding)
 
     def transmit(self, cycle, symbol, training):

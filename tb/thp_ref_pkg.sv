@@ -10,6 +10,9 @@ package thp_ref_pkg;
   localparam int LEAD      = 64;
   localparam int SWAP_HOLD = 12;
 
+  // Added to P[n]: 0 truncates y[n], 32 rounds it half up
+  localparam int ROUND_BIAS = 0;
+
   // --------------------------------------------------------------------------
   // Register addresses
   // --------------------------------------------------------------------------
@@ -143,6 +146,12 @@ package thp_ref_pkg;
     logic [10:0] prbs           [LANES];
     bit          poisoned       [LANES];
 
+    // Last symbol of each lane: v[n] without ROUND_BIAS, and whether it is
+    // a data symbol that the feedback filter acts on and that the equalizer
+    // sends unchanged
+    logic [13:0] unquantized    [LANES];
+    bit          plain_output   [LANES];
+
     // Registers
     logic [15:0] symbol_count;
     logic [15:0] swaps    [LANES];
@@ -198,6 +207,8 @@ package thp_ref_pkg;
         previous_level[p] = '0;
         prbs[p]           = 11'h7FF - 11'(p);
         poisoned[p]       = 0;
+        unquantized[p]    = '0;
+        plain_output[p]   = 0;
         swaps[p]          = '0;
         rejected[p]       = '0;
       end
@@ -242,6 +253,21 @@ package thp_ref_pkg;
       for (int a = 0; a < 256; a++)
         if (!word_known[p][shadow(p)][a])
           return 0;
+      return 1;
+    endfunction
+
+    function bit feedback_active(int p, int bank);
+      for (int k = 1; k <= TAPS; k++)
+        if (pre_tap[p][bank][k] != '0)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit identity_equalizer(int p, int bank);
+      for (int h = 0; h < 2; h++)
+        for (int j = 0; j < 4; j++)
+          if (eq_tap[p][bank][h][j] != ((j == 0) ? 8'd64 : 8'd0))
+            return 0;
       return 1;
     endfunction
 
@@ -381,10 +407,11 @@ package thp_ref_pkg;
       x = 8 * (2 * int'(level) - 15);
 
       // Precoder
+      plain_output[p] = 0;
       if (training) begin
         y = 8'(x);
       end else begin
-        sum = x * 64;
+        sum = x * 64 + ROUND_BIAS;
         for (int k = 1; k <= TAPS; k++)
           sum += int'($signed(pre_tap[p][bank][k])) * int'($signed(history[p][k]));
         if (loaded[p][bank]) begin
@@ -397,6 +424,8 @@ package thp_ref_pkg;
           sum += correction * 4;
         end
         y = sum[13:6];
+        unquantized[p]  = 14'(sum - ROUND_BIAS);
+        plain_output[p] = feedback_active(p, bank) && identity_equalizer(p, bank);
       end
 
       for (int k = TAPS; k >= 2; k--)

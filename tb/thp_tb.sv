@@ -13,6 +13,13 @@ module thp_tb;
   localparam int EXP_SIZE   = 8192;
   localparam int CASE_ROWS  = 131072;
 
+  // Mean quantization error of uniform fractions in LSB, -63/128 when
+  // truncating and +1/128 when rounding half up, judged on one case
+  localparam string ERROR_CASE        = "quantization";
+  localparam real   ERROR_MEAN        = (ROUND_BIAS != 0) ? 1.0 / 128.0 : -63.0 / 128.0;
+  localparam real   ERROR_TOLERANCE   = 0.02;
+  localparam int    ERROR_MIN_SAMPLES = 32000;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -210,6 +217,12 @@ module thp_tb;
   bit          lat_done;
   bit          latency_printed;
 
+  // Quantization error at the pins
+  logic [3:0][13:0] exp_unquantized [EXP_SIZE];
+  logic [3:0]       exp_plain       [EXP_SIZE];
+  longint           error_sum;
+  longint           error_samples;
+
   // ==========================================================================
   // cfg side state
   // ==========================================================================
@@ -402,11 +415,43 @@ module thp_tb;
                        p, edge_now - LATENCY - dsp_e3, edge_now, want, seen));
       else
         matched++;
+      if (exp_plain[slot][p])
+        for (int h = 0; h < 2; h++)
+          add_error(seen[8*h +: 8], exp_unquantized[slot][p]);
     end
     if (throughput_enable && exp_known[slot] == 4'hF) begin
       throughput_matches += matched;
       throughput_cycles++;
     end
+  endfunction
+
+  // The error of a DAC sample, in 1/64 LSB, is 64 times its code minus the
+  // reference's v[n] without the rounding term, taken as a signed 14-bit
+  // number, so modulo 256 steps. Truncation gives -63 to 0 and rounding
+  // half up -31 to +32.
+  function automatic void add_error(logic [7:0] code, logic [13:0] unquantized);
+    logic [13:0] error;
+    if ($isunknown(code))
+      return;
+    error = {code, 6'b0} - unquantized;
+    error_sum += longint'($signed(error));
+    error_samples++;
+  endfunction
+
+  function automatic void judge_error(string name);
+    real mean;
+    if (error_samples < ERROR_MIN_SAMPLES) begin
+      fail_loud($sformatf("case %s: %0d samples for the mean error, at least %0d expected",
+                          name, error_samples, ERROR_MIN_SAMPLES));
+      return;
+    end
+    mean = real'(error_sum) / 64.0 / real'(error_samples);
+    $display("case %s: mean error %0.4f LSB over %0d samples, expected %0.4f within %0.2f",
+             name, mean, error_samples, ERROR_MEAN, ERROR_TOLERANCE);
+    $display("FIGURE mean_error_lsb %0.4f", mean);
+    if (mean > ERROR_MEAN + ERROR_TOLERANCE || mean < ERROR_MEAN - ERROR_TOLERANCE)
+      fail_loud($sformatf("case %s: mean error %0.4f LSB, expected %0.4f within %0.2f",
+                          name, mean, ERROR_MEAN, ERROR_TOLERANCE));
   endfunction
 
   // Finds the lag at which each port's samples follow its symbols
@@ -814,6 +859,7 @@ module thp_tb;
       exp_sample[slot] = samples;
       exp_known[slot]  = known;
       exp_edge[slot]   = next_edge + LATENCY;
+      exp_plain[slot]  = '0;
       if (k < 256) begin
         lat_exp[k]   = samples;
         lat_known[k] = known;
@@ -831,6 +877,10 @@ module thp_tb;
         slot = int'((next_edge + LATENCY) % EXP_SIZE);
         exp_sample[slot] = case_expect[k];
         exp_known[slot]  = 4'hF;
+        for (int p = 0; p < 4; p++) begin
+          exp_plain[slot][p]       = known[p] && model.plain_output[p];
+          exp_unquantized[slot][p] = model.unquantized[p];
+        end
         if (k < 256) begin
           lat_exp[k]   = case_expect[k];
           lat_known[k] = 4'hF;
@@ -1388,12 +1438,14 @@ module thp_tb;
     int    manifest;
     string name;
     int    count;
+    bit    error_judged;
     manifest = $fopen("tests/cases/manifest.txt", "r");
     if (manifest == 0) begin
       fail("tests/cases/manifest.txt cannot be read");
       return;
     end
     count           = 0;
+    error_judged    = 0;
     poison_is_error = 0;
     while ($fscanf(manifest, "%s", name) == 1) begin
       logic [31:0] length [1];
@@ -1426,14 +1478,20 @@ module thp_tb;
       end
 
       // The case source drives its rows only once the dsp domain is live
-      case_rows   = int'(length[0]);
-      symbol_mode = SYM_CASE;
+      case_rows     = int'(length[0]);
+      symbol_mode   = SYM_CASE;
+      error_sum     = 0;
+      error_samples = 0;
       case_mismatch_reference = 0;
       both_resets_pulse(50.0);
       wait_dsp_live();
       while (dsp_edge < dsp_e3 + case_rows + LATENCY + 4)
         @(dsp_tick);
       symbol_mode = SYM_QUIET;
+      if (name == ERROR_CASE) begin
+        judge_error(name);
+        error_judged = 1;
+      end
       for (int i = 0; i < reg_lines; i += 2) begin
         int          status;
         logic [15:0] seen;
@@ -1451,6 +1509,8 @@ module thp_tb;
     $fclose(manifest);
     if (count == 0)
       fail("the manifest names no case");
+    else if (!error_judged)
+      fail({"the manifest names no case ", ERROR_CASE});
     else if (!latency_printed)
       fail("no case was long enough to measure the latency");
   endtask
@@ -2145,6 +2205,8 @@ module thp_tb;
       snap_edge[i] = -1;
     end
     samples_checked    = 0;
+    error_sum          = 0;
+    error_samples      = 0;
     throughput_matches = 0;
     throughput_cycles  = 0;
     throughput_enable  = 0;
