@@ -8,8 +8,10 @@ LAYOUT_BUILD    ?= $(LAYOUT_ROOT)/build
 FLOW_HOME       ?= /opt/orfs/flow
 LAYOUT_THREADS  ?= 6
 
-# Pictures are drawn from the DEF by OpenROAD's own image writer.
+# Pictures are drawn from the DEF by OpenROAD's own image writer, in its GUI
+# without a screen, since cell highlights and labels exist only there.
 PICTURE_EXE     ?= openroad
+PICTURE_RUN     := QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_splash -no_settings -exit -no_init
 PICTURE_DIR     ?= $(LAYOUT_ROOT)/doc/images
 PICTURE_MAX_BYTES := 200000
 
@@ -26,7 +28,7 @@ LAYOUT_SETTINGS := DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                    IO_PLACER_H IO_PLACER_V PIN_EDGES SCAN_CHAIN_CLOCKS \
                    SCAN_MAX_LENGTH CORNERS TECH_LEF SC_LEF ADDITIONAL_LEFS \
                    SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES PLATFORM_DIR \
-                   MACRO_ROWS_HALO_X
+                   MACRO_ROWS_HALO_X MIN_CLK_ROUTING_LAYER FASTROUTE_TCL GLOBAL_ROUTE_ARGS
 
 # Detailed routing starts only from global routes whose worst setup slack is
 # at least this, in ps. It takes most of the run, and slack has come out 20
@@ -132,9 +134,12 @@ $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.def
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(3)
 	$$(call layout_run,$(1),do-gds)
 
-$$($(1)_RESULTS)/settings.txt: $$(call content,$$($(1)_INPUTS))
+# The settings list follows this file too. It is replaced only when its
+# content changes, so that a new entry redoes no layout.
+$$($(1)_RESULTS)/settings.txt: $$(call content,$$($(1)_INPUTS) $(LAYOUT_FLOW_DIR)/flow.mk)
 	mkdir -p $$($(1)_RESULTS)
-	$$(call layout_run,$(1),$(addprefix print-,$(LAYOUT_SETTINGS))) > $$@
+	$$(call layout_run,$(1),$(addprefix print-,$(LAYOUT_SETTINGS))) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Routed slack, skew and latency, one corner a session.
 $$($(1)_REPORTS)/6_timing.txt: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt
@@ -152,20 +157,20 @@ $$($(1)_REPORTS)/6_timing.txt: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/set
 $(LAYOUT_BUILD)/$(1)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.def $$($(1)_RESULTS)/settings.txt \
                                       $$(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
 	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt LAYOUT_PNG=$$@ \
-	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	$(PICTURE_RUN) $(LAYOUT_ROOT)/scripts/layout_picture.tcl
 
-# The routed picture goes into the documents too, so it is held to a size.
+# The picture goes into the documents too, so it is held to a size.
 $(PICTURE_DIR)/$(1).png: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/settings.txt \
                          $$(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
 	mkdir -p $(LAYOUT_BUILD)/$(1)/pictures $(PICTURE_DIR)
-	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt LAYOUT_VIEW=tree \
-	LAYOUT_PNG=$(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png \
-	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init $(LAYOUT_ROOT)/scripts/layout_picture.tcl
-	size=$$$$(stat -c %s $(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png); \
+	LAYOUT_DEF=$$< LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt \
+	LAYOUT_PNG=$(LAYOUT_BUILD)/$(1)/pictures/$(1).png \
+	$(PICTURE_RUN) $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	size=$$$$(stat -c %s $(LAYOUT_BUILD)/$(1)/pictures/$(1).png); \
 	if [ $$$$size -gt $(PICTURE_MAX_BYTES) ]; then \
-	  echo "The routed picture of $(1) takes $$$$size bytes, over $(PICTURE_MAX_BYTES)."; exit 1; \
+	  echo "The picture of $(1) takes $$$$size bytes, over $(PICTURE_MAX_BYTES)."; exit 1; \
 	fi
-	cp $(LAYOUT_BUILD)/$(1)/pictures/$(1)_routed.png $$@
+	cp $(LAYOUT_BUILD)/$(1)/pictures/$(1).png $$@
 
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1) \
         timing-$(1) vt-$(1) picture-$(1) routed-picture-$(1) check-floorplan-$(1)
@@ -223,6 +228,33 @@ LAYOUT_PARTITION_GDS := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/re
 $(eval $(call LAYOUT_LEVEL,thp_top,$(LAYOUT_ABSTRACTS),$(LAYOUT_PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
+# Routing congestion of the top
+# ----------------------------------------------------------------------------
+
+# The map is drawn after a fresh global route with the flow's layers and
+# adjustments, and the overflow that the router reports is printed with it.
+CONGESTION_PNG := $(LAYOUT_ROOT)/runs/thp_top_congestion.png
+
+$(CONGESTION_PNG): $(thp_top_RESULTS)/5_1_grt.def $(thp_top_RESULTS)/settings.txt \
+                   $(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
+	mkdir -p $(LAYOUT_BUILD)/thp_top/pictures
+	LAYOUT_VIEW=congestion LAYOUT_DEF=$< LAYOUT_SDC=$(thp_top_RESULTS)/5_1_grt.sdc \
+	LAYOUT_SETTINGS=$(thp_top_RESULTS)/settings.txt \
+	LAYOUT_PNG=$(LAYOUT_BUILD)/thp_top/pictures/congestion.png \
+	$(PICTURE_RUN) -threads $(LAYOUT_THREADS) $(LAYOUT_ROOT)/scripts/layout_picture.tcl \
+	  > $(LAYOUT_BUILD)/thp_top/pictures/congestion.log 2>&1 \
+	  || { tail $(LAYOUT_BUILD)/thp_top/pictures/congestion.log; exit 1; }
+	grep "^Global route of" $(LAYOUT_BUILD)/thp_top/pictures/congestion.log
+	size=$$(stat -c %s $(LAYOUT_BUILD)/thp_top/pictures/congestion.png); \
+	if [ $$size -gt $(PICTURE_MAX_BYTES) ]; then \
+	  echo "The congestion map takes $$size bytes, over $(PICTURE_MAX_BYTES)."; exit 1; \
+	fi
+	cp $(LAYOUT_BUILD)/thp_top/pictures/congestion.png $@
+
+.PHONY: congestion-picture
+congestion-picture: $(CONGESTION_PNG)
+
+# ----------------------------------------------------------------------------
 # All levels
 # ----------------------------------------------------------------------------
 
@@ -237,7 +269,7 @@ check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
 .PHONY: $(addprefix layout-,$(LAYOUT_LEVELS))
 $(foreach p,$(LAYOUT_PARTITIONS),layout-$(p)): layout-%: gds-% views-% timing-% vt-% routed-picture-%
-layout-thp_top: gds-thp_top timing-thp_top vt-thp_top routed-picture-thp_top
+layout-thp_top: gds-thp_top timing-thp_top vt-thp_top routed-picture-thp_top congestion-picture
 
 layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 
