@@ -45,6 +45,8 @@ include tools/loop_proof.mk
 include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk
+include scripts/handoff.mk
+include scripts/compare_layouts.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -326,6 +328,16 @@ $(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
 	UTILIZATION="$(UTILIZATION_$*)" CHANNEL_LIMIT="$(CHANNEL_LIMIT_$*)" \
 	openroad -exit -no_init -threads $(THREADS) scripts/check_layout_targets.tcl > $(OWN)/layout/$*.log 2>&1; \
 	status=$$?; grep -h '^PASS\|^FAIL' $(OWN)/layout/$*.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Worst paths
+# -----------------------------------------------------------------------------
+
+# Tables of the last sign-off runs' worst paths. The notes on them in
+# runs/worst_paths_notes.rst are written by hand.
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py --signoff $(BUILD)/signoff --out runs/worst_paths.rst
 
 # -----------------------------------------------------------------------------
 # Latency

@@ -137,7 +137,7 @@ eco: eco-precoder $(ECO_TOP)/results/6_final.gds
 # that run's report. Both run even after a failure, and only SIGNOFF PASS
 # counts. Each stage's wall time and peak memory go to a list, as for the
 # base revision.
-ECO_STAGES      := eco signoff-thp_precoder_eco signoff-thp_top_eco
+ECO_STAGES      := eco compare-eco-top signoff-thp_precoder_eco signoff-thp_top_eco
 ECO_STAGE_TIMES := $(ECO_BUILD)/stages.txt
 ECO_RUN_thp_precoder_eco := so_precoder
 ECO_RUN_thp_top_eco      := so_top

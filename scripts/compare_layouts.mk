@@ -1,0 +1,71 @@
+# =============================================================================
+# compare_layouts.mk  Rebuilds and the ECO top compared cell by cell
+# =============================================================================
+
+COMPARE        := $(BUILD)/compare
+COMPARE_SCRIPT := scripts/compare_layouts.py
+COMPARE_ECO    := thp_precoder
+REFERENCE      ?=
+
+# -----------------------------------------------------------------------------
+# ECO top
+# -----------------------------------------------------------------------------
+
+# The ECO top keeps the base routing, so its DEF is the base one and its GDS
+# may differ only below the precoder, whose cells must be those of the ECO
+# precoder's own GDS. Nothing is built here, and a missing file fails.
+COMPARE_BASE_TOP := $(BUILD)/thp_top/results/6_final
+COMPARE_ECO_TOP  := $(BUILD)/eco/thp_top/results/6_final
+COMPARE_ECO_GDS  := $(BUILD)/eco/$(COMPARE_ECO)/results/6_final.gds
+
+.PHONY: compare-eco-top
+compare-eco-top:
+	@rm -f $(COMPARE)/eco_top.txt
+	@missing=0; \
+	for file in $(COMPARE_BASE_TOP).gds $(COMPARE_ECO_TOP).gds $(COMPARE_ECO_GDS) \
+	            $(COMPARE_BASE_TOP).def $(COMPARE_ECO_TOP).def; do \
+	    test -s $$file || { echo "compare-eco-top: $$file is missing"; missing=1; }; \
+	done; exit $$missing
+	@mkdir -p $(COMPARE)
+	@status=0; \
+	python3 $(COMPARE_SCRIPT) eco-top $(COMPARE_BASE_TOP).gds $(COMPARE_ECO_TOP).gds \
+	    --changed $(COMPARE_ECO) --changed-gds $(COMPARE_ECO_GDS) > $(COMPARE)/eco_top.txt 2>&1 || status=1; \
+	{ cmp $(COMPARE_BASE_TOP).def $(COMPARE_ECO_TOP).def && echo "TOP DEF: same bytes in base and ECO"; } \
+	    >> $(COMPARE)/eco_top.txt 2>&1 || status=1; \
+	cat $(COMPARE)/eco_top.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Rebuild
+# -----------------------------------------------------------------------------
+
+# Final files of both revisions, by path below a build folder. A partition's
+# views are those that either build holds, and at least its LEF and one
+# Liberty file for each corner.
+compare_final    = $(foreach suffix,$(2),$(1)/results/6_final.$(suffix))
+compare_abstract = $(sort $(1)/abstract/$(notdir $(1)).lef \
+                       $(foreach corner,$(VIEW_CORNERS),$(1)/abstract/$(notdir $(1))_$(corner).lib) \
+                       $(addprefix $(1)/abstract/,$(notdir $(wildcard $(BUILD)/$(1)/abstract/* \
+                                                                      $(REFERENCE)/$(1)/abstract/*))))
+
+COMPARE_FILES = $(foreach level,$(LEVELS),$(call compare_final,$(level),gds def v spef)) \
+                $(foreach level,$(PARTITIONS),$(call compare_abstract,$(level))) \
+                $(call compare_final,eco/$(COMPARE_ECO),gds def v spef) \
+                $(call compare_abstract,eco/$(COMPARE_ECO)) \
+                $(call compare_final,eco/thp_top,gds def)
+
+.PHONY: compare-rebuild
+compare-rebuild:
+	@rm -f $(COMPARE)/rebuild.txt
+	@test -n "$(REFERENCE)" || { echo "compare-rebuild: name the other build folder as REFERENCE=DIR"; exit 1; }
+	@test -d "$(REFERENCE)" || { echo "compare-rebuild: $(REFERENCE) is not a folder"; exit 1; }
+	@mkdir -p $(COMPARE)
+	@python3 $(COMPARE_SCRIPT) builds $(REFERENCE) $(BUILD) $(COMPARE_FILES) --table $(COMPARE)/rebuild.txt \
+	    --command "make compare-rebuild BUILD=$(BUILD) REFERENCE=$(REFERENCE)"
+
+# -----------------------------------------------------------------------------
+# Self-test
+# -----------------------------------------------------------------------------
+
+.PHONY: compare-selftest
+compare-selftest:
+	python3 -m unittest discover -s tests/compare_layouts -t .

@@ -1,0 +1,144 @@
+# =============================================================================
+# handoff.mk  Hand-off views of both revisions, with a manifest
+# =============================================================================
+
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_COMMIT    := $(HANDOFF).commit
+HANDOFF_LEVELS    := thp_precoder thp_equalizer thp_top
+HANDOFF_REVISIONS := base eco
+HANDOFF_MODES     := func shift
+HANDOFF_CORNERS   := slow typical fast
+HANDOFF_PORTS     := 4
+HANDOFF_SCRIPT    := scripts/handoff_manifest.py
+
+# Sign-off names its extractions after the process corners.
+HANDOFF_SPEF_slow    := SS
+HANDOFF_SPEF_typical := TT
+HANDOFF_SPEF_fast    := FF
+
+# -----------------------------------------------------------------------------
+# Sources by revision and level
+# -----------------------------------------------------------------------------
+
+# The layouts and views are named as their own rules name them, so that a
+# stale one is rebuilt by its rule. The netlist and the parasitics are those
+# that the level's sign-off run wrote, and its testbench logs give the
+# latency.
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_GDS_base_$(level) := $($(level)_RESULTS)/6_final.gds))
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_ABSTRACT_base_$(level) := $(LAYOUT_BUILD)/$(level)/abstract))
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_RUN_base_$(level) := $(BUILD)/signoff/$(level)))
+HANDOFF_BENCH_base := $(BUILD)/signoff/thp_top/bench
+
+# The ECO changes the precoder only. The top keeps its base routing, with the
+# ECO precoder's views merged into its GDS. The ECO moves no flop, so every
+# level keeps the scan chains of its base layout.
+HANDOFF_GDS_eco_thp_precoder       := $(ECO_PRECODER)/results/6_final.gds
+HANDOFF_GDS_eco_thp_equalizer      := $(HANDOFF_GDS_base_thp_equalizer)
+HANDOFF_GDS_eco_thp_top            := $(ECO_TOP)/results/6_final.gds
+HANDOFF_ABSTRACT_eco_thp_precoder  := $(ECO_PRECODER)/abstract
+HANDOFF_ABSTRACT_eco_thp_equalizer := $(HANDOFF_ABSTRACT_base_thp_equalizer)
+HANDOFF_RUN_eco_thp_precoder       := $(ECO_BUILD)/so_precoder
+HANDOFF_RUN_eco_thp_equalizer      := $(HANDOFF_RUN_base_thp_equalizer)
+HANDOFF_RUN_eco_thp_top            := $(ECO_BUILD)/so_top
+HANDOFF_BENCH_eco                  := $(ECO_BUILD)/so_top/bench
+
+# -----------------------------------------------------------------------------
+# Files of one level
+# -----------------------------------------------------------------------------
+
+# $(call handoff_pairs,REVISION,LEVEL) lists each copied file as
+# TARGET=SOURCE.
+handoff_pairs = \
+    $(HANDOFF)/$(1)/$(2)/$(2).gds=$(HANDOFF_GDS_$(1)_$(2)) \
+    $(if $(filter thp_top,$(2)),, \
+        $(HANDOFF)/$(1)/$(2)/$(2).lef=$(HANDOFF_ABSTRACT_$(1)_$(2))/$(2).lef \
+        $(foreach corner,$(HANDOFF_CORNERS), \
+            $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib=$(HANDOFF_ABSTRACT_$(1)_$(2))/$(2)_$(corner).lib)) \
+    $(HANDOFF)/$(1)/$(2)/$(2).v=$(HANDOFF_RUN_$(1)_$(2))/layout/final.v \
+    $(foreach corner,$(HANDOFF_CORNERS), \
+        $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef=$(HANDOFF_RUN_$(1)_$(2))/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc=constraints/$(2).$(mode).sdc) \
+    $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt
+
+# Extracted rather than copied
+handoff_extracts = \
+    $(HANDOFF)/$(1)/$(2)/latency.txt=$(HANDOFF_BENCH_$(1)) \
+    $(HANDOFF)/$(1)/$(2)/loop_revisions.rst=runs/runs.rst
+
+pair_target = $(word 1,$(subst =, ,$(1)))
+pair_source = $(word 2,$(subst =, ,$(1)))
+
+define HANDOFF_COPY
+$(call pair_target,$(1)): $(call pair_source,$(1)) $(HANDOFF_COMMIT)
+	@rm -f $$@
+	@test -s $$< || { echo "handoff: $$< is missing or empty"; exit 1; }
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The bench's log names hold '=', which make would read as a variable, so
+# the folder stands for them. Sign-off empties it at every run.
+define HANDOFF_LEVEL
+HANDOFF_PAIRS_$(1) += $(call handoff_pairs,$(1),$(2)) $(call handoff_extracts,$(1),$(2))
+
+$(foreach pair,$(call handoff_pairs,$(1),$(2)),$(eval $(call HANDOFF_COPY,$(pair))))
+
+$(HANDOFF)/$(1)/$(2)/latency.txt: $(HANDOFF_BENCH_$(1)) $(HANDOFF_SCRIPT) $(HANDOFF_COMMIT)
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	python3 $(HANDOFF_SCRIPT) latency $(HANDOFF_BENCH_$(1)) $(HANDOFF_PORTS) $$@
+
+$(HANDOFF)/$(1)/$(2)/loop_revisions.rst: runs/runs.rst $(HANDOFF_SCRIPT) $(HANDOFF_COMMIT)
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	python3 $(HANDOFF_SCRIPT) section runs/runs.rst "Loop revisions" $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+    $(eval $(call HANDOFF_LEVEL,$(revision),$(level)))))
+
+# -----------------------------------------------------------------------------
+# Files written by sign-off
+# -----------------------------------------------------------------------------
+
+# No rule of the project writes these. A missing one stops the hand-off with
+# a message rather than make's own.
+HANDOFF_RUN_FILES := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_BENCH_$(revision)) \
+                         $(foreach level,$(HANDOFF_LEVELS), \
+                             $(HANDOFF_RUN_$(revision)_$(level))/layout/final.v \
+                             $(foreach corner,$(HANDOFF_CORNERS), \
+                                 $(HANDOFF_RUN_$(revision)_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef))))
+
+$(HANDOFF_RUN_FILES):
+	@echo "handoff: $@ is missing. It is written by a sign-off run, which must be made first."
+	@exit 1
+
+# -----------------------------------------------------------------------------
+# Commit and manifest
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_COMMIT): FORCE
+	@python3 $(HANDOFF_SCRIPT) commit $@
+
+HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_PAIRS_$(revision)))
+HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(call pair_target,$(pair)))
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
+	@rm -f $@
+	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) $(HANDOFF_COMMIT) $@ \
+	    $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+	        --run $(revision)/$(level)=$(HANDOFF_RUN_$(revision)_$(level)))) \
+	    $(HANDOFF_PAIRS)
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) clean-handoff
+handoff: $(HANDOFF)/MANIFEST.txt
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(revision): \
+    $(foreach pair,$(HANDOFF_PAIRS_$(revision)),$(call pair_target,$(pair)))))
+
+clean-handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_COMMIT)
