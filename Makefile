@@ -173,7 +173,8 @@ ci: check-bumps sources synth check-placed equivalence early check-floorplan-thp
 # at a time, and the project's own checks follow. Every step runs even after
 # one has failed, so that one run lists all misses, and only SIGNOFF PASS
 # counts. Each step's wall time and peak memory go to a list of stages.
-SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) own-checks
+SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) own-checks \
+                  clock-trees
 STAGE_TIMES    := $(BUILD)/signoff/stages.txt
 
 # $(call run_stages,STAGES,LIST) makes each stage in turn and appends its
@@ -338,6 +339,13 @@ $(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
 .PHONY: worst-paths
 worst-paths:
 	python3 scripts/worst_paths.py --signoff $(BUILD)/signoff --out runs/worst_paths.rst
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+include scripts/clock_trees.mk
+include tests/clock_trees/bad_input.mk
 
 # -----------------------------------------------------------------------------
 # Latency

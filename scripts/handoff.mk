@@ -23,7 +23,10 @@ HANDOFF_SPEF_fast    := FF
 # The layouts and views are named as their own rules name them, so that a
 # stale one is rebuilt by its rule. The netlist and the parasitics are those
 # that the level's sign-off run wrote, and its testbench logs give the
-# latency.
+# latency. The project's SDC needs the sign-off environment's port-budget
+# helper, so the constraints that sign-off resolved from it, with a
+# reference pin on every port delay, are handed over for each mode and
+# corner as well.
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_GDS_base_$(level) := $($(level)_RESULTS)/6_final.gds))
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_ABSTRACT_base_$(level) := $(LAYOUT_BUILD)/$(level)/abstract))
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_RUN_base_$(level) := $(BUILD)/signoff/$(level)))
@@ -58,6 +61,8 @@ handoff_pairs = \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef=$(HANDOFF_RUN_$(1)_$(2))/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc=constraints/$(2).$(mode).sdc) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+        $(HANDOFF)/$(1)/$(2)/$(2).$(mode)_$(corner).sdc=$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)) \
     $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt
 
 # Extracted rather than copied
@@ -107,7 +112,9 @@ HANDOFF_RUN_FILES := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_BE
                          $(foreach level,$(HANDOFF_LEVELS), \
                              $(HANDOFF_RUN_$(revision)_$(level))/layout/final.v \
                              $(foreach corner,$(HANDOFF_CORNERS), \
-                                 $(HANDOFF_RUN_$(revision)_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef))))
+                                 $(HANDOFF_RUN_$(revision)_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef \
+                                 $(foreach mode,$(HANDOFF_MODES), \
+                                     $(HANDOFF_RUN_$(revision)_$(level))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)))))
 
 $(HANDOFF_RUN_FILES):
 	@echo "handoff: $@ is missing. It is written by a sign-off run, which must be made first."
