@@ -45,6 +45,6 @@ $(LOOP_PROOF_DIR)/in/net.v: $(call content,$(LOOP_RTL_FILES) $(LOOP_ROOT)/tools/
 # The checker refuses paths through links, so it runs in the resolved folder
 $(LOOP_PROOF_DIR)/%.pass: $(call content,$(LOOP_ROOT)/tools/loop_%.yaml) $(LOOP_PROOF_DIR)/in/%.v $(LOOP_PROOF_DIR)/in/net.v
 	rm -f $@
-	sed -e "s|@LIBERTY@|$(LOOP_LIBERTY)|" -e "s|@THREADS@|$(LOOP_PROOF_THREADS)|" $< > $(LOOP_PROOF_DIR)/$*.yaml
+	sed -e "s|@LIBERTY@|$(LOOP_LIBERTY)|" -e "s|@THREADS@|$(LOOP_PROOF_THREADS)|" $(LOOP_ROOT)/tools/loop_$*.yaml > $(LOOP_PROOF_DIR)/$*.yaml
 	cd "$$(realpath $(LOOP_PROOF_DIR))" && eqcheck --config $*.yaml
 	touch $@
