@@ -14,6 +14,8 @@ pin and area counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Rows R1 to R11
 come from the first review of the plan, rows R12 to R16 from a second one.
+Section 3 lists what the sign-off evidence leaves open, with the run that
+shows each item.
 The last column names the test or run that shows the fix holding. A test
 named there is a run of the top-level testbench (``+test=NAME``) unless it
 says otherwise.
@@ -150,3 +152,58 @@ The following table lists each finding with its failing case and fix.
      - The read-data register is not reset and is loaded only when an
        access is taken (specification 7.2).
      - ``dsp_reset``
+
+3. Limits of the evidence
+=========================
+
+The following items could be taken for faults by a reader of the sign-off
+reports. None of them fails a check, and each is stated with the run that
+shows it and the reason why it is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - No.
+     - Item
+     - Why it stands
+     - Shown by
+   * - L1
+     - The SRAM (fakeram7_256x32) has a typical-only timing view. Sign-off
+       derates it by 10% at the slow corner and uses it at the fast corner
+       too, and takes 3 mW for each SRAM in the IR drop.
+     - It is the only view that the kit gives. In func mode the paths
+       into the SRAM keep at least 665 ps of setup slack at SS, and their
+       hold slack at FF is at least 14.8 ps against the view's 50 ps hold
+       requirement, so a 10% error in that requirement takes 5 ps. The
+       timing and IR figures that depend on the view are stated as
+       estimates.
+     - run 7, precoder sign-off: timing, ir
+   * - L2
+     - The top's DRC runs the deck on 71 of the die's 351 windows of
+       10 um, drawn afresh at every run.
+     - The sign-off command samples any die of more than 36 windows. The
+       router reports no violation over the whole die, the two partitions
+       are checked on 36 of 40 and on all 36 windows, and each whole top
+       run draws other windows.
+     - runs 5 and 7, top sign-off: drc
+   * - L3
+     - Three mutants of the RTL survive the testbench.
+     - SURVIVORS
+     - run 7, top sign-off: mutants
+   * - L4
+     - A partition's timing view carries its clock insertion without the
+       5% derate of its own sign-off, so the top sees each partition's
+       register window about 5% narrower than it is.
+     - The top's paths into and out of the partitions are timed flat as
+       well, with every level's netlist, parasitics and derates, and pass
+       at the slow and fast corners in both modes.
+     - run 7, clock tree table; own check, flat timing
+   * - L5
+     - One marker of the kit's stock-broken rule classes (M8.S.8) lies in
+       the top's south rows, among the markers that sign-off counts as
+       stock and does not judge.
+     - Stock blocks break the same rule, and the sign-off command lists the
+       class as not judged on this kit.
+     - run 5, top sign-off: drc_stock_markers
+

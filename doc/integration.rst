@@ -74,16 +74,107 @@ chain lengths and orders are written by the layout flow with each build.
 ========
 
 The block's supply is a mesh on M8 and M9 over the whole die, which the chip
-grid joins from above through bumps. The drop figures assume 16 um pads with
-each rail's bumps 40 um apart and the two rails offset by 20 um. The static IR drop inside the block is at most 2.0%
-at the top level and 1.0% within each partition, so the chip grid may spend
-the rest of the 3% rail budget. Each of the eight SRAMs is taken at 3 mW.
+grid joins from above through flip-chip bumps. The bump array is described
+once, in the layout flow's bump file of the top: 16 um pads, each rail's
+bumps 40 um apart in rows and columns, the VSS array offset from the VDD
+array by 20 um in both directions, and the first VDD bump centred at
+(31.08, 17.0) um. That gives 18 VDD and 21 VSS bumps on the die. Each pad
+stands on one M9 strap of its own net, and the sign-off's supply points are
+written from the same file. The static IR drop inside the block is at most
+2.0% at the top level and 1.0% within each partition, so the chip grid may
+spend the rest of the 3% rail budget. Each of the eight SRAMs is taken at
+3 mW.
 
 7. Views
 ========
 
-The hand-off holds the GDS, LEF, Liberty at the slow, typical and fast
-corners, the final netlist, the parasitics (SPEF) and the SDC of each mode,
-for the top and for each partition. The SRAM views are the kit's, whose
-timing is typical only and is derated by 10% at sign-off, so any figure
-that depends on it is an estimate.
+7.1 Contents
+------------
+
+Each revision is handed over as one folder per level, ``base`` with
+truncation and ``eco`` with rounding half up (``make handoff``, in
+``build/handoff``). ``MANIFEST.txt`` gives the size, SHA-256 and commit of
+every file. The ECO changes the precoder only, so the equalizer's files are
+the same in both revisions, and the top keeps its base netlist and routing
+with the ECO precoder merged into its GDS.
+
+The following table lists the files of one level.
+
+==================================  ==========  ==============================================
+File                                Levels      Contents
+==================================  ==========  ==============================================
+``LEVEL.gds``                       all         layout with fill, partitions merged at the top
+``LEVEL.lef``                       partitions  abstract for placement and routing
+``LEVEL_CORNER.lib``                partitions  timing model at slow, typical and fast
+``LEVEL.v``                         all         final netlist as signed off
+``LEVEL_CORNER.spef``               all         parasitics of the sign-off extraction
+``LEVEL.MODE.sdc``                  all         the project's constraints of func and shift
+``LEVEL.MODE_CORNER.sdc``           all         the same, as resolved by sign-off
+``scan_chains.txt``                 all         the level's own chains, scan_in first
+``latency.txt``                     all         measured latency of each port
+``loop_revisions.rst``              all         record of the precoder loop revisions
+==================================  ==========  ==============================================
+
+The project's SDC takes each port budget from the mean clock arrival at the
+block's port registers through a helper of the sign-off environment. A chip
+STA without that helper should read the resolved files, in which every port
+delay has a ``-reference_pin`` at one of those registers. The SPEF of the
+three corners come from one set of RC rules.
+
+7.2 Clock insertion delay
+-------------------------
+
+Each partition's timing model carries its own clock tree as minimum and
+maximum clock-tree-path arcs on ``dsp_clk``, and its clock-to-output, setup
+and hold arcs already include that insertion. A chip STA that reads the
+model therefore needs no latency of its own for a partition. The tree arcs
+hold the earliest and latest register arrival without the 5% derate that
+the partition's own sign-off applies, so the top sees each partition's
+register window about 5% narrower than it is. Flat timing across the
+hierarchy (``make own-checks``) is the reference for the paths between the
+top and the partitions.
+
+The top has no timing model. The chip tree should deliver each clock to the
+block's pin so that the block's port registers, whose insertion the clock
+tree table in the runs record gives for each corner, meet the chip's own
+registers. The partitions' registers land within 16 ps of the top's own
+registers at every corner, measured on the final layouts.
+
+7.3 Pins and layers
+-------------------
+
+Both partition abstracts block M1 to M5 over the whole outline, so the top
+routes over them on M6 and above. Signal pins are 24 x 84 nm, on M4 at the
+west and east edges and on M5 at the south and north edges. The top's pins
+follow the same rule, on the edges that the plan gives in section 6.
+
+7.4 Supplies
+------------
+
+Each partition has VDD and VSS pins as full-height M5 straps 0.12 um wide at
+a 5.4 um pitch, which the top's grid joins from above. The top's supply pins
+are its M9 straps, 1.6 um wide, every 8.0 um for each net, with the two nets
+4.0 um apart. The bumps of section 6 stand on them.
+
+7.5 Scan chain map
+------------------
+
+Each ``scan_chains.txt`` lists a level's chains in order from ``scan_in`` to
+``scan_out``, with the instance names of its own netlist. Chain ``n`` of
+precoder ``p`` is chain ``3 + 3p + n`` of the top, and chain ``n`` of the
+equalizer is chain ``15 + n``. The ECO adds no flop and keeps every chain.
+
+7.6 Resets and port budgets
+---------------------------
+
+The reset rules are those of the interface specification, section 3.2, and
+the port budgets those of the plan, section 5.3. Inside the block the
+partitions take the top's synchronized ``dsp_rst_n``. Every budget counts
+from the mean clock arrival at the block's port registers, with a
+BUFx4_ASAP7_75t_L driver and a 5 fF load on every port.
+
+7.7 Estimates
+-------------
+
+The SRAM views are the kit's, whose timing is typical only and is derated
+by 10% at sign-off, so any figure that depends on it is an estimate.
