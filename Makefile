@@ -336,9 +336,19 @@ $(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
 
 # Tables of the last sign-off runs' worst paths. The notes on them in
 # runs/worst_paths_notes.rst are written by hand.
-.PHONY: worst-paths
+.PHONY: worst-paths worst-paths-eco
 worst-paths:
 	python3 scripts/worst_paths.py --signoff $(BUILD)/signoff --out runs/worst_paths.rst
+
+# The rounding revision's runs, with the equalizer's base run, laid out as
+# one sign-off folder
+worst-paths-eco:
+	rm -rf $(ECO_BUILD)/signoff
+	mkdir -p $(ECO_BUILD)/signoff
+	ln -s ../so_precoder $(ECO_BUILD)/signoff/thp_precoder
+	ln -s ../../signoff/thp_equalizer $(ECO_BUILD)/signoff/thp_equalizer
+	ln -s ../so_top $(ECO_BUILD)/signoff/thp_top
+	python3 scripts/worst_paths.py --signoff $(ECO_BUILD)/signoff --out runs/worst_paths_eco.rst
 
 # -----------------------------------------------------------------------------
 # Clock trees

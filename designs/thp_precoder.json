@@ -52,7 +52,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_precoder0",
     "plusargs": [
-      "+test=workload"
+      "+test=cases",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=swaps",
+      "+test=training",
+      "+test=dsp_reset +cfg_ns=9.93",
+      "+test=cfg_reset",
+      "+test=min_resets +verilator+rand+reset+2 +verilator+seed+7 +cfg_ns=10.07",
+      "+test=ring"
     ]
   },
   "spec": "doc/interface.rst",
