@@ -310,6 +310,7 @@ flat-timing-$(1)-$(2):
 endef
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call OWN_FLAT_RUN,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call ECO_FLAT_RUN,$(mode),$(corner)))))
 
 # -----------------------------------------------------------------------------
 # Utilization and channels

@@ -124,6 +124,35 @@ $(ECO_TOP)/results/6_final.gds: $(ECO_TOP)/results/6_final.def $(ECO_PRECODER)/r
 	test -s $@
 
 # -----------------------------------------------------------------------------
+# Flat timing of the rounding revision
+# -----------------------------------------------------------------------------
+
+# The ECO precoder's netlist and parasitics from its own sign-off run take
+# the place of the base precoder's in each precoder instance. The top and
+# the equalizer are the base ones.
+ECO_FLAT := $(ECO_BUILD)/flat
+
+eco_flat_spef = $(if $(filter thp_precoder,$(1)),$(ECO_BUILD)/so_precoder/parasitics/$(OWN_CORNER_$(2)).spef,$(call own_spef,$(1),$(2)))
+
+define ECO_FLAT_RUN
+flat-timing-eco-$(1)-$(2):
+	@mkdir -p $(ECO_FLAT)
+	FLAT_TOP=thp_top FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(ECO_FLAT) \
+	FLAT_LIBS="$$(call own_libs,$(OWN_CORNER_$(2))) $(OWN_SRAM_LIB)" \
+	FLAT_NETLISTS="$(ECO_BUILD)/so_precoder/layout/final.v $$(foreach level,thp_equalizer thp_top,$$(call own_layout,$$(level),v))" \
+	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(2)) $$(foreach entry,$(TOP_PARTITIONS), \
+	    $$(call partition_instance,$$(entry))=$$(call eco_flat_spef,$$(call partition_level,$$(entry)),$(2))))" \
+	FLAT_SDC=constraints/thp_top.$(1).sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level).$(1).sdc)" \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_FLAT)/$(1)_$(2).log 2>&1; \
+	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_FLAT)/$(1)_$(2).log; exit $$$$status
+endef
+
+# The runs are defined by the Makefile, after the own checks' libraries and
+# corners.
+.PHONY: flat-timing-eco
+flat-timing-eco: $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-eco-$(mode)-$(corner)))
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
@@ -137,7 +166,7 @@ eco: eco-precoder $(ECO_TOP)/results/6_final.gds
 # that run's report. Both run even after a failure, and only SIGNOFF PASS
 # counts. Each stage's wall time and peak memory go to a list, as for the
 # base revision.
-ECO_STAGES      := eco compare-eco-top signoff-thp_precoder_eco signoff-thp_top_eco
+ECO_STAGES      := eco compare-eco-top signoff-thp_precoder_eco signoff-thp_top_eco flat-timing-eco
 ECO_STAGE_TIMES := $(ECO_BUILD)/stages.txt
 ECO_RUN_thp_precoder_eco := so_precoder
 ECO_RUN_thp_top_eco      := so_top
