@@ -159,10 +159,15 @@ check-bumps:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# Unit tests of the model and of the layout comparison
+.PHONY: unit-tests
+unit-tests:
+	python3 -m unittest discover -s tests
+
 .PHONY: ci
-ci: check-bumps sources synth check-placed equivalence early check-floorplan-thp_precoder
+ci: check-bumps unit-tests sources synth check-placed equivalence early check-floorplan-thp_precoder
 	@cat $(BUILD)/synth/cell_counts.txt
-	@echo "ci: bump array, sources, synthesis, placed precoder, equivalence, early sign-off and floorplan checks passed"
+	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, early sign-off and floorplan checks passed"
 
 # -----------------------------------------------------------------------------
 # Sign-off

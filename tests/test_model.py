@@ -88,6 +88,22 @@ class Arithmetic(unittest.TestCase):
         feedback[26] = -1
         self.assertEqual(thp.loop_step(-120, history, feedback, 0), -118)
 
+    def test_half_step_sample(self):
+        # A correction of 8 is half an output step, so v ends in 32/64
+        history = [0] * thp.TAPS
+        feedback = [0] * (thp.TAPS + 1)
+        self.assertEqual(thp.loop_step(8, history, feedback, 8), 8)
+        self.assertEqual(thp.loop_step(8, history, feedback, 8, rounding=True), 9)
+        self.assertEqual(thp.loop_step(-8, history, feedback, 8), -8)
+        self.assertEqual(thp.loop_step(-8, history, feedback, 8, rounding=True), -7)
+
+    def test_quantization_error_range(self):
+        history = [0] * thp.TAPS
+        feedback = [0] * (thp.TAPS + 1)
+        value = thp.loop_value(8, history, feedback, 8)
+        self.assertEqual(thp.quantization_error(8, value), -32)
+        self.assertEqual(thp.quantization_error(9, value), 32)
+
     def test_saturated_equalizer(self):
         self.assertEqual(thp.emphasis_step([127] * 4, [127] * 4), (127, 1008))
         self.assertEqual(thp.emphasis_step([127] * 4, [-128] * 4), (-128, -1016))
