@@ -20,6 +20,10 @@ THREADS    := 4
 STAMPS  := $(BUILD)/stamps
 content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(patsubst $(CURDIR)/%,%,$(abspath $(1)))))
 
+# Stamps made only through pattern rules would count as intermediate files
+# and be deleted at the end of a run.
+.PRECIOUS: $(STAMPS)/%.sha256
+
 $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cut -d ' ' -f 1 > $@.new
