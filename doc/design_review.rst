@@ -178,19 +178,33 @@ shows it and the reason why it is accepted.
        requirement, so a 10% error in that requirement takes 5 ps. The
        timing and IR figures that depend on the view are stated as
        estimates.
-     - run 7, precoder sign-off: timing, ir
+     - run 8, precoder sign-off: timing, ir
    * - L2
      - The top's DRC runs the deck on 71 of the die's 351 windows of
        10 um, drawn afresh at every run.
-     - The sign-off command samples any die of more than 36 windows. The
-       router reports no violation over the whole die, the two partitions
-       are checked on 36 of 40 and on all 36 windows, and each whole top
-       run draws other windows.
-     - runs 5 and 7, top sign-off: drc
+     - The sign-off command samples any die of more than 36 windows, and
+       its default draw is the same at every run. Two more draws (seeds 2
+       and 3) passed as well, so 141 of the 351 windows have been checked
+       without a marker. The router reports no violation over the whole
+       die, and the partitions are checked on 36 of 40 and on all 36 of
+       their windows.
+     - run 8, top sign-off: drc; run 7's top with ``--only drc --seed 2``
+       and ``--seed 3``
    * - L3
-     - Three mutants of the RTL survive the testbench.
-     - SURVIVORS
-     - run 7, top sign-off: mutants
+     - Three mutants of the top's draw survive the testbench: the clock
+       pin of one coefficient clock gate inverted, bit 1 of the reset value
+       of the precoder's filter history inverted, and the equalizer's
+       sample history left out of reset.
+     - No pin can show them. The inverted gate clocks shadow coefficient
+       registers half a cycle early or late, and they are read only after
+       a swap that lies at least 64 symbols after the write. Each history
+       is shifted out within 26 symbols (precoder) or 4 symbols
+       (equalizer) of reset, while every coefficient that meets it is
+       still at its reset value (0 for the feedback taps, 0 beside the
+       main tap of the equalizer), and a new set can take effect only
+       through a swap at least 64 symbols later. The partitions' own draws
+       catch all of their mutants.
+     - run 8, top sign-off: mutants
    * - L4
      - A partition's timing view carries its clock insertion without the
        5% derate of its own sign-off, so the top sees each partition's
@@ -198,12 +212,12 @@ shows it and the reason why it is accepted.
      - The top's paths into and out of the partitions are timed flat as
        well, with every level's netlist, parasitics and derates, and pass
        at the slow and fast corners in both modes.
-     - run 7, clock tree table; own check, flat timing
+     - run 8, clock tree table; own check, flat timing
    * - L5
      - One marker of the kit's stock-broken rule classes (M8.S.8) lies in
        the top's south rows, among the markers that sign-off counts as
        stock and does not judge.
      - Stock blocks break the same rule, and the sign-off command lists the
        class as not judged on this kit.
-     - run 5, top sign-off: drc_stock_markers
+     - runs 5 and 8, top sign-off: drc_stock_markers
 

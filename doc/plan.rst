@@ -207,8 +207,10 @@ signals. Via arrays use explicit cut pitches (0.078 um on V6, 0.114 um on
 V8), because the default arrays break the cut spacing rules.
 
 The bumps are taken as 16 um pads in a staggered array, each rail's bumps
-40 um apart, the two rails offset by 20 um both ways. Sign-off feeds each
-bump at eight points on the M9 strap under its pad.
+40 um apart, the two rails offset by 20 um both ways. The array is described
+once, in the layout flow's bump file of the top, from which the grid script
+places the M9 straps and the sign-off's supply points are written. Sign-off
+feeds each bump at eight points on the M9 strap under its pad.
 
 7. Sizes and outlines
 =====================
@@ -248,3 +250,15 @@ thp_top        262.44 x 128.52  inset 1.08       height: south rows 5.4, two
 The die keeps the requirement's outline of about 2:1 (2.04:1), so the west
 strip is wider than the top's own cells need. Channels between partitions
 are 10.8 um, under the 12 um limit.
+
+The following table gives the outlines as built, against the die area goals
+of the specification, from the sign-off from a clean checkout (runs record,
+run 8, commit 2e5fec5). Utilization is after routing.
+
+=============  ================  ===========  ===========
+Level          Die area (um2)    Goal (um2)   Utilization
+=============  ================  ===========  ===========
+thp_precoder   3,702.2           3,703        53.4%
+thp_equalizer  2,438.9           2,439        59.3%
+thp_top        33,728.8          33,729       54.8%
+=============  ================  ===========  ===========

@@ -175,6 +175,90 @@ decided something are in the files named in the last column.
      - 7,176
      - 1,118 cells
      - rounding_eco.rst
+   * - 7
+     - dc20a69
+     - every level, both revisions
+     - sign-off from a clean checkout
+     - as run 8
+     - 0
+     - as run 8
+     - 0
+     - 0
+     - as run 8
+     - --
+     - closure_record.rst
+   * - 8
+     - 2e5fec5
+     - thp_precoder
+     - sign-off from a clean checkout
+     - +43.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,176
+     - 1,118 cells
+     - closure_record.rst
+   * - 8
+     - 2e5fec5
+     - thp_equalizer
+     - sign-off from a clean checkout
+     - +30.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,078
+     - 1,257 cells
+     - closure_record.rst
+   * - 8
+     - 2e5fec5
+     - thp_top
+     - sign-off from a clean checkout
+     - +95.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,664
+     - 656 cells
+     - closure_record.rst
+   * - 8
+     - 2e5fec5
+     - thp_precoder, rounding ECO
+     - sign-off from a clean checkout
+     - +43.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,176
+     - 1,118 cells
+     - rounding_eco.rst
+   * - 8
+     - 2e5fec5
+     - thp_top, rounding ECO
+     - sign-off from a clean checkout
+     - +95.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 4,664
+     - 656 cells
+     - rounding_eco.rst
+   * - 9
+     - the release commit
+     - every level, both revisions
+     - release sign-off from a clean checkout
+     - as run 8
+     - 0
+     - as run 8
+     - 0
+     - 0
+     - as run 8
+     - --
+     - closure_record.rst
 
 2. Loop revisions
 =================
@@ -200,3 +284,11 @@ the loop register, at the slow corner, in the run named.
        partition's worst path ends in the tap filter; +90.8 ps at placement
        with 26 taps (run 3); +101.9 ps with the sign-off parasitics of run 4
        (``u_loop.y_loop_q[7]`` to itself)
+   * - 1, rounding revision
+     - 2e5fec5
+     - the same loop files (the patch changes only the prepared term's
+       bias register in the tap filter)
+     - equal to the RTL and to the plain form again, on the ECO's patched
+       copy (``make eco-loop-proof``, both equivalent, run 8)
+     - +101.9 ps with the sign-off parasitics of the ECO precoder, run 8
+

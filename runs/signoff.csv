@@ -1,5 +1,6 @@
 name,figure,value
 thp_equalizer,bench_latency_cycles,10
+thp_equalizer,bench_mean_error_lsb,-0.4958
 thp_equalizer,bench_symbols_per_cycle,4
 thp_equalizer,cell_area_um2,1257.07
 thp_equalizer,core_area_um2,2157.84
@@ -14,6 +15,7 @@ thp_equalizer,synth_cells,7190
 thp_equalizer,timed_endpoints,5604
 thp_equalizer,wire_length_um,75583.7
 thp_precoder,bench_latency_cycles,10
+thp_precoder,bench_mean_error_lsb,-0.4958
 thp_precoder,bench_symbols_per_cycle,4
 thp_precoder,cell_area_um2,1118.27
 thp_precoder,core_area_um2,3438.55
@@ -27,7 +29,23 @@ thp_precoder,setup_slack_ns,0.043544
 thp_precoder,synth_cells,6310
 thp_precoder,timed_endpoints,4770
 thp_precoder,wire_length_um,46264.7
+thp_precoder_eco,bench_latency_cycles,10
+thp_precoder_eco,bench_mean_error_lsb,0.0077
+thp_precoder_eco,bench_symbols_per_cycle,4
+thp_precoder_eco,cell_area_um2,1118.27
+thp_precoder_eco,core_area_um2,3438.55
+thp_precoder_eco,die_area_um2,3702.15
+thp_precoder_eco,excepted_endpoints,0
+thp_precoder_eco,exceptions,2
+thp_precoder_eco,hold_slack_ns,0.006792
+thp_precoder_eco,period_ns,1
+thp_precoder_eco,power_mw,15.731
+thp_precoder_eco,setup_slack_ns,0.043544
+thp_precoder_eco,synth_cells,6310
+thp_precoder_eco,timed_endpoints,4772
+thp_precoder_eco,wire_length_um,46267.8
 thp_top,bench_latency_cycles,10
+thp_top,bench_mean_error_lsb,-0.4958
 thp_top,bench_symbols_per_cycle,4
 thp_top,cell_area_um2,656.129
 thp_top,core_area_um2,32889
@@ -43,3 +61,20 @@ thp_top,setup_slack_ns,0.095559
 thp_top,synth_cells,3091
 thp_top,timed_endpoints,4130
 thp_top,wire_length_um,44990.8
+thp_top_eco,bench_latency_cycles,10
+thp_top_eco,bench_mean_error_lsb,0.0077
+thp_top_eco,bench_symbols_per_cycle,4
+thp_top_eco,cell_area_um2,656.129
+thp_top_eco,core_area_um2,32889
+thp_top_eco,die_area_um2,33728.8
+thp_top_eco,excepted_endpoints,188
+thp_top_eco,exceptions,14
+thp_top_eco,hold_slack_ns,0.010286
+thp_top_eco,latency_spread_cycles,0
+thp_top_eco,max_delays_ns,6
+thp_top_eco,period_ns,1
+thp_top_eco,power_mw,70.4649
+thp_top_eco,setup_slack_ns,0.095559
+thp_top_eco,synth_cells,3091
+thp_top_eco,timed_endpoints,4130
+thp_top_eco,wire_length_um,44990.8

@@ -11,52 +11,57 @@ symbol. A register ring node on a 100 MHz clock gives access to status.
 
 The design has three levels: four copies of the precoder partition
 (`thp_precoder`), one equalizer partition (`thp_equalizer`) and the top
-(`thp_top`), with eight SRAMs in all.
+(`thp_top`), with eight SRAMs in all. It comes in two revisions: the base
+revision truncates the precoder's output to the DAC step, and the rounding
+revision (an ECO on the routed precoder) rounds it half up.
 
-![Routed top level](doc/images/thp_top.png)
+![Top level, placed cells coloured by unit](doc/images/thp_top.png)
 
 ## Status
 
-Every level is synthesized, placed, routed and streamed to GDS from the
-committed scripts, and every level gives **SIGNOFF PASS** in the sign-off
-command's whole run: `thp_precoder` (27 checks), `thp_equalizer` (26) and
-`thp_top` (29, with both partitions as hardened blocks). The project's own
-checks pass as well (`make own-checks`). `signoff/pending` is empty.
+Both revisions give **SIGNOFF PASS** at every level in whole sign-off runs
+from a clean checkout (run 8, commit 2e5fec5, `make signoff` and
+`make signoff-eco` with `--record`): `thp_precoder`, `thp_equalizer` and
+`thp_top` for the base revision, and `thp_precoder_eco` and `thp_top_eco`
+for the rounding revision, whose equalizer is the base one (the
+`thp_equalizer` run of the same `make signoff` stands for it). The
+project's own checks pass, `make handoff` builds the views of both
+revisions, and `signoff/pending` is empty. This commit adds run 8's record
+(`runs/signoff.csv`) and tables; the release run with `--release` on it
+(run 9) is next.
 
-RTL freeze is declared at this commit. The die outline at freeze is
-262.44 x 128.52 um (33,728.8 um2), with the precoder at 74.52 x 49.68 um
-and the equalizer at 22.14 x 110.16 um. Later RTL changes need a reason from
-a report, a review finding or a failing test.
-
-The rounding ECO on the precoder master (`eco/`, `make eco`) is a scripted
-stage on the signed-off routed precoder: one tie cell is replaced by an
-inverter in the same site (1 cell added, 1 removed, 0 moved, 3 nets
-rerouted). Its sign-off run passes 29 checks with the frozen pins, outline,
-clock tree and placement unchanged, but has no record row yet, and the
-top's ECO run has not been made, so the ECO revision is not signed off.
+RTL is frozen. The die outline is 262.44 x 128.52 um (33,728.8 um2), with
+the precoder at 74.52 x 49.68 um and the equalizer at 22.14 x 110.16 um,
+within the die area goals of each level.
 
 ## Targets and results
 
-The figures come from the sign-off runs of run 4 and run 5 (`runs/runs.rst`),
-on the layouts of commit f52327e for the partitions and of commit a7e0327
-for the top.
+The following table gives each target against the measured figure of both
+revisions, from run 8 (commit 2e5fec5) unless the last column says
+otherwise.
+Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at
+every corner with 8 ps.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| dsp_clk setup, SS 0.63 V 100 C, 5% OCV, 30 ps | slack >= 0 | precoder +43.5 ps, equalizer +30.9 ps, top +95.6 ps | sign-off, slack |
-| Hold at every corner, 8 ps uncertainty | slack >= 0 | precoder +6.8 ps, equalizer +9.8 ps, top +10.3 ps | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | func slow setup +30.9 ps; hold +7.3 ps (func fast) and +7.0 ps (shift fast) | own check, flat timing |
-| Precoder loop | one cycle | +101.9 ps at SS | sign-off parasitics, loop revision 1 |
-| Throughput | 4.0 symbols per cycle | 4.0 | bench, workload run |
-| Latency, west to east pins | at most 13, equal on all ports | 10 on every port and run | bench, every run |
-| SLVT share | at most 25% | precoder 5.0%, equalizer 4.6%, top 0.1% | own check on the final netlists |
-| Utilization | precoder 52%, equalizer 58% | 53.4%, 59.3% (after routing) | sign-off, placement |
-| Channels between partitions | at most 12 um | 10.8 um | own layout check |
-| Scan chains | at most 400 flops, one clock each | 3 x 373, 4 x 334, top 357, 356 and 141 | own scan shift simulation |
-| Outline | about 2:1, long axis west to east | 262.44 x 128.52 um (2.04:1) | sign-off, placement |
-| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.26%, top 1.19% | sign-off, ir (estimates: typical-only SRAM view) |
-| Power at 1.0 GHz | -- | 70.5 mW in all | sign-off, power (estimate) |
-| Placed cells | about 110,000 | 41,446 (4 x 7,176, 8,078, 4,664) | sign-off, placement |
+| Target | Limit | Base (truncation) | Rounding ECO | Source |
+|---|---|---|---|---|
+| dsp_clk setup | slack >= 0 | precoder +43.5 ps, equalizer +30.9 ps, top +95.6 ps | precoder +43.5 ps, top +95.6 ps | sign-off, slack |
+| Hold | slack >= 0 | precoder +6.8 ps, equalizer +9.8 ps, top +10.3 ps | precoder +6.8 ps, top +10.3 ps | sign-off, slack |
+| Flat timing across the hierarchy | slack >= 0 | setup +30.9 ps (func slow); hold +7.3 ps (func fast), +7.0 ps (shift fast) | the same figures | own check, flat timing (rounding revision on run 7's build, the same layouts) |
+| Precoder loop | one cycle | +101.9 ps at SS, loop revision 1 | +101.9 ps at SS, same loop RTL, proved again | sign-off parasitics, runs record 2 |
+| Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
+| Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | 10 cycles on each of ports 0 to 3, in all ten runs | bench, top's sign-off runs (hand-off `latency.txt`) |
+| Mean output error against the unrounded sample | -- | -0.4958 LSB | +0.0077 LSB | bench, case quantization |
+| ECO size | at most 150 cells added, 400 moved | -- | 1 added, 1 removed, 0 moved, 3 nets rerouted | sign-off, frozen |
+| Frozen in the ECO | floorplan, clock tree, equalizer, top | -- | pins, outline, clock tree, placement unchanged; top netlist and routing unchanged | sign-off, frozen; layout comparison |
+| SLVT share | at most 25% | precoder 5.0%, equalizer 4.6%, top 0.1% | precoder 5.0% (the added inverter is LVT) | own check on the final netlists |
+| Utilization | precoder 52%, equalizer 58% | 53.4%, 59.3% (after routing) | 53.4% | sign-off, placement |
+| Die area | precoder 3,703, equalizer 2,439, top 33,729 um2 | 3,702.2, 2,438.9, 33,728.8 um2 | same | sign-off, goals |
+| Outline | about 2:1, long axis west to east | 262.44 x 128.52 um (2.04:1) | same | sign-off, placement |
+| Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
+| Scan chains | at most 400 flops, one clock each | 3 x 373, 4 x 334, top 357, 356 and 141 | same chains, no flop added | own scan shift simulation |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.26%, top 1.19% | precoder 0.34%, top 1.19% | sign-off, ir (estimate: typical-only SRAM view) |
+| Power at 1.0 GHz | -- | 70.5 mW in all | 70.5 mW | sign-off, power (estimate) |
+| Placed cells | about 110,000 | 41,446 (4 x 7,176, 8,078, 4,664) | same | sign-off, placement |
 
 The design is about 38% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
@@ -70,31 +75,30 @@ Closed:
 - Specification, reference model and test cases, plan, review table and
   integration notes (`doc/`).
 - RTL of every unit at full size, with the loop proved equal to its plain
-  form (`make loop_proof`).
+  form in both revisions (`make loop_proof`, `make eco-loop-proof`).
 - The testbench: ten runs checked against its own reference and the model's
-  cases; 100% line and branch coverage; mutants 30 of 30 and 18 of 20 in
-  control logic. Three survivors change nothing that can be seen at the
-  pins: one clock gate clocked on the falling edge (its registers are shadow
-  coefficients, read only after a swap at least 64 cycles later) and the
-  reset values of two filter histories, which meet only zero coefficients.
-- Sign-off of every level, and the project's own checks: scan shift through
-  every chain, four-state reset simulation, flat timing in both modes at the
-  slow and fast corners, utilization, channels, SLVT share and latency.
+  cases, at every level; 100% line and branch coverage; the mutant draws
+  catch 30 of 30 in each partition and 28 of 30 at the top.
+- Sign-off of both revisions at every level, and the project's own checks:
+  scan shift through every chain, four-state reset simulation, flat timing
+  in both modes at the slow and fast corners, utilization, channels, SLVT
+  share and latency per port.
+- The closure record of run 8 (`runs/closure_record.rst`): stage times and
+  memory, worst paths of every level (`runs/worst_paths.rst`), clock trees
+  (`runs/clock_trees.rst`), the top's congestion map and the pictures by
+  unit.
+- Hand-off views of both revisions with their manifest (`make handoff`).
 
-Open:
+Open, and listed in the review table, section 3:
 
-- Sign-off of the rounding ECO: the precoder's ECO run needs its record row
-  (`--record`), and the top's ECO configuration (`signoff/thp_top_eco.toml`)
-  has not had its whole run.
-- `make signoff` from a clean checkout has not been run end to end; each of
-  its steps has been run on this tree, and a clean checkout rebuilt every
-  final DEF identical to the signed-off ones.
-- The latency check of `make own-checks` reads the per-port lines that the
-  bench prints since commit b4882dd; the top's signed-off bench
-  logs predate them, so that check passes only after the next whole run
-  (it passed on a fresh bench run, all four ports 10 cycles).
 - The SRAM timing and power rest on the kit's typical-only view, derated by
   10%, so those figures are estimates.
+- The top's DRC runs the deck on 71 of the die's 351 windows of 10 um, the
+  same draw at every run; with two more draws, 141 windows have been checked
+  without a marker.
+- Three mutants of the top's draw survive; none changes what the pins show.
+- A partition's timing view carries its clock insertion without its 5%
+  derate. Flat timing covers the paths between the levels.
 
 ## Building
 
@@ -103,12 +107,15 @@ link to a folder on a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: sources, bench and mutants, synthesis, placed precoder, equivalence, early sign-off, floorplan check |
-| `make synth` | synthesis of every level |
-| `make place` | floorplan and placement of every level |
-| `make layout` | clock tree, routing, GDS and views of every level |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each level, and the project's own checks |
+| `make ci` | the CI checks: bump array, sources, bench and mutants, synthesis, placed precoder, equivalence, early sign-off, floorplan check |
+| `make signoff` | synthesis, layout of every level, the sign-off command on each level, the own checks and the clock tree table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff-eco` | the rounding ECO on the routed precoder, its layout comparison and the sign-off of both ECO configurations |
+| `make handoff` | the hand-off views of both revisions and their manifest, in `build/handoff` |
 | `make own-checks` | the project's own checks alone |
+| `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs |
+| `make clock-trees` | the clock tree table of the final layouts |
+| `make compare-rebuild REFERENCE=DIR` | every final file of both revisions against another build |
+| `make bumps` | the top's supply points from its bump array |
 
 The test command is `bash .ci/run`, which runs `make ci`.
 
@@ -124,12 +131,13 @@ signed off.
 | `proofs/` | the plain form of the loop and its proof wrapper |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated test cases |
+| `tests/` | generated test cases, and unit tests of the model and the layout comparison |
 | `designs/` | design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree and routing scripts |
-| `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, pins, macros, power grid and bumps, scan, clock tree and routing scripts |
+| `eco/` | the rounding ECO: RTL and bench patch, and the ECO stage |
+| `signoff/` | sign-off configurations, locked limits, supply points, pending list |
+| `scripts/` | the project's own checks, pictures, tables and hand-off |
 | `tools/` | everything that names the installed design tools |
 | `doc/` | specification, plan, review table and integration notes |
-| `runs/` | runs table and run records |
+| `runs/` | runs table, run records, sign-off record and tables |
