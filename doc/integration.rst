@@ -134,11 +134,34 @@ register window about 5% narrower than it is. Flat timing across the
 hierarchy (``make own-checks``) is the reference for the paths between the
 top and the partitions.
 
+The following table gives, for each partition and corner, the insertion
+that its model assumes (earliest and latest register, at the slew that the
+top delivers to ``u_precoder0`` and ``u_equalizer``), the insertion
+measured in the partition's own sign-off parasitics, and the top's arrival
+at the partition's clock pin, in ps (run 8, func mode; shift mode gives the
+same figures).
+
+=============  ======  ===============  ===============  ==============
+Partition      Corner  Model            Measured         Top, at pin
+=============  ======  ===============  ===============  ==============
+thp_precoder   slow    100.6 / 125.9    94.4 / 130.6     85.6 to 111.2
+thp_precoder   typ     74.2 / 92.2      69.2 / 95.2      63.8 to 82.5
+thp_precoder   fast    59.2 / 73.8      54.8 / 75.7      51.5 to 66.2
+thp_equalizer  slow    145.1 / 174.7    136.0 / 181.9    53.1 to 61.7
+thp_equalizer  typ     106.2 / 129.2    99.7 / 134.7     40.0 to 46.2
+thp_equalizer  fast    84.3 / 103.9     79.1 / 108.4     32.5 to 37.4
+=============  ======  ===============  ===============  ==============
+
+The top's tree feeds the equalizer's pin about 50 ps before the precoders'
+pins, because the equalizer's own tree is that much deeper. With the
+model's insertion added, every partition's registers land within 16 ps of
+the top's own registers at every corner (within 13 ps with the measured
+insertion). The clock tree table in the runs record gives every figure.
+
 The top has no timing model. The chip tree should deliver each clock to the
-block's pin so that the block's port registers, whose insertion the clock
-tree table in the runs record gives for each corner, meet the chip's own
-registers. The partitions' registers land within 16 ps of the top's own
-registers at every corner, measured on the final layouts.
+block's pin so that the block's port registers, whose insertion the same
+table gives for each corner (221.5 to 240.4 ps for ``dsp_clk`` at slow),
+meet the chip's own registers.
 
 7.3 Pins and layers
 -------------------
