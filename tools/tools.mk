@@ -4,6 +4,7 @@
 
 TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 ASAP7_LIBS   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The layout flow takes OpenROAD's command line and scripts from laypnr.
