@@ -29,8 +29,8 @@ SIGNOFF PASS, and so did both ECO configurations, but the equalizer's
 mutant draw left three control mutants alive (85% against a bar of 70%):
 the partitions' benches ran the workload alone. Commit 2e5fec5 gives the
 partitions the top's ten runs, with which the same draw catches all of
-them. Run 8 (commit 2e5fec5) is the recording run, and run 9, on the commit
-that adds the records of run 8, is the release run.
+them. Run 8 (commit 2e5fec5) is the recording run, and run 9 (commit 058e7d5,
+which adds the records of run 8) is the release run.
 
 2. Stages
 =========
@@ -141,7 +141,37 @@ those of runs 4 and 5. Run 9 was compared with run 8 in the same way
 
 The top's DRC runs the deck on 71 of its 351 windows, the same draw in
 every whole run. Two further draws of the deck on run 7's top (``--only drc
---seed 2`` and ``--seed 3``) passed and bring the windows checked to
-141 of 351, all without a marker (review table, L2). Flat timing of the rounding revision
-was run on run 7's build, whose layouts are the same, and is a stage of run
-9.
+--seed 2`` and ``--seed 3``) passed and bring the windows checked to 141 of
+351, all without a marker (review table, L2). Run 8 has no flat timing of
+the rounding revision; it was run on run 7's build, whose layouts are the
+same, and is a stage of run 9.
+
+8. Run 9: release
+=================
+
+Run 9 repeated the procedure on a clean checkout of commit 058e7d5, with
+``SIGNOFF_FLAGS=--release``, so that nothing could be open and every figure
+was held to run 8's record. The tree stayed clean throughout, and the
+hand-off manifest names the commit without changes. The following table
+gives the verdicts.
+
+=================  =======  ==========================================
+Configuration      Checks   Verdict
+=================  =======  ==========================================
+thp_precoder       29       SIGNOFF PASS, release
+thp_equalizer      28       SIGNOFF PASS, release
+thp_top            30       SIGNOFF PASS, release
+thp_precoder_eco   30       SIGNOFF PASS, release
+thp_top_eco        31       SIGNOFF PASS, release
+=================  =======  ==========================================
+
+Each run passed its record check as well, which run 8 had written. The own
+checks (13) passed with run 8's figures, and so did flat timing of the
+rounding revision, now a stage of ``make signoff-eco``: func slow setup
++30.9 ps, func fast hold +7.3 ps, shift fast hold +7.0 ps.
+``make signoff`` took 40.2 minutes and ``make signoff-eco`` 22.0 minutes
+(top sign-off 795 s and 778 s, 5.1 GB peak), and ``make handoff`` wrote 112
+files (329.6 MB) with their manifest. ``make compare-rebuild`` found all 39
+final files of both revisions equal to run 8's, and the worst-path tables
+and the ECO's loop proof came out the same.
+

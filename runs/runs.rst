@@ -248,7 +248,7 @@ decided something are in the files named in the last column.
      - 656 cells
      - rounding_eco.rst
    * - 9
-     - the release commit
+     - 058e7d5
      - every level, both revisions
      - release sign-off from a clean checkout
      - as run 8

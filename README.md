@@ -19,16 +19,18 @@ revision (an ECO on the routed precoder) rounds it half up.
 
 ## Status
 
-Both revisions give **SIGNOFF PASS** at every level in whole sign-off runs
-from a clean checkout (run 8, commit 2e5fec5, `make signoff` and
-`make signoff-eco` with `--record`): `thp_precoder`, `thp_equalizer` and
-`thp_top` for the base revision, and `thp_precoder_eco` and `thp_top_eco`
-for the rounding revision, whose equalizer is the base one (the
-`thp_equalizer` run of the same `make signoff` stands for it). The
-project's own checks pass, `make handoff` builds the views of both
-revisions, and `signoff/pending` is empty. This commit adds run 8's record
-(`runs/signoff.csv`) and tables; the release run with `--release` on it
-(run 9) is next.
+**Release 1.0 is commit 058e7d5.** At that commit, on a clean checkout
+(run 9), `make signoff` and `make signoff-eco` with `--release` and
+`make handoff` ran end to end, and both revisions give **SIGNOFF PASS** at
+every level: `thp_precoder`, `thp_equalizer` and `thp_top` for the base
+revision, and `thp_precoder_eco` and `thp_top_eco` for the rounding
+revision, whose equalizer is the base one (the `thp_equalizer` run of the
+same `make signoff` stands for it). Every figure met the record of run 8
+(commit 2e5fec5, the same steps with `--record`), whose
+`runs/signoff.csv` is committed, and every layout and view was rebuilt
+equal to run 8's. The project's own checks pass, and `signoff/pending` is
+empty. The commits after the release change only documents and the CI
+environment (the synthesis script's `FLOW_HOME` is exported).
 
 RTL is frozen. The die outline is 262.44 x 128.52 um (33,728.8 um2), with
 the precoder at 74.52 x 49.68 um and the equalizer at 22.14 x 110.16 um,
@@ -46,7 +48,7 @@ every corner with 8 ps.
 |---|---|---|---|---|
 | dsp_clk setup | slack >= 0 | precoder +43.5 ps, equalizer +30.9 ps, top +95.6 ps | precoder +43.5 ps, top +95.6 ps | sign-off, slack |
 | Hold | slack >= 0 | precoder +6.8 ps, equalizer +9.8 ps, top +10.3 ps | precoder +6.8 ps, top +10.3 ps | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +30.9 ps (func slow); hold +7.3 ps (func fast), +7.0 ps (shift fast) | the same figures | own check, flat timing (rounding revision on run 7's build, the same layouts) |
+| Flat timing across the hierarchy | slack >= 0 | setup +30.9 ps (func slow); hold +7.3 ps (func fast), +7.0 ps (shift fast) | the same figures | own check, flat timing (rounding revision in run 9) |
 | Precoder loop | one cycle | +101.9 ps at SS, loop revision 1 | +101.9 ps at SS, same loop RTL, proved again | sign-off parasitics, runs record 2 |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
 | Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | 10 cycles on each of ports 0 to 3, in all ten runs | bench, top's sign-off runs (hand-off `latency.txt`) |
@@ -83,10 +85,10 @@ Closed:
   scan shift through every chain, four-state reset simulation, flat timing
   in both modes at the slow and fast corners, utilization, channels, SLVT
   share and latency per port.
-- The closure record of run 8 (`runs/closure_record.rst`): stage times and
-  memory, worst paths of every level (`runs/worst_paths.rst`), clock trees
-  (`runs/clock_trees.rst`), the top's congestion map and the pictures by
-  unit.
+- The closure record of runs 7 to 9 (`runs/closure_record.rst`): stage
+  times and memory, rebuild comparisons, worst paths of every level
+  (`runs/worst_paths.rst`), clock trees (`runs/clock_trees.rst`), the top's
+  congestion map and the pictures by unit.
 - Hand-off views of both revisions with their manifest (`make handoff`).
 
 Open, and listed in the review table, section 3:
@@ -107,9 +109,9 @@ link to a folder on a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bump array, sources, bench and mutants, synthesis, placed precoder, equivalence, early sign-off, floorplan check |
+| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence, early sign-off, floorplan check |
 | `make signoff` | synthesis, layout of every level, the sign-off command on each level, the own checks and the clock tree table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
-| `make signoff-eco` | the rounding ECO on the routed precoder, its layout comparison and the sign-off of both ECO configurations |
+| `make signoff-eco` | the rounding ECO on the routed precoder, its layout comparison, the sign-off of both ECO configurations and their flat timing, with stage times in `build/eco/stages.txt` |
 | `make handoff` | the hand-off views of both revisions and their manifest, in `build/handoff` |
 | `make own-checks` | the project's own checks alone |
 | `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs |
