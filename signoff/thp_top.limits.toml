@@ -78,7 +78,8 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
 
-# Die outline at RTL freeze: 262.44 x 128.52 um, about 2:1
+# Die outline of the compact derivative: at most 28,000 um2, about 2:1
+# (release 1.0 was 262.44 x 128.52 um, 33,728.8 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 33729
+max = 28000
