@@ -326,9 +326,11 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call ECO_FLAT_RUN,
 # -----------------------------------------------------------------------------
 
 # Cells, taps and macros over the core of each partition, within the same
-# window as the floorplan check, and the channels between the partitions.
+# window as the floorplan check, and the top's outline, about 2:1, and the
+# channels between its partitions.
 UTILIZATION_thp_precoder  := 52 3
 UTILIZATION_thp_equalizer := 58 3
+ASPECT_thp_top            := 1.9 2.1
 CHANNEL_LIMIT_thp_top     := 12
 
 layout-targets: $(addprefix layout-targets-,$(LEVELS))
@@ -336,9 +338,9 @@ layout-targets: $(addprefix layout-targets-,$(LEVELS))
 $(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
 	@mkdir -p $(OWN)/layout
 	LEVEL=$* LAYOUT_DEF=$(call own_layout,$*,def) LAYOUT_SETTINGS=$($*_RESULTS)/settings.txt \
-	UTILIZATION="$(UTILIZATION_$*)" CHANNEL_LIMIT="$(CHANNEL_LIMIT_$*)" \
+	UTILIZATION="$(UTILIZATION_$*)" ASPECT="$(ASPECT_$*)" CHANNEL_LIMIT="$(CHANNEL_LIMIT_$*)" \
 	openroad -exit -no_init -threads $(THREADS) scripts/check_layout_targets.tcl > $(OWN)/layout/$*.log 2>&1; \
-	status=$$?; grep -h '^PASS\|^FAIL' $(OWN)/layout/$*.log; exit $$status
+	status=$$?; grep -h '^PASS\|^FAIL\|^INFO' $(OWN)/layout/$*.log; exit $$status
 
 # -----------------------------------------------------------------------------
 # Worst paths

@@ -135,8 +135,9 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(3)
 	$$(call layout_run,$(1),do-gds)
 
 # The settings list follows this file too. It is replaced only when its
-# content changes, so that a new entry redoes no layout.
-$$($(1)_RESULTS)/settings.txt: $$(call content,$$($(1)_INPUTS) $(LAYOUT_FLOW_DIR)/flow.mk)
+# content changes, so that a new entry redoes no layout. It waits for the
+# level's first stage, which empties the results folder.
+$$($(1)_RESULTS)/settings.txt: $$(call content,$$($(1)_INPUTS) $(LAYOUT_FLOW_DIR)/flow.mk) | $$($(1)_RESULTS)/1_2_yosys.v
 	mkdir -p $$($(1)_RESULTS)
 	$$(call layout_run,$(1),$(addprefix print-,$(LAYOUT_SETTINGS))) > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -253,6 +254,26 @@ $(CONGESTION_PNG): $(thp_top_RESULTS)/5_1_grt.def $(thp_top_RESULTS)/settings.tx
 
 .PHONY: congestion-picture
 congestion-picture: $(CONGESTION_PNG)
+
+# ----------------------------------------------------------------------------
+# Floorplan paths of the top
+# ----------------------------------------------------------------------------
+
+# The write bus into each partition, the back channel, ring, PCS and DAC
+# ports, on fresh global routes over the tree, one corner a session.
+FLOORPLAN_PATHS := $(foreach corner,$(SUMMARY_CORNERS),$(thp_top_REPORTS)/floorplan_paths_$(corner).txt)
+
+$(FLOORPLAN_PATHS): $(thp_top_REPORTS)/floorplan_paths_%.txt: $(thp_top_RESULTS)/4_cts.def \
+                    $(thp_top_RESULTS)/settings.txt $(call content,$(LAYOUT_ROOT)/scripts/floorplan_paths.tcl)
+	mkdir -p $(thp_top_REPORTS)
+	PATHS_CORNER=$* LAYOUT_SETTINGS=$(thp_top_RESULTS)/settings.txt STAGE_ODB=$(thp_top_RESULTS)/4_cts.odb \
+	STAGE_SDC=$(thp_top_SDC) $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
+	  $(LAYOUT_ROOT)/scripts/floorplan_paths.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	grep -h "^PATH\|^worst" $@.log > $@
+
+.PHONY: floorplan-paths
+floorplan-paths: $(FLOORPLAN_PATHS)
+	cat $^
 
 # ----------------------------------------------------------------------------
 # All levels

@@ -11,7 +11,10 @@ set core  [$block getCoreArea]
 # pattern is a glob over port names, in which brackets stand for themselves,
 # or name[first:last] for a run of bus bits. Entries that share an edge split
 # its free length in the order given, north to south on the side edges and
-# west to east on the others.
+# west to east on the others. An edge may be narrowed to the part that lies
+# beyond every macro: top:west and bottom:west end 2 um short of the
+# westmost macro, top:east and bottom:east begin 2 um past the eastmost one,
+# and left:north, left:south, right:north and right:south likewise.
 proc expand_ports {block patterns} {
   set names {}
   foreach pattern $patterns {
@@ -82,22 +85,69 @@ foreach inst [$block getInsts] {
 # Regions
 # ----------------------------------------------------------------------------
 
+# The macros' outer bounds, for the narrowed edges
+set macro_box {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  if {$macro_box eq ""} {
+    set macro_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $macro_box x0 y0 x1 y1
+    set macro_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+
+proc narrow {spans edge part macro_box near_edge} {
+  set axis_edges [dict create top {west east} bottom {west east} left {south north} right {south north}]
+  if {$part ni [dict get $axis_edges $edge]} {
+    utl::error FLW 915 "PIN_EDGES narrows the $edge edge to '$part', which is not a part of it."
+  }
+  if {$macro_box eq ""} {
+    utl::error FLW 916 "PIN_EDGES narrows the $edge edge to its $part part, but no macro is placed."
+  }
+  lassign $macro_box x0 y0 x1 y1
+  switch $part {
+    west  { set low -1e12; set high [expr {$x0 - $near_edge}] }
+    south { set low -1e12; set high [expr {$y0 - $near_edge}] }
+    east  { set low [expr {$x1 + $near_edge}]; set high 1e12 }
+    north { set low [expr {$y1 + $near_edge}]; set high 1e12 }
+  }
+  set kept {}
+  foreach span [dict get $spans $edge] {
+    lassign $span begin end
+    set begin [expr {max($begin, $low)}]
+    set end   [expr {min($end, $high)}]
+    if {$end > $begin} { lappend kept [list $begin $end] }
+  }
+  return $kept
+}
+
 set groups [dict create]
 foreach {edge patterns} $::env(PIN_EDGES) {
   dict lappend groups $edge [expand_ports $block $patterns]
 }
 
 set placed {}
-dict for {edge port_lists} $groups {
+dict for {name port_lists} $groups {
+  lassign [split $name :] edge part
+  if {![dict exists $spans $edge]} {
+    utl::error FLW 917 "PIN_EDGES names the edge '$name'."
+  }
+  set edge_spans [dict get $spans $edge]
+  if {$part ne ""} {
+    set edge_spans [narrow $spans $edge $part $macro_box $near_edge]
+  }
   # The longest free span takes the pins of this edge.
   set best {}
-  foreach span [dict get $spans $edge] {
+  foreach span $edge_spans {
     if {$best eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $best 1] - [lindex $best 0]} {
       set best $span
     }
   }
   if {$best eq ""} {
-    utl::error FLW 912 "No free length on the $edge edge."
+    utl::error FLW 912 "No free length on the $name edge."
   }
   lassign $best begin end
   set count [llength $port_lists]

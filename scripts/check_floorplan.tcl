@@ -53,8 +53,8 @@ set targets {
     edges {
       left   {pcs_*}
       right  {dac_*}
-      top    {bc_* ring_* cfg_clk cfg_rst_n}
-      bottom {dsp_clk dsp_rst_n scan_*}
+      top:west    {bc_* ring_* cfg_clk cfg_rst_n}
+      bottom:west {dsp_clk dsp_rst_n scan_*}
     }
     ordered {
       left  {pcs_symbol[0:3] pcs_symbol[4:7] pcs_symbol[8:11] pcs_symbol[12:15]}
@@ -169,6 +169,21 @@ if {$window ne ""} {
 } else {
   puts [format "INFO  utilization  %.1f%% of the core" $utilization]
 }
+if {$macros ne ""} {
+  set own_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set own_area [expr {$own_area + $area}]
+    }
+  }
+  puts [format "INFO  own_cells  %.1f%% of the core outside the macros" \
+    [expr {100.0 * $own_area / ($core_area - $macro_area)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Macros and keep-outs
@@ -247,7 +262,7 @@ if {$level eq "thp_precoder"} {
 
 if {$level eq "thp_top"} {
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  result [expr {$aspect >= 1.6 && $aspect <= 2.4}] die/aspect [format "%.2f, west to east" $aspect]
+  result [expr {$aspect >= 1.9 && $aspect <= 2.1}] die/aspect [format "%.3f:1, west to east, window 1.9 to 2.1" $aspect]
 
   set lanes {}
   foreach index {0 1 2 3} {
@@ -293,9 +308,27 @@ proc pin_edge {die bterm} {
   return inside
 }
 
+# An edge may be narrowed to its part beyond every macro, as top:west.
+set macro_low_x  [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] xMin}]]
+set macro_high_x [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
+set macro_low_y  [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+set macro_high_y [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+
+proc pin_part {bterm} {
+  global macro_low_x macro_high_x macro_low_y macro_high_y
+  set box [$bterm getBBox]
+  set parts {}
+  if {[$box xMax] <= $macro_low_x}  { lappend parts west }
+  if {[$box xMin] >= $macro_high_x} { lappend parts east }
+  if {[$box yMax] <= $macro_low_y}  { lappend parts south }
+  if {[$box yMin] >= $macro_high_y} { lappend parts north }
+  return $parts
+}
+
 set wrong 0
 set checked {}
-foreach {edge patterns} [dict get $target edges] {
+foreach {name patterns} [dict get $target edges] {
+  lassign [split $name :] edge part
   foreach pattern $patterns {
     if {[llength [expand_ports $block [list $pattern]]] == 0} {
       incr wrong
@@ -314,6 +347,9 @@ foreach {edge patterns} [dict get $target edges] {
     if {$actual ne $edge} {
       incr wrong
       if {$wrong <= 5} { puts "      $name is on the $actual edge, not the $edge edge" }
+    } elseif {$part ne "" && $part ni [pin_part $bterm]} {
+      incr wrong
+      if {$wrong <= 5} { puts "      $name is on the $edge edge but not $part of the macros" }
     }
   }
 }

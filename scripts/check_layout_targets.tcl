@@ -76,6 +76,39 @@ if {[info exists ::env(UTILIZATION)] && $::env(UTILIZATION) ne ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Outline and own cells of a level with partitions
+# -----------------------------------------------------------------------------
+
+# The die's width over its height, long axis west to east, within a window
+if {[info exists ::env(ASPECT)] && $::env(ASPECT) ne ""} {
+    lassign $::env(ASPECT) low high
+    set die [$block getDieArea]
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    result [expr {$aspect >= $low && $aspect <= $high}] aspect/$level \
+        [format "%.3f:1 for a %.2f x %.2f um die, window %s to %s" \
+            $aspect [microns [$die dx]] [microns [$die dy]] $low $high]
+}
+
+# The level's own standard cells and taps over the core left free by its
+# partitions, for the record only
+set own_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+        set own_area [expr {$own_area + $area}]
+    }
+}
+if {$macro_area > 0} {
+    set free [expr {[$core dx] * double([$core dy]) - $macro_area}]
+    puts [format "INFO  own_cells/%s  %.1f um2 of cells and taps over %.1f um2 of core outside the partitions, %.1f%%" \
+        $level [expr {$own_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100.0 * $own_area / $free}]]
+}
+
+# -----------------------------------------------------------------------------
 # Channels between partitions
 # -----------------------------------------------------------------------------
 
@@ -131,5 +164,5 @@ if {[info exists ::env(CHANNEL_LIMIT)] && $::env(CHANNEL_LIMIT) ne ""} {
     if {$channels == 0} { stop "$level: no two partitions face each other" }
 }
 
-if {$judged == 0} { stop "$level: neither UTILIZATION nor CHANNEL_LIMIT is set" }
+if {$judged == 0} { stop "$level: none of UTILIZATION, ASPECT and CHANNEL_LIMIT is set" }
 exit [expr {$failed > 0}]

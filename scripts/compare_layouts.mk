@@ -53,7 +53,22 @@ COMPARE_FILES = $(foreach level,$(LEVELS),$(call compare_final,$(level),gds def 
                 $(call compare_abstract,eco/$(COMPARE_ECO)) \
                 $(call compare_final,eco/thp_top,gds def)
 
-.PHONY: compare-rebuild
+# A top built on a new floorplan keeps the partitions of the reference, so
+# only their files and the ECO precoder's are compared.
+COMPARE_PARTITION_FILES = $(foreach level,$(PARTITIONS),$(call compare_final,$(level),gds def v spef) \
+                              $(call compare_abstract,$(level))) \
+                          $(call compare_final,eco/$(COMPARE_ECO),gds def v spef) \
+                          $(call compare_abstract,eco/$(COMPARE_ECO))
+
+.PHONY: compare-rebuild compare-partitions
+compare-partitions:
+	@rm -f $(COMPARE)/partitions.txt
+	@test -n "$(REFERENCE)" || { echo "compare-partitions: name the other build folder as REFERENCE=DIR"; exit 1; }
+	@test -d "$(REFERENCE)" || { echo "compare-partitions: $(REFERENCE) is not a folder"; exit 1; }
+	@mkdir -p $(COMPARE)
+	@python3 $(COMPARE_SCRIPT) builds $(REFERENCE) $(BUILD) $(COMPARE_PARTITION_FILES) --table $(COMPARE)/partitions.txt \
+	    --command "make compare-partitions BUILD=$(BUILD) REFERENCE=$(REFERENCE)"
+
 compare-rebuild:
 	@rm -f $(COMPARE)/rebuild.txt
 	@test -n "$(REFERENCE)" || { echo "compare-rebuild: name the other build folder as REFERENCE=DIR"; exit 1; }

@@ -29,14 +29,22 @@ LEVEL_TYPICAL_LIBS = $(call PARTITION_VIEWS,thp_precoder)_typical.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Two precoders of 74.52 um, the equalizer, two channels and the top's own
-# strips, as the macro script places them.
-export DIE_AREA  = 0 0 262.44 128.52
-export CORE_AREA = 1.08 1.08 261.36 127.44
+# Height: the south rows, two precoders with a channel between them, and the
+# north rows. Width: the west strip, two precoders and two channels, the
+# equalizer and the east rows. The south and north rows are 2.16 um, eight
+# rows each, which keeps each partition more than 2 um from the core edge so
+# that the pin rules leave the edge open, and leaves four rows beside each
+# macro's halo for the repeaters of the clock, the scan wires and the write
+# bus. The west strip takes the width that brings the die to 1.92:1: it
+# holds the port registers, mappers and training generators, and at its
+# north end the message handler, swap control, register file and ring node.
+export DIE_AREA  = 0 0 224.1 116.64
+export CORE_AREA = 1.08 1.08 223.02 115.56
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
 export PARTITION_CHANNEL   = 10.8
-export SOUTH_ROWS          = 5.4
+export SOUTH_ROWS          = 2.16
+export NORTH_ROWS          = 2.16
 export EAST_ROWS           = 8.64
 
 export PDN_TCL    = $(FLOW_DIR)/pdn_top.tcl
@@ -47,17 +55,20 @@ export BUMP_ARRAY = $(FLOW_DIR)/$(DESIGN_NAME)/bumps.tcl
 # ----------------------------------------------------------------------------
 
 # DAC lanes run north to south, in the order of the equalizer's outputs.
+# The back channel, the ring and its clock enter on the north edge over the
+# west strip, where the message handler and register file stand, and the
+# clock, reset and scan ports on the south edge under it.
 export PIN_EDGES = \
-  left   {pcs_symbol[0:3] pcs_training[0]} \
-  left   {pcs_symbol[4:7] pcs_training[1]} \
-  left   {pcs_symbol[8:11] pcs_training[2]} \
-  left   {pcs_symbol[12:15] pcs_training[3]} \
-  right  {dac_sample[0:15]} \
-  right  {dac_sample[16:31]} \
-  right  {dac_sample[32:47]} \
-  right  {dac_sample[48:63]} \
-  top    {bc_* ring_* cfg_clk cfg_rst_n} \
-  bottom {dsp_clk dsp_rst_n scan_*}
+  left        {pcs_symbol[0:3] pcs_training[0]} \
+  left        {pcs_symbol[4:7] pcs_training[1]} \
+  left        {pcs_symbol[8:11] pcs_training[2]} \
+  left        {pcs_symbol[12:15] pcs_training[3]} \
+  right       {dac_sample[0:15]} \
+  right       {dac_sample[16:31]} \
+  right       {dac_sample[32:47]} \
+  right       {dac_sample[48:63]} \
+  top:west    {bc_* ring_* cfg_clk cfg_rst_n} \
+  bottom:west {dsp_clk dsp_rst_n scan_*}
 
 # ----------------------------------------------------------------------------
 # Placement and routing layers

@@ -39,8 +39,9 @@ set equalizer_height [[$equalizer getMaster] getHeight]
 # ----------------------------------------------------------------------------
 
 # The array is packed against the equalizer strip on the east side, with the
-# DAC rows beyond it and the port rows along the south edge. What is left on
-# the west and north sides is the strip for the top's own logic.
+# DAC rows beyond it and a margin of rows along the south edge. What is left
+# on the west side is the strip for the top's own logic, and the rows on the
+# north side are a margin for the write bus to the north precoders.
 set equalizer_x [expr {[$core xMax] - $east_rows - $equalizer_width}]
 set east_x      [expr {$equalizer_x - $channel - $precoder_width}]
 set west_x      [expr {$east_x - $channel - $precoder_width}]
@@ -51,6 +52,14 @@ set equalizer_y [expr {$south_y + ($array_top - $south_y - $equalizer_height) / 
 
 if {$west_x <= [$core xMin] || $array_top >= [$core yMax]} {
   utl::error FLW 952 "The partitions do not fit in the core."
+}
+
+# The die is set in the configuration, and the rows that it leaves north of
+# the array must be the ones asked for.
+set north_rows [expr {round($::env(NORTH_ROWS) * $dbu)}]
+if {[$core yMax] - $array_top != $north_rows} {
+  utl::error FLW 955 [format "The core leaves %.3f um north of the array, not the %.3f um of NORTH_ROWS." \
+    [microns [expr {[$core yMax] - $array_top}]] [microns $north_rows]]
 }
 
 set placements [list \
