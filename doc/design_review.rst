@@ -13,7 +13,8 @@ The plan was worked through with concrete cases before design work began:
 pin and area counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Rows R1 to R11
-come from the first review of the plan, rows R12 to R16 from a second one.
+come from the first review of the plan, rows R12 to R16 from a second one,
+and rows R17 and R18 from the review of the compact outline of release 1.1.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -152,6 +153,28 @@ The following table lists each finding with its failing case and fix.
      - The read-data register is not reset and is loaded only when an
        access is taken (specification 7.2).
      - ``dsp_reset``
+   * - R17
+     - A compact top cannot be had by lowering the precoders. At its fixed
+       area a precoder with a south band of 2 to 4 rows becomes about
+       45 x 82 um, the array and equalizer are then about 220 um wide
+       against a die about 107 um high, the west strip takes the die past
+       2.1:1, and the precoder's die grows past its 3,703 um2 goal.
+     - medium
+     - Only the top is floorplanned again. The partitions keep their
+       outlines, and the top's height comes out of its own strips: the
+       north strip's logic moves to the west strip, and the north and south
+       rows shrink to 2.16 um (plan 7.2).
+     - top sign-off, goals (die area at most 28,000 um2); own outline
+       check (1.9 to 2.1); runs record, run 11
+   * - R18
+     - Moving the precoder's SRAMs inboard to free height loses the side
+       pins, because the pin script closes an edge within 2 um of a macro,
+       and leaves two row stubs of 42 um beside them without taps.
+     - medium
+     - The SRAMs stay flush with the precoder's side edges, and the
+       precoder is not laid out again.
+     - partition rebuild comparison against release 1.0
+       (``make compare-partitions``); runs record, run 11
 
 3. Limits of the evidence
 =========================

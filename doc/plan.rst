@@ -166,10 +166,13 @@ as 3 mW.
 The data flow is west to east. The precoders stand in a two-by-two array
 (lane 0 north-west, 1 north-east, 2 south-west, 3 south-east), and the
 equalizer is a strip on the east side with lanes 0 to 3 from north to
-south. The top's own cells occupy a west strip (port registers, mappers,
-training generators), a north strip (message handler, swap control,
-register file, ring node) and rows along the south and east edges (DAC port
-registers and port buffers). Channels between partitions are at most 12 um.
+south. The top's own cells occupy a west strip and rows along the east
+edge. The west strip holds the port registers, mappers and training
+generators, and at its north end the message handler, swap control,
+register file and ring node. The east rows hold the DAC port registers and
+port buffers. Narrow rows along the north and south edges carry the
+repeaters of the write bus, the clock and the scan wires. Channels between
+partitions are at most 12 um.
 
 In each precoder the two SRAMs stand at the west and east edges, mirrored so
 that both pin columns face the loop logic between them. Symbol pins are on
@@ -179,14 +182,18 @@ samples on its west edge and drives its outputs on its east edge.
 
 The following table gives the pin edges of the top.
 
-=====  ===================================================
-Edge   Ports
-=====  ===================================================
-West   pcs_symbol, pcs_training
-East   dac_sample
-North  bc_valid, bc_data, bc_ready, ring_*, cfg_clk, cfg_rst_n
-South  dsp_clk, dsp_rst_n, scan_en, scan_in, scan_out
-=====  ===================================================
+=====  ===================================================  =====================
+Edge   Ports                                                Part of the edge
+=====  ===================================================  =====================
+West   pcs_symbol, pcs_training                             whole, lane 0 north
+East   dac_sample                                           whole, lane 0 north
+North  bc_valid, bc_data, bc_ready, ring_*, cfg_clk,        over the west strip
+       cfg_rst_n
+South  dsp_clk, dsp_rst_n, scan_en, scan_in, scan_out       under the west strip
+=====  ===================================================  =====================
+
+The north and south ports stand beside the logic that they serve, so the
+rest of those edges is free for the chip's wiring.
 
 Partitions route on M1 to M5 and present their supply pins on M5 straps. The
 top routes signals up to M7, over the partitions on M6 and M7.
@@ -240,16 +247,35 @@ thp_precoder   74.52 x 49.68    72.36 x 47.52    height: 42 um SRAM and a 5.5 um
                                                  26 taps
 thp_equalizer  22.14 x 110.16   19.98 x 108.0    height: the two-precoder column;
                                                  width: 58%
-thp_top        262.44 x 128.52  inset 1.08       height: south rows 5.4, two
+thp_top        224.1 x 116.64   inset 1.08       height: south rows 2.16, two
                                                  precoders, a 10.8 channel, north
-                                                 strip 10.8; width: west strip,
-                                                 two precoders, two 10.8 channels,
-                                                 equalizer, east rows 8.64
+                                                 rows 2.16; width: west strip
+                                                 20.52, two precoders, two 10.8
+                                                 channels, equalizer, east rows
+                                                 8.64
 =============  ===============  ===============  =====================================
 
-The die keeps the requirement's outline of about 2:1 (2.04:1), so the west
-strip is wider than the top's own cells need. Channels between partitions
-are 10.8 um, under the 12 um limit.
+The top's die is set by its height, because the partitions keep their
+outlines and the long axis must stay within 1.9 to 2.1 times the height.
+A lower precoder would be wider by as much and would also exceed its die
+area goal (review table, R17). The height is the array (two precoders and
+a 10.8 um channel, 110.16 um, the height of the equalizer) and two margins
+of 2.16 um, eight rows each. Each margin keeps the partitions more than
+2 um from the core edge, so that the pin rules leave the edge open, and
+leaves four rows beside the macro halo for the repeaters of the write bus,
+the clock and the scan wires. The top's own logic, which stood in a
+10.8 um north strip in release 1.0, moves to the north end of the west
+strip. With the 1.08 um inset on both sides, the die is 116.64 um high.
+
+At that height a 1.9:1 die is 221.6 um wide and leaves 18.0 um for the
+west strip. The strip is given 20.52 um, which puts the die at 1.92:1 and
+26,139 um2, and keeps the densest part of the strip at 91% of what the
+router can fill at global route. Channels between partitions stay at
+10.8 um, under the 12 um limit.
+
+Release 1.0 had a die of 262.44 x 128.52 um (33,728.8 um2, 2.04:1), with a
+south band of 5.4 um, a north strip of 10.8 um and a west strip of 58.86 um
+that was wider than the top's own cells needed.
 
 The following table gives the outlines as built, against the die area goals
 of the specification, from the sign-off from a clean checkout (runs record,
