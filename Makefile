@@ -342,6 +342,8 @@ $(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
 	openroad -exit -no_init -threads $(THREADS) scripts/check_layout_targets.tcl > $(OWN)/layout/$*.log 2>&1; \
 	status=$$?; grep -h '^PASS\|^FAIL\|^INFO' $(OWN)/layout/$*.log; exit $$status
 
+include tests/layout_targets/bad_input.mk
+
 # -----------------------------------------------------------------------------
 # Worst paths
 # -----------------------------------------------------------------------------

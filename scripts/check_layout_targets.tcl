@@ -104,7 +104,7 @@ foreach inst [$block getInsts] {
 }
 if {$macro_area > 0} {
     set free [expr {[$core dx] * double([$core dy]) - $macro_area}]
-    puts [format "INFO  own_cells/%s  %.1f um2 of cells and taps over %.1f um2 of core outside the partitions, %.1f%%" \
+    puts [format "INFO  own_cells/%s  %.1f um2 of cells and taps over %.1f um2 of core outside the macros, %.1f%%" \
         $level [expr {$own_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100.0 * $own_area / $free}]]
 }
 
