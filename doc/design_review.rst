@@ -201,18 +201,18 @@ shows it and the reason why it is accepted.
        requirement, so a 10% error in that requirement takes 5 ps. The
        timing and IR figures that depend on the view are stated as
        estimates.
-     - run 8, precoder sign-off: timing, ir
+     - runs 8 and 11, precoder sign-off: timing, ir
    * - L2
-     - The top's DRC runs the deck on 71 of the die's 351 windows of
-       10 um, drawn afresh at every run.
+     - The top's DRC runs the deck on 56 of the die's 276 windows of
+       10 um (release 1.0: 71 of 351), the same draw at every run.
      - The sign-off command samples any die of more than 36 windows, and
-       its default draw is the same at every run. Two more draws (seeds 2
-       and 3) passed as well, so 141 of the 351 windows have been checked
-       without a marker. The router reports no violation over the whole
-       die, and the partitions are checked on 36 of 40 and on all 36 of
-       their windows.
-     - run 8, top sign-off: drc; run 7's top with ``--only drc --seed 2``
-       and ``--seed 3``
+       its default draw is the same at every run. Two more draws of 56
+       windows (seeds 2 and 3) passed as well; their overlap with the
+       default draw was not counted. The router reports no violation over
+       the whole die, and the partitions are checked on 36 of 40 and on all
+       36 of their windows.
+     - run 11, top sign-off: drc; the top of run 11 with ``--only drc
+       --seed 2`` and ``--seed 3``; release 1.0: runs 7 and 8
    * - L3
      - Three mutants of the top's draw survive the testbench: the clock
        pin of one coefficient clock gate inverted, bit 1 of the reset value
@@ -227,7 +227,7 @@ shows it and the reason why it is accepted.
        main tap of the equalizer), and a new set can take effect only
        through a swap at least 64 symbols later. The partitions' own draws
        catch all of their mutants.
-     - run 8, top sign-off: mutants
+     - runs 8 and 11, top sign-off: mutants
    * - L4
      - A partition's timing view carries its clock insertion without the
        5% derate of its own sign-off, so the top sees each partition's
@@ -235,12 +235,11 @@ shows it and the reason why it is accepted.
      - The top's paths into and out of the partitions are timed flat as
        well, with every level's netlist, parasitics and derates, and pass
        at the slow and fast corners in both modes.
-     - run 8, clock tree table; own check, flat timing
+     - runs 8 and 11, clock tree table; own check, flat timing
    * - L5
-     - One marker of the kit's stock-broken rule classes (M8.S.8) lies in
-       the top's south rows, among the markers that sign-off counts as
-       stock and does not judge.
-     - Stock blocks break the same rule, and the sign-off command lists the
-       class as not judged on this kit.
-     - runs 5 and 8, top sign-off: drc_stock_markers
-
+     - Two markers each of M8.S.8 and M8.S.6 lie along the top's north and
+       south M8 straps (release 1.0: one M8.S.8 marker in the south rows),
+       among the markers that sign-off counts as stock and does not judge.
+     - Stock blocks break the same rules, and the sign-off command lists
+       these classes as not judged on this kit.
+     - runs 8 and 11, top sign-off: drc_stock_markers

@@ -12,7 +12,8 @@ Naranjilla-THP integration notes
 Naranjilla-THP is delivered as one hard block, ``thp_top``, with its four
 precoder partitions and its equalizer partition inside. It needs two clocks,
 two asynchronous resets, the PCS symbol bus on its west edge, the DAC bus on
-its east edge, and the back channel and the register ring on its north edge.
+its east edge, and the back channel and the register ring at the west end
+of its north edge.
 Its behaviour at the pins is given in the *Naranjilla-THP interface
 specification*.
 
@@ -20,9 +21,9 @@ specification*.
 ====================
 
 ``dsp_clk`` must run at 1.0 GHz in operation and ``cfg_clk`` at 100 MHz or
-slower. They may come from unrelated sources. Both enter on the south and
-north edges as given in the plan's pin table, and the block's own trees
-start at the pins. The chip-level tree should deliver ``dsp_clk`` to the pin
+slower. They may come from unrelated sources. ``dsp_clk`` enters at the west
+end of the south edge and ``cfg_clk`` at the west end of the north edge,
+and the block's own trees start at the pins. The chip-level tree should deliver ``dsp_clk`` to the pin
 with the insertion delay that the block's timing model assumes at its clock
 pin, since the port budgets count from the mean clock arrival at the
 block's port registers.
@@ -78,11 +79,15 @@ grid joins from above through flip-chip bumps. The bump array is described
 once, in the layout flow's bump file of the top: 16 um pads, each rail's
 bumps 40 um apart in rows and columns, the VSS array offset from the VDD
 array by 20 um in both directions, and the first VDD bump centred at
-(31.08, 17.0) um. That gives 18 VDD and 21 VSS bumps on the die. Each pad
+(31.08, 17.0) um. On the die of 224.1 x 116.64 um that gives 15 VDD bumps
+(five columns, three rows) and 12 VSS bumps (six columns, two rows), since
+the third VSS row at 117 um lies beyond the die. Release 1.0, 128.52 um
+high, had 18 and 21. Each pad
 stands on one M9 strap of its own net, and the sign-off's supply points are
 written from the same file. The static IR drop inside the block is at most
 2.0% at the top level and 1.0% within each partition, so the chip grid may
-spend the rest of the 3% rail budget. Each of the eight SRAMs is taken at
+spend the rest of the 3% rail budget. With these bumps the top's drop is
+1.30% on VDD and 1.56% on VSS (run 11), worst in the west strip. Each of the eight SRAMs is taken at
 3 mW.
 
 7. Views
@@ -138,29 +143,32 @@ The following table gives, for each partition and corner, the insertion
 that its model assumes (earliest and latest register, at the slew that the
 top delivers to ``u_precoder0`` and ``u_equalizer``), the insertion
 measured in the partition's own sign-off parasitics, and the top's arrival
-at the partition's clock pin, in ps (run 8, func mode; shift mode gives the
-same figures).
+at the partition's clock pin, in ps (run 11, func mode; shift mode gives
+the same figures).
 
 =============  ======  ===============  ===============  ==============
 Partition      Corner  Model            Measured         Top, at pin
 =============  ======  ===============  ===============  ==============
-thp_precoder   slow    100.6 / 125.9    94.4 / 130.6     85.6 to 111.2
-thp_precoder   typ     74.2 / 92.2      69.2 / 95.2      63.8 to 82.5
-thp_precoder   fast    59.2 / 73.8      54.8 / 75.7      51.5 to 66.2
-thp_equalizer  slow    145.1 / 174.7    136.0 / 181.9    53.1 to 61.7
-thp_equalizer  typ     106.2 / 129.2    99.7 / 134.7     40.0 to 46.2
-thp_equalizer  fast    84.3 / 103.9     79.1 / 108.4     32.5 to 37.4
+thp_precoder   slow    102.3 / 127.6    94.4 / 130.6     129.4 to 164.3
+thp_precoder   typ     75.3 / 93.3      69.2 / 95.2      99.2 to 126.5
+thp_precoder   fast    59.9 / 74.5      54.8 / 75.7      82.1 to 104.5
+thp_equalizer  slow    148.1 / 177.7    136.0 / 181.9    92.8 to 106.6
+thp_equalizer  typ     108.4 / 131.3    99.7 / 134.7     71.5 to 81.8
+thp_equalizer  fast    85.9 / 105.6     79.1 / 108.4     59.4 to 67.7
 =============  ======  ===============  ===============  ==============
 
-The top's tree feeds the equalizer's pin about 50 ps before the precoders'
-pins, because the equalizer's own tree is that much deeper. With the
-model's insertion added, every partition's registers land within 16 ps of
-the top's own registers at every corner (within 13 ps with the measured
-insertion). The clock tree table in the runs record gives every figure.
+The top's tree feeds the equalizer's pin 37 to 58 ps before the precoders'
+pins at the slow corner, because the equalizer's own tree is that much
+deeper. With the model's insertion added, every partition's registers land
+within 11 ps of the top's own registers at every corner, and the same holds
+with the measured insertion. The clock tree table in the runs record gives
+every figure. The top's tree of release 1.1 starts at the west end of the
+south edge and is 48 ps deeper at the slow corner than that of release 1.0,
+whose pin stood further east.
 
 The top has no timing model. The chip tree should deliver each clock to the
 block's pin so that the block's port registers, whose insertion the same
-table gives for each corner (221.5 to 240.4 ps for ``dsp_clk`` at slow),
+table gives for each corner (269.6 to 286.7 ps for ``dsp_clk`` at slow),
 meet the chip's own registers.
 
 7.3 Pins and layers
@@ -170,6 +178,21 @@ Both partition abstracts block M1 to M5 over the whole outline, so the top
 routes over them on M6 and above. Signal pins are 24 x 84 nm, on M4 at the
 west and east edges and on M5 at the south and north edges. The top's pins
 follow the same rule, on the edges that the plan gives in section 6.
+
+The following table gives where the top's pins lie along each edge, in um
+from the die's south-west corner.
+
+=====  =====================================================  ================
+Edge   Ports                                                  Span
+=====  =====================================================  ================
+West   pcs_symbol and pcs_training, lane 0 northmost          y 2.0 to 114.64
+East   dac_sample, lane 0 northmost                           y 2.0 to 114.64
+North  bc_*, ring_*, cfg_clk, cfg_rst_n (54 pins)             x 2.0 to 19.6
+South  dsp_clk, dsp_rst_n, scan_en, scan_in, scan_out (41)    x 2.0 to 19.6
+=====  =====================================================  ================
+
+The north and south spans end 2 um short of the west precoders, so the
+rest of both edges carries no pin.
 
 7.4 Supplies
 ------------

@@ -270,7 +270,7 @@ strip. With the 1.08 um inset on both sides, the die is 116.64 um high.
 At that height a 1.9:1 die is 221.6 um wide and leaves 18.0 um for the
 west strip. The strip is given 20.52 um, which puts the die at 1.92:1 and
 26,139 um2, and keeps the densest part of the strip at 91% of what the
-router can fill at global route. Channels between partitions stay at
+router can fill at global route (runs record, run 10). Channels between partitions stay at
 10.8 um, under the 12 um limit.
 
 Release 1.0 had a die of 262.44 x 128.52 um (33,728.8 um2, 2.04:1), with a
@@ -279,12 +279,14 @@ that was wider than the top's own cells needed.
 
 The following table gives the outlines as built, against the die area goals
 of the specification, from the sign-off from a clean checkout (runs record,
-run 8, commit 2e5fec5). Utilization is after routing.
+run 11, commit 06f55ec). Utilization is after routing and counts the
+partitions as macros. The top's own cells and taps fill 10.0% of the core
+outside the partitions.
 
 =============  ================  ===========  ===========
 Level          Die area (um2)    Goal (um2)   Utilization
 =============  ================  ===========  ===========
 thp_precoder   3,702.2           3,703        53.4%
 thp_equalizer  2,438.9           2,439        59.3%
-thp_top        33,728.8          33,729       54.8%
+thp_top        26,139.0          28,000       71.1%
 =============  ================  ===========  ===========

@@ -259,6 +259,90 @@ decided something are in the files named in the last column.
      - as run 8
      - --
      - closure_record.rst
+   * - 10
+     - d8a266a
+     - thp_top, compact outline
+     - global route
+     - +89.8
+     - --
+     - +4.1
+     - 0
+     - --
+     - --
+     - --
+     - release_1_1.rst
+   * - 10
+     - d8a266a
+     - thp_top, compact outline
+     - sign-off in the working build
+     - +96.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,352
+     - 715 cells
+     - release_1_1.rst
+   * - 11
+     - 06f55ec
+     - thp_precoder
+     - sign-off from a clean checkout
+     - +43.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,176
+     - 1,118 cells
+     - release_1_1.rst
+   * - 11
+     - 06f55ec
+     - thp_equalizer
+     - sign-off from a clean checkout
+     - +30.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,078
+     - 1,257 cells
+     - release_1_1.rst
+   * - 11
+     - 06f55ec
+     - thp_top, compact outline
+     - sign-off from a clean checkout
+     - +96.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,352
+     - 715 cells
+     - release_1_1.rst
+   * - 11
+     - 06f55ec
+     - thp_precoder, rounding ECO
+     - sign-off from a clean checkout
+     - +43.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 7,176
+     - 1,118 cells
+     - release_1_1.rst
+   * - 11
+     - 06f55ec
+     - thp_top, rounding ECO, compact outline
+     - sign-off from a clean checkout
+     - +96.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,352
+     - 715 cells
+     - release_1_1.rst
 
 2. Loop revisions
 =================

@@ -47,34 +47,34 @@ thp_precoder_eco,wire_length_um,46267.8
 thp_top,bench_latency_cycles,10
 thp_top,bench_mean_error_lsb,-0.4958
 thp_top,bench_symbols_per_cycle,4
-thp_top,cell_area_um2,656.129
-thp_top,core_area_um2,32889
-thp_top,die_area_um2,33728.8
+thp_top,cell_area_um2,715.047
+thp_top,core_area_um2,25407.7
+thp_top,die_area_um2,26139
 thp_top,excepted_endpoints,188
 thp_top,exceptions,14
-thp_top,hold_slack_ns,0.010286
+thp_top,hold_slack_ns,0.008173
 thp_top,latency_spread_cycles,0
 thp_top,max_delays_ns,6
 thp_top,period_ns,1
-thp_top,power_mw,70.4684
-thp_top,setup_slack_ns,0.095559
+thp_top,power_mw,70.7226
+thp_top,setup_slack_ns,0.096932
 thp_top,synth_cells,3091
 thp_top,timed_endpoints,4130
-thp_top,wire_length_um,44990.8
+thp_top,wire_length_um,62429.6
 thp_top_eco,bench_latency_cycles,10
 thp_top_eco,bench_mean_error_lsb,0.0077
 thp_top_eco,bench_symbols_per_cycle,4
-thp_top_eco,cell_area_um2,656.129
-thp_top_eco,core_area_um2,32889
-thp_top_eco,die_area_um2,33728.8
+thp_top_eco,cell_area_um2,715.047
+thp_top_eco,core_area_um2,25407.7
+thp_top_eco,die_area_um2,26139
 thp_top_eco,excepted_endpoints,188
 thp_top_eco,exceptions,14
-thp_top_eco,hold_slack_ns,0.010286
+thp_top_eco,hold_slack_ns,0.008173
 thp_top_eco,latency_spread_cycles,0
 thp_top_eco,max_delays_ns,6
 thp_top_eco,period_ns,1
-thp_top_eco,power_mw,70.4649
-thp_top_eco,setup_slack_ns,0.095559
+thp_top_eco,power_mw,70.7191
+thp_top_eco,setup_slack_ns,0.096932
 thp_top_eco,synth_cells,3091
 thp_top_eco,timed_endpoints,4130
-thp_top_eco,wire_length_um,44990.8
+thp_top_eco,wire_length_um,62429.6

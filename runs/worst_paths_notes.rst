@@ -7,7 +7,7 @@ Worst paths: limits and next steps
 =====================================
 
 Every group meets its check. The following table gives, for each group of
-worst paths in the worst-path tables of run 8, what sets its slack and what
+worst paths in the worst-path tables of run 11, what sets its slack and what
 would be tried first if the group had to go faster, or to hold with more
 margin. Hold in shift mode
 times the same paths as in func mode, because hold does not depend on the
@@ -87,14 +87,18 @@ cells in each partition against the 25% that is allowed.
      - A parallel-prefix adder for the lead, which also removes the carry
        buffers.
    * - thp_top, func hold
-     - Scan stitches from QN to SI in the swap control, the register file and
-       the register access, and the back-channel inputs (``bc_data``), which
-       have a 0 ps minimum input delay and one input buffer.
-     - A larger hold margin in the repair. For ``bc_data``, the minimum
-       input delay that the receive DSP guarantees, once it is known.
+     - The PCS inputs (``pcs_symbol``), which have a 0 ps minimum input
+       delay and pass one input buffer and the reset gate into their port
+       registers. In the compact outline those registers stand close to
+       their pins, so the input wire adds almost no delay. Scan stitches in
+       the swap control and the register file follow within a few ps.
+     - A larger hold margin in the repair. For the PCS and back-channel
+       inputs, the minimum input delay that the PCS and the receive DSP
+       guarantee, once it is known.
    * - thp_top, shift setup
-     - The 1 ns input delay of the cfg_clk scan input, then about 355 ps of
-       buffers from the south edge to the ring node in the north strip.
+     - The partitions' scan outputs, which run from their south edges to
+       the scan ports at the west end of the south edge, up to about 200 um
+       with repeaters, then the output budget of 20% of the 5 ns period.
      - Nothing.
    * - thp_top, shift hold
      - The same paths as in func mode.

@@ -19,51 +19,67 @@ revision (an ECO on the routed precoder) rounds it half up.
 
 ## Status
 
-**Release 1.0 is commit 058e7d5.** At that commit, on a clean checkout
-(run 9), `make signoff` and `make signoff-eco` with `--release` and
-`make handoff` ran end to end, and both revisions give **SIGNOFF PASS** at
-every level: `thp_precoder`, `thp_equalizer` and `thp_top` for the base
-revision, and `thp_precoder_eco` and `thp_top_eco` for the rounding
-revision, whose equalizer is the base one (the `thp_equalizer` run of the
-same `make signoff` stands for it). Every figure met the record of run 8
-(commit 2e5fec5, the same steps with `--record`), whose
-`runs/signoff.csv` is committed, and every layout and view was rebuilt
-equal to run 8's. The project's own checks pass, and `signoff/pending` is
-empty. The commits after the release change only documents and the CI
-environment (the synthesis script's `FLOW_HOME` is exported).
+**Release 1.1 candidate: its records come from run 11.** Run 11
+(commit 06f55ec, a clean checkout) ran `make signoff` and `make
+signoff-eco` with `--record` and `make handoff`, and both revisions give
+**SIGNOFF PASS** at every level: `thp_precoder`, `thp_equalizer` and
+`thp_top` for the base revision, and `thp_precoder_eco` and `thp_top_eco`
+for the rounding revision, whose equalizer is the base one (the
+`thp_equalizer` run of the same `make signoff` stands for it). Its
+`runs/signoff.csv` is committed. The project's own checks pass, and
+`signoff/pending` is empty.
 
-RTL is frozen. The die outline is 262.44 x 128.52 um (33,728.8 um2), with
-the precoder at 74.52 x 49.68 um and the equalizer at 22.14 x 110.16 um,
-within the die area goals of each level.
+Release 1.1 is the compact-outline derivative of release 1.0. Only the
+top's floorplan changed: the die is 224.1 x 116.64 um (26,139 um2, 1.92:1)
+against 262.44 x 128.52 um (33,728.8 um2). RTL, constraints, model, test
+cases and testbench are those of release 1.0 (RTL frozen), and the
+partitions were rebuilt equal to release 1.0's, file by file, with the
+precoder at 74.52 x 49.68 um and the equalizer at 22.14 x 110.16 um.
+
+| Release | Commit | Top die | Area | Records |
+|---|---|---|---|---|
+| 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | runs 8 and 9, `runs/closure_record.rst` |
+| 1.1 | see above | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
+
+To rebuild release 1.0, check out commit 058e7d5 in a clone of its own and
+run `make signoff`, `make signoff-eco` and `make handoff` there. That
+commit's layouts and views rebuilt equal in runs 7 to 9, as `make
+compare-rebuild REFERENCE=DIR` shows against another build. Its sign-off
+`lock` check compares the project with the limits locked now, whose top
+die goal is that of release 1.1 (at most 28,000 um2). At that commit
+`signoff lock` fails on `signoff/thp_top.limits.toml` (goal at most
+33,729 um2), so no whole run there can give SIGNOFF PASS against today's
+locked limits. Whole runs of release 1.0 were not repeated against them.
 
 ## Targets and results
 
 The following table gives each target against the measured figure of both
-revisions, from run 8 (commit 2e5fec5) unless the last column says
-otherwise.
+revisions of release 1.1, from run 11 (commit 06f55ec) unless the last
+column says otherwise.
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at
 every corner with 8 ps.
 
 | Target | Limit | Base (truncation) | Rounding ECO | Source |
 |---|---|---|---|---|
-| dsp_clk setup | slack >= 0 | precoder +43.5 ps, equalizer +30.9 ps, top +95.6 ps | precoder +43.5 ps, top +95.6 ps | sign-off, slack |
-| Hold | slack >= 0 | precoder +6.8 ps, equalizer +9.8 ps, top +10.3 ps | precoder +6.8 ps, top +10.3 ps | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +30.9 ps (func slow); hold +7.3 ps (func fast), +7.0 ps (shift fast) | the same figures | own check, flat timing (rounding revision in run 9) |
+| dsp_clk setup | slack >= 0 | precoder +43.5 ps, equalizer +30.9 ps, top +96.9 ps | precoder +43.5 ps, top +96.9 ps | sign-off, slack |
+| Hold | slack >= 0 | precoder +6.8 ps, equalizer +9.8 ps, top +8.2 ps | precoder +6.8 ps, top +8.2 ps | sign-off, slack |
+| Flat timing across the hierarchy | slack >= 0 | setup +30.9 ps (func slow); hold +7.3 ps (func fast), +7.9 ps (shift fast) | the same figures | own check, flat timing |
 | Precoder loop | one cycle | +101.9 ps at SS, loop revision 1 | +101.9 ps at SS, same loop RTL, proved again | sign-off parasitics, runs record 2 |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
 | Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | 10 cycles on each of ports 0 to 3, in all ten runs | bench, top's sign-off runs (hand-off `latency.txt`) |
 | Mean output error against the unrounded sample | -- | -0.4958 LSB | +0.0077 LSB | bench, case quantization |
 | ECO size | at most 150 cells added, 400 moved | -- | 1 added, 1 removed, 0 moved, 3 nets rerouted | sign-off, frozen |
-| Frozen in the ECO | floorplan, clock tree, equalizer, top | -- | pins, outline, clock tree, placement unchanged; top netlist and routing unchanged | sign-off, frozen; layout comparison |
+| Frozen in the ECO | floorplan, clock tree, equalizer, top | -- | pins, outline, clock tree, placement unchanged; top ports, netlist and clock tree unchanged | sign-off, frozen; layout comparison |
 | SLVT share | at most 25% | precoder 5.0%, equalizer 4.6%, top 0.1% | precoder 5.0% (the added inverter is LVT) | own check on the final netlists |
 | Utilization | precoder 52%, equalizer 58% | 53.4%, 59.3% (after routing) | 53.4% | sign-off, placement |
-| Die area | precoder 3,703, equalizer 2,439, top 33,729 um2 | 3,702.2, 2,438.9, 33,728.8 um2 | same | sign-off, goals |
-| Outline | about 2:1, long axis west to east | 262.44 x 128.52 um (2.04:1) | same | sign-off, placement |
+| Die area | precoder 3,703, equalizer 2,439, top 28,000 um2 | 3,702.2, 2,438.9, 26,139.0 um2 | same | sign-off, goals |
+| Outline | about 2:1, long axis west to east | 224.1 x 116.64 um (1.92:1) | same | own layout check, aspect 1.9 to 2.1 |
 | Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
 | Scan chains | at most 400 flops, one clock each | 3 x 373, 4 x 334, top 357, 356 and 141 | same chains, no flop added | own scan shift simulation |
-| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.26%, top 1.19% | precoder 0.34%, top 1.19% | sign-off, ir (estimate: typical-only SRAM view) |
-| Power at 1.0 GHz | -- | 70.5 mW in all | 70.5 mW | sign-off, power (estimate) |
-| Placed cells | about 110,000 | 41,446 (4 x 7,176, 8,078, 4,664) | same | sign-off, placement |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.26%, top 1.56% (VSS; VDD 1.30%) | precoder 0.34%, top 1.56% | sign-off, ir (estimate: typical-only SRAM view) |
+| Bumps | -- | 15 VDD and 12 VSS on the top | same | bump array, `signoff/thp_top.bumps.toml` |
+| Power at 1.0 GHz | -- | 70.7 mW in all | 70.7 mW | sign-off, power (estimate) |
+| Placed cells | about 110,000 | 42,134 (4 x 7,176, 8,078, 5,352) | same | sign-off, placement |
 
 The design is about 38% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
@@ -83,21 +99,23 @@ Closed:
   catch 30 of 30 in each partition and 28 of 30 at the top.
 - Sign-off of both revisions at every level, and the project's own checks:
   scan shift through every chain, four-state reset simulation, flat timing
-  in both modes at the slow and fast corners, utilization, channels, SLVT
-  share and latency per port.
-- The closure record of runs 7 to 9 (`runs/closure_record.rst`): stage
-  times and memory, rebuild comparisons, worst paths of every level
-  (`runs/worst_paths.rst`), clock trees (`runs/clock_trees.rst`), the top's
-  congestion map and the pictures by unit.
+  in both modes at the slow and fast corners, utilization, outline,
+  channels, SLVT share and latency per port.
+- The compact outline of release 1.1 (`runs/release_1_1.rst`): the
+  floorplan judged at global route, stage times, every figure that moved
+  against release 1.0 and its cause, the clock tree against release 1.0,
+  the partitions shown equal to release 1.0's, worst paths of every level
+  (`runs/worst_paths.rst`), clock trees (`runs/clock_trees.rst`), the
+  top's congestion map and the pictures by unit.
 - Hand-off views of both revisions with their manifest (`make handoff`).
 
 Open, and listed in the review table, section 3:
 
 - The SRAM timing and power rest on the kit's typical-only view, derated by
   10%, so those figures are estimates.
-- The top's DRC runs the deck on 71 of the die's 351 windows of 10 um, the
-  same draw at every run; with two more draws, 141 windows have been checked
-  without a marker.
+- The top's DRC runs the deck on 56 of the die's 276 windows of 10 um, the
+  same draw at every run; two more draws of 56 windows (seeds 2 and 3)
+  passed, with their overlap not counted.
 - Three mutants of the top's draw survive; none changes what the pins show.
 - A partition's timing view carries its clock insertion without its 5%
   derate. Flat timing covers the paths between the levels.
@@ -117,6 +135,9 @@ link to a folder on a larger disk.
 | `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs |
 | `make clock-trees` | the clock tree table of the final layouts |
 | `make compare-rebuild REFERENCE=DIR` | every final file of both revisions against another build |
+| `make compare-partitions REFERENCE=DIR` | the partitions' and the ECO precoder's files alone against another build |
+| `make floorplan-paths` | the top's write bus, back channel, ring, PCS and DAC paths on fresh global routes, slow and fast |
+| `make layout-targets-bad-input` | the outline check run on a widened die, which must fail |
 | `make bumps` | the top's supply points from its bump array |
 
 The test command is `bash .ci/run`, which runs `make ci`.
