@@ -144,7 +144,7 @@ Ports           Budget        Left inside    Path inside
 ==============  ============  =============  ================================
 pcs_*           400 ps in     570 ps         pin, buffer, stage-1 register
 dac_*           550 ps out    420 ps         stage-11 register, buffer, pin
-bc_*            500 ps each   470 ps         pin and register, north strip
+bc_*            500 ps each   470 ps         pin and register, west strip
 ring_*          4 ns each     5.97 ns        pin and register, cfg_clk
 scan_*          20%           --             both modes
 ==============  ============  =============  ================================

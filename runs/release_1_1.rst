@@ -87,8 +87,9 @@ build folder under ``/var/cache`` linked as ``build``, and runs::
     make compare-partitions REFERENCE=<build of run 9>
 
 Run 11 (commit 06f55ec) is the recording run, and its ``runs/signoff.csv``,
-worst-path tables and clock tree table are committed. Run 12 is the release
-run at the commit that adds them.
+worst-path tables and clock tree table are committed. Run 12 (commit
+38d5d09, which adds them) is the release run. It also compared its build
+with run 11's (``make compare-rebuild``).
 
 4. Stages
 =========
@@ -160,6 +161,15 @@ Both worst points lie in the west strip, where the nearest bumps of each
 rail are furthest apart after the VSS row at 117 um was lost. The
 partitions' own drops, 0.34% and 0.26% against their 1.0% share, are
 unchanged.
+
+Run 12 repeated every step with ``--release``: all five configurations
+give SIGNOFF PASS (thp_precoder 29 checks passed, thp_equalizer 28, thp_top
+30, thp_precoder_eco 30, thp_top_eco 31), every figure within the record of
+run 11, the own checks 13 of 13, the rounding revision's flat timing, and
+``make handoff`` wrote 112 files at the clean commit. ``make
+compare-rebuild`` found 39 of 39 final files of both revisions equal to run
+11's, and ``make compare-partitions`` 33 of 33 equal to release 1.0's.
+``make signoff`` took 32.2 minutes and ``make signoff-eco`` 17.4 minutes.
 
 6. Figures that moved against run 8
 ===================================

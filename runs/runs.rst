@@ -343,6 +343,18 @@ decided something are in the files named in the last column.
      - 5,352
      - 715 cells
      - release_1_1.rst
+   * - 12
+     - 38d5d09
+     - every level, both revisions, compact outline
+     - release sign-off from a clean checkout
+     - as run 11
+     - 0
+     - as run 11
+     - 0
+     - 0
+     - as run 11
+     - --
+     - release_1_1.rst
 
 2. Loop revisions
 =================

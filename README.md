@@ -19,15 +19,17 @@ revision (an ECO on the routed precoder) rounds it half up.
 
 ## Status
 
-**Release 1.1 candidate: its records come from run 11.** Run 11
-(commit 06f55ec, a clean checkout) ran `make signoff` and `make
-signoff-eco` with `--record` and `make handoff`, and both revisions give
-**SIGNOFF PASS** at every level: `thp_precoder`, `thp_equalizer` and
-`thp_top` for the base revision, and `thp_precoder_eco` and `thp_top_eco`
-for the rounding revision, whose equalizer is the base one (the
-`thp_equalizer` run of the same `make signoff` stands for it). Its
-`runs/signoff.csv` is committed. The project's own checks pass, and
-`signoff/pending` is empty.
+**Release 1.1 is commit 38d5d09.** At that commit, on a clean checkout
+(run 12), `make signoff` and `make signoff-eco` with `--release` and
+`make handoff` ran end to end, and both revisions give **SIGNOFF PASS** at
+every level: `thp_precoder`, `thp_equalizer` and `thp_top` for the base
+revision, and `thp_precoder_eco` and `thp_top_eco` for the rounding
+revision, whose equalizer is the base one (the `thp_equalizer` run of the
+same `make signoff` stands for it). Every figure met the record of run 11
+(commit 06f55ec, the same steps with `--record`), whose `runs/signoff.csv`
+is committed, and every layout and view was rebuilt equal to run 11's. The
+project's own checks pass, and `signoff/pending` is empty. The commits
+after the release change only documents.
 
 Release 1.1 is the compact-outline derivative of release 1.0. Only the
 top's floorplan changed: the die is 224.1 x 116.64 um (26,139 um2, 1.92:1)
@@ -39,7 +41,7 @@ precoder at 74.52 x 49.68 um and the equalizer at 22.14 x 110.16 um.
 | Release | Commit | Top die | Area | Records |
 |---|---|---|---|---|
 | 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | runs 8 and 9, `runs/closure_record.rst` |
-| 1.1 | see above | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
+| 1.1 | 38d5d09 | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
 
 To rebuild release 1.0, check out commit 058e7d5 in a clone of its own and
 run `make signoff`, `make signoff-eco` and `make handoff` there. That
