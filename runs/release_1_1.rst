@@ -233,6 +233,18 @@ byte). An excerpt of ``build/compare/partitions.txt``::
     eco/thp_precoder/abstract/thp_precoder_slow.lib     same bytes
     33 of 33 files equal
 
+The whole comparison, ``make compare-rebuild`` of run 12's build against
+run 9's, finds the same 33 files equal and only the six files of the two
+tops different, as the new floorplan must::
+
+    thp_top/results/6_final.gds                         differs in 23 of 161 cells
+    thp_top/results/6_final.def                         differs from line 7
+    thp_top/results/6_final.v                           differs from line 3210
+    thp_top/results/6_final.spef                        differs from line 3368
+    eco/thp_top/results/6_final.gds                     differs in 23 of 160 cells
+    eco/thp_top/results/6_final.def                     differs from line 7
+    33 of 39 files equal
+
 8. Checks seen to fail
 ======================
 
