@@ -2,9 +2,9 @@
 .. release_1_1.rst -- runs 10 to 12, the compact outline of release 1.1
 .. ===========================================================================
 
-=====================================================
+======================================================
 Runs 10 to 12: compact outline of the top, release 1.1
-=====================================================
+======================================================
 
 1. Outline
 ==========
@@ -42,7 +42,10 @@ check of the same target passes at 1.921:1 against a window of 1.9 to 2.1.
 
 Run 10 (commit d8a266a) built the new top in the working build on the
 rebuilt partitions and judged it at placement and global route before
-detailed routing. Global routing ended with no overflow (1,849 tracks of
+detailed routing. At placement the floorplan check passed (42 items, with
+the aspect at 1.921:1 and the north and south pins west of the
+partitions), and the top's own cells and taps took 9.0% of the core
+outside the partitions. Global routing ended with no overflow (1,849 tracks of
 first-pass overflow, removed in the router's extra iterations). The densest
 area is at (12.5, 82.1) um in the west strip, at 91% of what detailed
 routing can fill, and no part of the die is above 100%. The congestion map
@@ -62,14 +65,14 @@ Write bus, precoder 1     +535.5, 77.6 um      +452.8, 134.3 um     +66.5      +
 Write bus, precoder 2     +566.8, 89.7 um      +563.7, 103.0 um     +53.9      +78.3
 Write bus, precoder 3     +508.5, 138.6 um     +404.8, 164.3 um     +58.8      +80.0
 Write bus, equalizer      +555.8, 67.3 um      +583.0, 95.3 um      +79.3      +56.4
-bc_ inputs                +314.5               +295.3               +7.6       +4.1
+Back-channel inputs       +314.5               +295.3               +7.6       +4.1
 bc_ready                  +315.9               +301.1               +46.9      +56.4
 ========================  ===================  ===================  =========  =========
 
 The longest write-bus path, to precoder 3, runs 164 um through 10
 repeaters against 139 um and 5 in release 1.0, and keeps 405 ps of setup
 slack. The ring ports keep more than 5.8 ns, the PCS inputs +360.2 ps and
-the DAC outputs +269.6 ps at this stage. The bc_ input hold of +4.1 ps at
+the DAC outputs +269.6 ps at this stage. The back-channel input hold of +4.1 ps at
 the fast corner is before the final hold repair; sign-off reads +8.2 ps for
 the top's worst hold (section 5). The worst setup on the global routes is
 +89.8 ps (release 1.0: +86.1 ps), inside the precoders' models.
