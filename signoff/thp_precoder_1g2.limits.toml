@@ -1,0 +1,31 @@
+# Precoder partition, 1.2 GHz speed grade (same layout as the 1.0 GHz grade)
+kind = "block"
+kit = "asap7"
+cells = 40000                       # twice the planned 20,000
+
+[limits]
+ir_drop_pct = 1.0                   # this level's share of the 3% rail budget
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram7_256x32 = 3.6      # per SRAM: 3 mW at 1.0 GHz, scaled with the clock
+
+[[timing.clock]]
+name = ["dsp_clk"]
+modes = ["func"]
+period_ns = 0.833                   # 1.2 GHz, rounded down to the picosecond
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 74.52 x 49.68 um, set by 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3703

@@ -1,0 +1,80 @@
+# =============================================================================
+# thp_precoder_eco_1g2.toml  Sign-off of the precoder, rounding revision, 1.2 GHz grade
+# =============================================================================
+
+include = "signoff/thp_precoder_1g2.limits.toml"
+name = "thp_precoder_eco_1g2"
+
+# 1.2 GHz speed grade of the same layout: the grade's limits and the
+# functional constraints at 0.833 ns. Shift mode is that of the 1.0 GHz
+# grade.
+design = "designs/thp_precoder_eco.json"
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+# The synthesized netlist is that of the patched RTL, and the layout is the
+# base routed database after the ECO round.
+[files]
+synth = "build/eco/synth/thp_precoder.v"
+def = "build/eco/thp_precoder/results/6_final.def"
+gds = "build/eco/thp_precoder/results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Frozen layout
+# -----------------------------------------------------------------------------
+
+[frozen]
+start = "build/thp_precoder/results/6_final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_taps.round_bias_q$_DFF_P__4"]
+reason = "the tie-low cell on the D pin of u_taps.round_bias_q is removed, and the new inverter of rst_n_q takes its site"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/thp_precoder_1g2.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/thp_precoder.shift.sdc"]
+
+# Port budgets derived from the top: 65% of the period lies outside the
+# partition at every port, in both modes.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/rtl/models/fakeram7_256x32.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
