@@ -365,6 +365,29 @@ worst-paths-eco:
 	python3 scripts/worst_paths.py --signoff $(ECO_BUILD)/signoff --out runs/worst_paths_eco.rst
 
 # -----------------------------------------------------------------------------
+# Speed grade trial
+# -----------------------------------------------------------------------------
+
+# Times the layouts in the build against the 1.2 GHz grade, with the sign-off
+# command's timing group alone and each level in a folder of its own, and
+# puts every failing setup endpoint at SS into its class of the plan. Missed
+# timing is what the trial reports, so the command's verdict is printed and
+# not taken as the status; a run that ended without its full endpoint list,
+# or an endpoint that no class takes, fails the script.
+GRADE_TRIAL := $(BUILD)/grade_trial
+
+.PHONY: grade-trial
+grade-trial:
+	@mkdir -p $(GRADE_TRIAL)
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) signoff/$${level}_1g2.toml --only timing --out $(GRADE_TRIAL)/$$level \
+	        > $(GRADE_TRIAL)/$$level.log 2>&1; \
+	    tail -n 1 $(GRADE_TRIAL)/$$level.log; \
+	done
+	python3 scripts/grade_trial.py $(foreach level,$(LEVELS),--run $(level)=$(GRADE_TRIAL)/$(level)) \
+	    --work $(GRADE_TRIAL)/classify --out $(GRADE_TRIAL)/grade_trial.rst
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 
