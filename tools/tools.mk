@@ -33,13 +33,17 @@ SYNTH_RESETS_thp_top           := dsp_rst_n cfg_rst_n
 SYNTH_RESETS_thp_precoder      := dsp_rst_n
 SYNTH_RESETS_thp_equalizer     := dsp_rst_n
 
+# One set of layouts serves both grades, so every level is synthesized
+# against the 1.2 GHz grade's functional constraints.
+synth_sdc = constraints/$(1)_1g2.func.sdc
+
 # A failed run leaves no netlist behind, so make starts it again next time.
 define SYNTH_LEVEL
-$(BUILD)/$(1)/synth/$(1).v: $(call content,$(TOOLS_DIR)/synth.tcl constraints/$(1).func.sdc designs/$(1).json $(call rtl_files,$(1)))
+$(BUILD)/$(1)/synth/$(1).v: $(call content,$(TOOLS_DIR)/synth.tcl $(call synth_sdc,$(1)) constraints/$(1).func_body.sdc designs/$(1).json $(call rtl_files,$(1)))
 	@test -n "$(call rtl_files,$(1))" || { echo "designs/$(1).json lists no RTL"; exit 1; }
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	gatesyn $(TOOLS_DIR)/synth.tcl top=$(1) sdc=constraints/$(1).func.sdc out=$$(@D) \
+	gatesyn $(TOOLS_DIR)/synth.tcl top=$(1) sdc=$(call synth_sdc,$(1)) out=$$(@D) \
 	    threads=$(THREADS) "resets=$(SYNTH_RESETS_$(1))" "blackboxes=$(SYNTH_BLACKBOXES_$(1))" \
 	    "files=$(call rtl_files,$(1))" > $$(@D)/synth.log 2>&1 \
 	    || { tail -n 20 $$(@D)/synth.log; rm -f $$@; exit 1; }
