@@ -82,13 +82,15 @@ LAYOUT_LATE_SCRIPTS := $(addprefix $(LAYOUT_FLOW_DIR)/,cts_prepare.tcl cts_repai
 define LAYOUT_LEVEL
 $(1)_NETLIST ?= $(LAYOUT_BUILD)/$(1)/synth/$(1).v
 $(1)_SDC     ?= $(LAYOUT_ROOT)/constraints/$(1).flow.sdc
+# The flow's SDC sources the grade's functional constraints and their body.
+$(1)_SDC_SOURCES ?= $(addprefix $(LAYOUT_ROOT)/constraints/$(1),_1g2.func.sdc .func_body.sdc)
 $(1)_RESULTS := $(LAYOUT_BUILD)/$(1)/results
 $(1)_REPORTS := $(LAYOUT_BUILD)/$(1)/reports
 $(1)_INPUTS  := $(LAYOUT_FLOW_DIR)/common.mk \
                 $(filter-out $(LAYOUT_LATE_SCRIPTS),$(wildcard $(LAYOUT_FLOW_DIR)/*.tcl)) \
                 $(wildcard $(LAYOUT_FLOW_DIR)/$(1)/*)
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$(call content,$$($(1)_SDC) $$($(1)_INPUTS)) $(2)
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$(call content,$$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_INPUTS)) $(2)
 	$$(if $$(OPENROAD_EXE),,$$(error OPENROAD_EXE names no place-and-route executable))
 	rm -rf $(addprefix $(LAYOUT_BUILD)/$(1)/,results logs reports objects)
 	mkdir -p $$($(1)_RESULTS) $(LAYOUT_BUILD)/$(1)/logs
