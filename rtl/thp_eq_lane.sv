@@ -56,18 +56,31 @@ module thp_eq_lane (
   );
 
   // --------------------------------------------------------------------------
-  // Stage 8: tap products
+  // Stage 8: tap products, summed in pairs
   // --------------------------------------------------------------------------
 
-  logic signed [15:0] product_q [2][4];
+  // Each product of two 8-bit words lies within +-2^14, so the sum of taps
+  // 0 and 1 and that of taps 2 and 3 each fit in 17 bits, and the sum of the
+  // two pairs in 18. Registering the two pair sums in place of the four
+  // products leaves the phase-sum stage one add of two words.
+  logic signed [15:0] product    [2][4];
+  logic signed [16:0] pair_sum_q [2][2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int j = 0; j < 4; j++) begin
+        product[h][j] = signed'(coefficient[h][j]) * sample_q[j];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 2; k++) begin
         if (!rst_n) begin
-          product_q[h][j] <= '0;
+          pair_sum_q[h][k] <= '0;
         end else begin
-          product_q[h][j] <= signed'(coefficient[h][j]) * sample_q[j];
+          pair_sum_q[h][k] <= 17'(product[h][2*k]) + 17'(product[h][2*k+1]);
         end
       end
     end
@@ -84,7 +97,7 @@ module thp_eq_lane (
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      phase_sum[h] = 18'(product_q[h][0]) + 18'(product_q[h][1]) + 18'(product_q[h][2]) + 18'(product_q[h][3]);
+      phase_sum[h] = 18'(pair_sum_q[h][0]) + 18'(pair_sum_q[h][1]);
     end
   end
 
