@@ -7,6 +7,9 @@ PARTITIONS := thp_precoder thp_equalizer
 BUILD      := build
 THREADS    := 4
 
+# Suffix of the 1.2 GHz speed grade's configurations and constraints
+GRADE      := _1g2
+
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
@@ -46,6 +49,7 @@ LAYOUT_THREADS := $(THREADS)
 
 include tools/tools.mk
 include tools/loop_proof.mk
+include tools/eq_lane_proof.mk
 include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk
@@ -62,6 +66,33 @@ synth: $(BUILD)/synth/cell_counts.txt
 $(BUILD)/synth/cell_counts.txt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 	@mkdir -p $(@D)
 	cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/cell_counts.txt) > $@
+
+# -----------------------------------------------------------------------------
+# Equalizer lane against release 1.1
+# -----------------------------------------------------------------------------
+
+# The lane of this revision registers pair sums of its products where the
+# lane of release 1.1 registered the products. The proof pairs the two lanes'
+# signals by name and proves every pair equal by induction (open tools).
+EQ_LANE_EQUIV := $(BUILD)/eq_lane_equiv
+
+.PHONY: eq-lane-equiv eq-lane-equiv-bad-input
+eq-lane-equiv:
+	@mkdir -p $(EQ_LANE_EQUIV)
+	LANE=rtl/thp_eq_lane.sv yosys -q -l $(EQ_LANE_EQUIV)/equiv.log -c proofs/eq_lane_equiv.tcl > /dev/null 2>&1 \
+	    || { grep -h 'Unproven\|ERROR' $(EQ_LANE_EQUIV)/equiv.log | tail -n 5; exit 1; }
+	@grep -h 'are proven and' $(EQ_LANE_EQUIV)/equiv.log
+
+# A lane whose pair sums subtract the second product must fail the proof.
+eq-lane-equiv-bad-input:
+	@mkdir -p $(EQ_LANE_EQUIV)
+	sed "s/17'(product\[h\]\[2\*k\]) + 17'(product\[h\]\[2\*k+1\])/17'(product[h][2*k]) - 17'(product[h][2*k+1])/" \
+	    rtl/thp_eq_lane.sv > $(EQ_LANE_EQUIV)/bad_lane.sv
+	@if cmp -s rtl/thp_eq_lane.sv $(EQ_LANE_EQUIV)/bad_lane.sv; then echo "the bad lane equals the lane"; exit 1; fi
+	@if LANE=$(EQ_LANE_EQUIV)/bad_lane.sv yosys -q -l $(EQ_LANE_EQUIV)/bad.log -c proofs/eq_lane_equiv.tcl \
+	    > /dev/null 2>&1; then echo "eq-lane-equiv passed a bad lane"; exit 1; fi
+	@grep -h 'unproven .equiv cells' $(EQ_LANE_EQUIV)/bad.log | tail -n 1
+	@echo "eq-lane-equiv-bad-input: the bad lane fails the proof, as it should"
 
 # -----------------------------------------------------------------------------
 # Sign-off checks on sources and constraints
@@ -169,7 +200,8 @@ unit-tests:
 	python3 -m unittest discover -s tests
 
 .PHONY: ci
-ci: check-bumps unit-tests sources synth check-placed equivalence early check-floorplan-thp_precoder
+ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv eq-lane-equiv-bad-input early \
+    check-floorplan-thp_precoder
 	@cat $(BUILD)/synth/cell_counts.txt
 	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, early sign-off and floorplan checks passed"
 
@@ -182,7 +214,7 @@ ci: check-bumps unit-tests sources synth check-placed equivalence early check-fl
 # at a time, and the project's own checks follow. Every step runs even after
 # one has failed, so that one run lists all misses, and only SIGNOFF PASS
 # counts. Each step's wall time and peak memory go to a list of stages.
-SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) own-checks \
+SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-grades-,$(LEVELS)) own-checks \
                   clock-trees
 STAGE_TIMES    := $(BUILD)/signoff/stages.txt
 
@@ -195,13 +227,21 @@ run_stages = status=0; \
 	done; \
 	cat $(2); exit $$status
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+# Each level is judged in both grades: its 1.0 GHz configuration and the
+# 1.2 GHz grade's, on the same layout. The two runs of a level go side by
+# side, partitions before the top, whose runs read theirs.
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix $(GRADE),$(LEVELS))
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-grades-,$(LEVELS))
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')" > $(STAGE_TIMES)
 	@$(call run_stages,$(SIGNOFF_STAGES),$(STAGE_TIMES))
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-grades-,$(LEVELS)): signoff-grades-%:
+	@$(MAKE) --no-print-directory -j 2 signoff-$* signoff-$*$(GRADE)
+
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF_WHOLE) signoff/$*.toml > $(BUILD)/signoff/$*.log 2>&1; tail -n 3 $(BUILD)/signoff/$*.log
 	@tail -n 1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF PASS'
@@ -227,6 +267,7 @@ partition_level    = $(word 2,$(subst =, ,$(1)))
 
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) four-state \
               $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
+              $(foreach corner,slow fast,flat-timing$(GRADE)-func-$(corner)) \
               $(addprefix layout-targets-,$(LEVELS)) latency check-vt
 
 .PHONY: own-checks scan-shift flat-timing layout-targets $(OWN_CHECKS)
@@ -321,6 +362,26 @@ endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call OWN_FLAT_RUN,$(mode),$(corner)))))
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call ECO_FLAT_RUN,$(mode),$(corner)))))
 
+# The 1.2 GHz grade differs in the functional mode alone: the same layouts,
+# netlists and parasitics under the grade's functional constraints.
+flat-timing$(GRADE): $(foreach corner,slow fast,flat-timing$(GRADE)-func-$(corner))
+
+define OWN_GRADE_FLAT_RUN
+flat-timing$(GRADE)-func-$(1):
+	@mkdir -p $(OWN)/flat$(GRADE)
+	FLAT_TOP=thp_top FLAT_MODE=func FLAT_CORNER=$(1) FLAT_REPORTS=$(OWN)/flat$(GRADE) \
+	FLAT_LIBS="$$(call own_libs,$(OWN_CORNER_$(1))) $(OWN_SRAM_LIB)" \
+	FLAT_NETLISTS="$$(foreach level,$(LEVELS),$$(call own_layout,$$(level),v))" \
+	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(1)) $$(foreach entry,$(TOP_PARTITIONS), \
+	    $$(call partition_instance,$$(entry))=$$(call own_spef,$$(call partition_level,$$(entry)),$(1))))" \
+	FLAT_SDC=constraints/thp_top$(GRADE).func.sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level)$(GRADE).func.sdc)" \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat$(GRADE)/func_$(1).log 2>&1; \
+	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(OWN)/flat$(GRADE)/func_$(1).log; exit $$$$status
+endef
+
+$(foreach corner,slow fast,$(eval $(call OWN_GRADE_FLAT_RUN,$(corner))))
+$(foreach corner,slow fast,$(eval $(call ECO_GRADE_FLAT_RUN,$(corner))))
+
 # -----------------------------------------------------------------------------
 # Utilization and channels
 # -----------------------------------------------------------------------------
@@ -350,7 +411,7 @@ include tests/layout_targets/bad_input.mk
 
 # Tables of the last sign-off runs' worst paths. The notes on them in
 # runs/worst_paths_notes.rst are written by hand.
-.PHONY: worst-paths worst-paths-eco
+.PHONY: worst-paths worst-paths-eco worst-paths$(GRADE) worst-paths-eco$(GRADE)
 worst-paths:
 	python3 scripts/worst_paths.py --signoff $(BUILD)/signoff --out runs/worst_paths.rst
 
@@ -363,6 +424,22 @@ worst-paths-eco:
 	ln -s ../../signoff/thp_equalizer $(ECO_BUILD)/signoff/thp_equalizer
 	ln -s ../so_top $(ECO_BUILD)/signoff/thp_top
 	python3 scripts/worst_paths.py --signoff $(ECO_BUILD)/signoff --out runs/worst_paths_eco.rst
+
+# The 1.2 GHz grade's runs, laid out as sign-off folders under the levels'
+# names
+worst-paths$(GRADE):
+	rm -rf $(BUILD)/signoff$(GRADE)
+	mkdir -p $(BUILD)/signoff$(GRADE)
+	$(foreach level,$(LEVELS),ln -s ../signoff/$(level)$(GRADE) $(BUILD)/signoff$(GRADE)/$(level);)
+	python3 scripts/worst_paths.py --signoff $(BUILD)/signoff$(GRADE) --out runs/worst_paths$(GRADE).rst
+
+worst-paths-eco$(GRADE):
+	rm -rf $(ECO_BUILD)/signoff$(GRADE)
+	mkdir -p $(ECO_BUILD)/signoff$(GRADE)
+	ln -s ../so_precoder$(GRADE) $(ECO_BUILD)/signoff$(GRADE)/thp_precoder
+	ln -s ../../signoff/thp_equalizer$(GRADE) $(ECO_BUILD)/signoff$(GRADE)/thp_equalizer
+	ln -s ../so_top$(GRADE) $(ECO_BUILD)/signoff$(GRADE)/thp_top
+	python3 scripts/worst_paths.py --signoff $(ECO_BUILD)/signoff$(GRADE) --out runs/worst_paths_eco$(GRADE).rst
 
 # -----------------------------------------------------------------------------
 # Speed grade trial

@@ -147,6 +147,23 @@ flat-timing-eco-$(1)-$(2):
 	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_FLAT)/$(1)_$(2).log; exit $$$$status
 endef
 
+# The 1.2 GHz grade's functional mode, on the same netlists and parasitics
+define ECO_GRADE_FLAT_RUN
+flat-timing-eco$(GRADE)-func-$(1):
+	@mkdir -p $(ECO_FLAT)$(GRADE)
+	FLAT_TOP=thp_top FLAT_MODE=func FLAT_CORNER=$(1) FLAT_REPORTS=$(ECO_FLAT)$(GRADE) \
+	FLAT_LIBS="$$(call own_libs,$(OWN_CORNER_$(1))) $(OWN_SRAM_LIB)" \
+	FLAT_NETLISTS="$(ECO_BUILD)/so_precoder/layout/final.v $$(foreach level,thp_equalizer thp_top,$$(call own_layout,$$(level),v))" \
+	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(1)) $$(foreach entry,$(TOP_PARTITIONS), \
+	    $$(call partition_instance,$$(entry))=$$(call eco_flat_spef,$$(call partition_level,$$(entry)),$(1))))" \
+	FLAT_SDC=constraints/thp_top$(GRADE).func.sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level)$(GRADE).func.sdc)" \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_FLAT)$(GRADE)/func_$(1).log 2>&1; \
+	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_FLAT)$(GRADE)/func_$(1).log; exit $$$$status
+endef
+
+.PHONY: flat-timing-eco$(GRADE)
+flat-timing-eco$(GRADE): $(foreach corner,slow fast,flat-timing-eco$(GRADE)-func-$(corner))
+
 # The runs are defined by the Makefile, after the own checks' libraries and
 # corners.
 .PHONY: flat-timing-eco
@@ -166,18 +183,26 @@ eco: eco-precoder $(ECO_TOP)/results/6_final.gds
 # that run's report. Both run even after a failure, and only SIGNOFF PASS
 # counts. Each stage's wall time and peak memory go to a list, as for the
 # base revision.
-ECO_STAGES      := eco compare-eco-top signoff-thp_precoder_eco signoff-thp_top_eco flat-timing-eco
+# The two grades' runs of a level go side by side, as for the base revision.
+ECO_STAGES      := eco compare-eco-top signoff-grades-thp_precoder_eco signoff-grades-thp_top_eco \
+                   flat-timing-eco flat-timing-eco$(GRADE)
 ECO_STAGE_TIMES := $(ECO_BUILD)/stages.txt
-ECO_RUN_thp_precoder_eco := so_precoder
-ECO_RUN_thp_top_eco      := so_top
+ECO_RUN_thp_precoder_eco        := so_precoder
+ECO_RUN_thp_top_eco             := so_top
+ECO_RUN_thp_precoder_eco$(GRADE) := so_precoder$(GRADE)
+ECO_RUN_thp_top_eco$(GRADE)      := so_top$(GRADE)
+ECO_CONFIGS := thp_precoder_eco thp_top_eco thp_precoder_eco$(GRADE) thp_top_eco$(GRADE)
 
-.PHONY: signoff-thp_precoder_eco signoff-thp_top_eco
+.PHONY: $(addprefix signoff-,$(ECO_CONFIGS)) signoff-grades-thp_precoder_eco signoff-grades-thp_top_eco
 signoff-eco:
 	@mkdir -p $(ECO_BUILD)
 	@echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')" > $(ECO_STAGE_TIMES)
 	@$(call run_stages,$(ECO_STAGES),$(ECO_STAGE_TIMES))
 
-signoff-thp_precoder_eco signoff-thp_top_eco: signoff-%:
+signoff-grades-thp_precoder_eco signoff-grades-thp_top_eco: signoff-grades-%:
+	@$(MAKE) --no-print-directory -j 2 signoff-$* signoff-$*$(GRADE)
+
+$(addprefix signoff-,$(ECO_CONFIGS)): signoff-%:
 	$(SIGNOFF_WHOLE) signoff/$*.toml --out $(ECO_BUILD)/$(ECO_RUN_$*) > $(ECO_BUILD)/$(ECO_RUN_$*).log 2>&1; \
 	    tail -n 3 $(ECO_BUILD)/$(ECO_RUN_$*).log
 	@tail -n 1 $(ECO_BUILD)/$(ECO_RUN_$*).log | grep -q '^SIGNOFF PASS'

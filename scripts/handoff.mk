@@ -61,6 +61,7 @@ handoff_pairs = \
     $(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).spef=$(HANDOFF_RUN_$(1)_$(2))/parasitics/$(HANDOFF_SPEF_$(corner)).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc=constraints/$(2).$(mode).sdc) \
+    $(HANDOFF)/$(1)/$(2)/$(2).func_body.sdc=constraints/$(2).func_body.sdc \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF)/$(1)/$(2)/$(2).$(mode)_$(corner).sdc=$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)) \
     $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt
@@ -103,6 +104,36 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
     $(eval $(call HANDOFF_LEVEL,$(revision),$(level)))))
 
 # -----------------------------------------------------------------------------
+# The 1.2 GHz grade
+# -----------------------------------------------------------------------------
+
+# The grade is the same layouts, so its layouts, views, netlists and
+# parasitics are those of its revision. A folder of each revision and level,
+# named after the grade, holds what is the grade's own: its functional
+# constraints, with the body that they source, and the constraints that the
+# grade's sign-off runs resolved.
+HANDOFF_GRADE_REVISIONS := base$(GRADE) eco$(GRADE)
+$(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_RUN_base$(GRADE)_$(level) := $(BUILD)/signoff/$(level)$(GRADE)))
+HANDOFF_RUN_eco$(GRADE)_thp_precoder  := $(ECO_BUILD)/so_precoder$(GRADE)
+HANDOFF_RUN_eco$(GRADE)_thp_equalizer := $(HANDOFF_RUN_base$(GRADE)_thp_equalizer)
+HANDOFF_RUN_eco$(GRADE)_thp_top       := $(ECO_BUILD)/so_top$(GRADE)
+
+handoff_grade_pairs = \
+    $(HANDOFF)/$(1)/$(2)/$(2)$(GRADE).func.sdc=constraints/$(2)$(GRADE).func.sdc \
+    $(HANDOFF)/$(1)/$(2)/$(2).func_body.sdc=constraints/$(2).func_body.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS), \
+        $(HANDOFF)/$(1)/$(2)/$(2)$(GRADE).func_$(corner).sdc=$(HANDOFF_RUN_$(1)_$(2))/timing/func/$(HANDOFF_SPEF_$(corner))/effective.sdc)
+
+define HANDOFF_GRADE_LEVEL
+HANDOFF_PAIRS_$(1) += $(call handoff_grade_pairs,$(1),$(2))
+
+$(foreach pair,$(call handoff_grade_pairs,$(1),$(2)),$(eval $(call HANDOFF_COPY,$(pair))))
+endef
+
+$(foreach revision,$(HANDOFF_GRADE_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+    $(eval $(call HANDOFF_GRADE_LEVEL,$(revision),$(level)))))
+
+# -----------------------------------------------------------------------------
 # Files written by sign-off
 # -----------------------------------------------------------------------------
 
@@ -114,7 +145,10 @@ HANDOFF_RUN_FILES := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_BE
                              $(foreach corner,$(HANDOFF_CORNERS), \
                                  $(HANDOFF_RUN_$(revision)_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef \
                                  $(foreach mode,$(HANDOFF_MODES), \
-                                     $(HANDOFF_RUN_$(revision)_$(level))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)))))
+                                     $(HANDOFF_RUN_$(revision)_$(level))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)))) \
+                         $(foreach revision,$(HANDOFF_GRADE_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+                             $(foreach corner,$(HANDOFF_CORNERS), \
+                                 $(HANDOFF_RUN_$(revision)_$(level))/timing/func/$(HANDOFF_SPEF_$(corner))/effective.sdc))))
 
 $(HANDOFF_RUN_FILES):
 	@echo "handoff: $@ is missing. It is written by a sign-off run, which must be made first."
@@ -127,13 +161,13 @@ $(HANDOFF_RUN_FILES):
 $(HANDOFF_COMMIT): FORCE
 	@python3 $(HANDOFF_SCRIPT) commit $@
 
-HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_PAIRS_$(revision)))
+HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(HANDOFF_PAIRS_$(revision)))
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(call pair_target,$(pair)))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
 	@rm -f $@
 	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) $(HANDOFF_COMMIT) $@ \
-	    $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+	    $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
 	        --run $(revision)/$(level)=$(HANDOFF_RUN_$(revision)_$(level)))) \
 	    $(HANDOFF_PAIRS)
 
@@ -141,10 +175,10 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS)) clean-handoff
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS)) clean-handoff
 handoff: $(HANDOFF)/MANIFEST.txt
 
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(revision): \
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(eval handoff-$(revision): \
     $(foreach pair,$(HANDOFF_PAIRS_$(revision)),$(call pair_target,$(pair)))))
 
 clean-handoff:
