@@ -290,3 +290,27 @@ thp_precoder   3,702.2           3,703        53.4%
 thp_equalizer  2,438.9           2,439        59.3%
 thp_top        26,139.0          28,000       71.1%
 =============  ================  ===========  ===========
+
+8. Speed grade 1.2 GHz
+======================
+
+Release 1.2 adds a speed grade of the same layouts: dsp_clk at 1.2 GHz
+(833 ps) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF, with the
+uncertainties, port budgets in ps, outlines, pin positions and scan chains
+of the 1.0 GHz grade. Each level is signed off with its 1.0 GHz
+configuration and with its grade configuration (``thp_precoder_1g2``,
+``thp_equalizer_1g2``, ``thp_top_1g2``, ``thp_precoder_eco_1g2`` and
+``thp_top_eco_1g2``) on one set of layouts, which is synthesized and laid
+out against the grade's functional constraints (``constraints/*_1g2.func.sdc``).
+
+8.1 RTL freeze of the grade
+---------------------------
+
+The RTL of the grade is frozen at commit 6cc0cdd, before its final layouts.
+The one change from release 1.1 is in the equalizer lane: stage 8 registers
+the sum of the products of taps 0 and 1 and that of taps 2 and 3 of each
+phase in place of the four products, and stage 9 adds the two pair sums.
+Latency, behaviour and ports are unchanged; the lane is proved equal to
+release 1.1's (``make eq-lane-equiv``) and the locked testbench passes
+unchanged. The loop, the tap filter, the message handler and every other
+unit are those of release 1.1.

@@ -19,6 +19,11 @@ revision (an ECO on the routed precoder) rounds it half up.
 
 ## Status
 
+**Release 1.2 (the 1.2 GHz speed grade) is in progress.** Its RTL is
+frozen at commit 6cc0cdd (plan, section 8.1): the equalizer lane registers
+pair sums of its tap products; every other unit is that of release 1.1.
+Until release 1.2 is recorded, the figures below are those of release 1.1.
+
 **Release 1.1 is commit 38d5d09.** At that commit, on a clean checkout
 (run 12), `make signoff` and `make signoff-eco` with `--release` and
 `make handoff` ran end to end, and both revisions give **SIGNOFF PASS** at
