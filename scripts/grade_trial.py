@@ -91,6 +91,7 @@ def classify(level, endpoint, startpoint):
 def failing_cells(level, corner_folder, work):
     """Instance and master of each cell on the worst path of every failing endpoint."""
     libraries, netlist, parasitics = loaded_files(corner_folder)
+    work = work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     listing = work / "cells.txt"
     listing.unlink(missing_ok=True)
