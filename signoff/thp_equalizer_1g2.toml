@@ -51,6 +51,15 @@ name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The workload runs dsp_clk at the grade's period, as the bench's period_ns
+# plusarg sets it.
+[power]
+workload = "test=workload +period_ns=0.833"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 

@@ -74,6 +74,11 @@ model = ["build/eco/src/rtl/models/fakeram7_256x32.sv"]
 # Power
 # -----------------------------------------------------------------------------
 
+# The workload runs dsp_clk at the grade's period, as the bench's period_ns
+# plusarg sets it.
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # The chip's flip-chip bumps feed the M9 straps. Their supply points are
 # written from the top's bump array, which the power grid script also reads.
 
