@@ -14,7 +14,8 @@ pin and area counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Rows R1 to R11
 come from the first review of the plan, rows R12 to R16 from a second one,
-and rows R17 and R18 from the review of the compact outline of release 1.1.
+rows R17 and R18 from the review of the compact outline of release 1.1,
+and rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -175,6 +176,49 @@ The following table lists each finding with its failing case and fix.
        precoder is not laid out again.
      - partition rebuild comparison against release 1.0
        (``make compare-partitions``); runs record, run 11
+   * - S1
+     - The prepared-term register, whose cone holds tap 2, needs about
+       122 ps at 0.833 ns, and no register can move on tap 2's one cycle
+       from y[n-1] without lengthening the loop (trial of release 1.1:
+       -119.9 ps, loop register -65.4 ps, group sums -123.5 ps).
+     - high
+     - The trial's paths were chains of adder cells that synthesis builds
+       when the clock leaves time. Synthesized and laid out against the
+       grade's period, the RTL of release 1.1 meets 0.833 ns, so tap 2
+       kept its form and no loop revision was made. The digit-selection
+       form of tap 2 stays the plan's next step if a later change needs it.
+     - grade trial table, runs 13 and 15; the grade's precoder sign-off;
+       loop revision record (slack of the loop and prepared-term registers
+       at both periods)
+   * - S2
+     - The equalizer's product and phase-sum stages both need about
+       135 ps at 0.833 ns, and no neighbouring stage has slack to take work.
+     - high
+     - Synthesis against the grade's period closed the timing (run 15),
+       but at 63.5% of the equalizer's core. Stage 8 now registers two pair
+       sums of the four products of each phase, and stage 9 adds the two:
+       less logic and 240 fewer flops. Proved equal to release 1.1's lane,
+       and the locked bench passes.
+     - eq-lane-equiv and its bad-input check; trial layout at 0.833 ns
+       (run 17); the grade's equalizer sign-off
+   * - S3
+     - The fixed outlines leave little room for fixes: about 55 um2 and
+       81 flops in the precoder, 37 um2 and 264 flops in the equalizer.
+     - high
+     - A budget of each partition from the placed trial, and fixes that
+       replace logic first. The equalizer's change returns area (89 um2
+       left) and flops (505 left); the precoder keeps 11 um2 and 81 flops.
+       No outline grew.
+     - budget table of the grade's runs record; own utilization and scan
+       checks; die goals in both grades' sign-off
+   * - S4
+     - The same layouts closed at 0.833 ns move every figure of the
+       1.0 GHz configurations, so their release runs would fail against
+       the record of release 1.1.
+     - medium
+     - All ten configurations are recorded again on the final layouts at
+       one commit before the release run.
+     - recording and release runs of release 1.2 (runs 18 and 19)
 
 3. Limits of the evidence
 =========================
@@ -238,8 +282,24 @@ shows it and the reason why it is accepted.
      - runs 8 and 11, clock tree table; own check, flat timing
    * - L5
      - Two markers each of M8.S.8 and M8.S.6 lie along the top's north and
-       south M8 straps (release 1.0: one M8.S.8 marker in the south rows),
+       south edges (release 1.0: one M8.S.8 marker in the south rows),
        among the markers that sign-off counts as stock and does not judge.
+       They are not on the top's straps: the grid generator draws an M8
+       strip 0.2 um wide of each net along each edge, 40 nm apart, to join
+       the core grid's M7 stubs in the north and south rows (between the
+       partitions' halo and the core edge, 1.18 um) to M9, since no M8
+       strap crosses those rows. It draws none without the partitions'
+       grids, without the M7 columns or without M9. Straps of both nets
+       that those stubs can reach need 1 um between them (M8.S.8) and
+       cannot fit in 1.18 um: with edge straps of 0.12 um added to the
+       grid, the generator still drew its strips between them (trial on
+       run 17's floorplan). Removing them needs the M7 columns kept out of
+       those rows, which one grid over the whole core cannot do; not done
+       in release 1.2. The stock-marker count of the top is not zero for other
+       reasons too: eleven more classes (36,942 markers in release 1.1,
+       among them LIG.S.4-5, M1.S.2 and the via rules V2 to V7) are classes
+       that stock blocks break as well; where each of their markers lies
+       was not examined.
      - Stock blocks break the same rules, and the sign-off command lists
        these classes as not judged on this kit.
-     - runs 8 and 11, top sign-off: drc_stock_markers
+     - runs 8, 11 and 18, top sign-off: drc_stock_markers

@@ -1,0 +1,194 @@
+.. ===========================================================================
+.. release_1_2.rst -- runs 13 to 19, the 1.2 GHz speed grade of release 1.2
+.. ===========================================================================
+
+=====================================================
+Runs 13 to 19: the 1.2 GHz speed grade, release 1.2
+=====================================================
+
+Release 1.2 signs off one set of layouts at 1.0 GHz and at 1.2 GHz
+(dsp_clk at 833 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF, 30 ps of
+setup and 8 ps of hold uncertainty). The plan is section 8 of the plan
+document; the grade's limits are the specification's, in the grade's
+limits files. Runs 13 to 17 were made in working builds, each from the
+committed scripts of the commit named with the changes that the run
+describes; runs 18 and 19 are the recording and release runs from clean
+checkouts.
+
+1. Trial of release 1.1 at 0.833 ns (run 13)
+============================================
+
+Run 13 timed the routed layouts of release 1.1 (those of run 12, commit
+38d5d09, DEF files byte-equal) with the grade's configurations, at commit
+2b8fd89: ``make grade-trial``, which runs the sign-off command's timing
+group for each level with its own folder and then
+``scripts/grade_trial.py``. Every failing setup endpoint at SS is put into
+its class; the last row of each level counts the cells on the worst path
+of each failing endpoint and the SLVT cells among them.
+
+.. include:: grade_trial_1_1.rst
+
+In words: the precoder misses by 123.5 ps in its tap filter group sums, by
+119.9 ps at the prepared-term register (whose cone holds tap 2) and by
+65.4 ps at the loop register and its three copies; the equalizer misses by
+116.2 to 136.1 ps in the product stage and by 120.6 to 134.6 ps in the
+phase-sum stage of every lane; the top misses by 70.1 ps in the message
+handler (``u_msg_handler.data_q`` to ``lead_q``). No SRAM path, port,
+clock-gating enable or path between partitions fails. Hold passes at every
+level (precoder +6.8 ps, equalizer +9.8 ps, top +8.2 ps).
+
+The worst paths show the cause. In the precoder's worst group sum,
+``u_taps.history_q[25]`` to ``group_sum_q[27]``, the data path after the
+register runs through thirteen full-adder cells one after another: the
+products and the group sum were built as chains of adder cells, which
+synthesis chooses where the clock leaves time for them, since release 1.1
+was synthesized for 1,000 ps. The equalizer's products show the same
+chains behind the sample registers. Synthesis builds sums and products as
+one tree of adders with one carry network, as wide as the clock asks, so
+the first fix is to synthesize against the grade's period.
+
+2. Fixes, in the order tried
+============================
+
+2.1 Synthesis against the grade's period (run 14)
+-------------------------------------------------
+
+Commit 419227b (its first half, at medium effort) synthesizes every level
+against its ``*_1g2.func.sdc``, and the flow's constraints source the same
+files, so that the layout stages repair against 833 ps. The synthesis
+estimate met 833 ps at every level (precoder +3 ps, equalizer +1 ps, top
++7 ps), with SLVT at 22.2%, 13.5% and 2.5% of the netlists' cells, and
+cell areas of 1,653.0, 1,129.7 and 441.0 um2 (1,633.2, 1,078.4 and 447.9
+at 1,000 ps).
+
+Run 14 laid the partitions out in a working build. The precoder routed with
+the flow's own setup at -11.0 ps, and the sign-off timing group gave
+-2.2 ps at 0.833 ns. The equalizer stopped before detailed routing: its
+setup on global routes was -55.0 ps, under the flow's floor of -20 ps. The
+laypnr log named the path: scan_en to the SE pin of
+``u_lane1.product_q[1][3][7]``, while every functional path met
+(+10.8 ps). In the flow, scan_en is free so that the shift paths get hold
+repair, and it had the partition's port budget of 65% of the period; at
+833 ps that left 292 ps for the buffer tree to 1,335 flops, and the
+repairs stopped on it.
+
+2.2 scan_en against the whole period in the flow (run 15)
+---------------------------------------------------------
+
+Commit 05620fb gives scan_en the whole functional period in the flow's
+constraints (sign-off holds it at 0 in the functional mode and times it in
+shift mode at 5 ns, where nothing changes). Run 15 laid out all three
+levels in the same working build, still at medium synthesis effort. The
+sign-off timing group at 0.833 ns passed at every level:
+
+=============  ===========  =========  ===========  =========  ===========
+Level          Setup (ps)   Hold (ps)  Cell area    Core use   SLVT
+=============  ===========  =========  ===========  =========  ===========
+thp_precoder   +36.6        +8.2       1,870 um2    54.4%      17.3%
+thp_equalizer  +31.2        +8.7       1,370 um2    63.5%      11.6%
+thp_top        +104.8       +8.0       --           --         --
+=============  ===========  =========  ===========  =========  ===========
+
+The loop register, the prepared-term register with tap 2 and the group sums
+met with the RTL of release 1.1, so no loop revision was needed: the fixes
+of the loop class that the plan allowed for (section 4 of the architecture,
+review rows S1) were not made. The equalizer, however, took 63.5% of its
+core against the specification's 58% and the project's window of 58 +- 3%.
+
+2.3 Equalizer area, flow settings (run 16)
+------------------------------------------
+
+Run 16 tried three flow settings on the equalizer alone, each one layout in
+a working build of its own:
+
+- high synthesis effort (commit 419227b): 1,111.2 um2 after synthesis
+  against 1,129.7, but 1,367 um2 after routing (63.4%), setup +26.4 ps in
+  the flow;
+- power recovery after the tree's repair with a 20 ps margin: 1,364 um2
+  (63.2%), flow setup +19.6 ps; nothing was recovered, since the repair had
+  left 19 ps;
+- Vt swaps allowed in the repairs: no change, since the flow keeps each
+  cell's Vt in sizing (the setting that held the precoder under 25% SLVT
+  in release 1.0).
+
+The log of the tree stage gives the cause: after the tree the netlist
+missed by 111 ps, and the setup repair took the equalizer from 1,283 to
+1,336 um2 (569 buffers, 2,035 cells resized), then 129 hold buffers. The
+logic itself had to get smaller.
+
+2.4 Equalizer arithmetic (run 17)
+---------------------------------
+
+Two arithmetic changes were tried in synthesis before either landed:
+
+- the four products of each phase summed in carry-save form, by partial
+  products written out and carry-save adders, with the sum and carry rows
+  registered (1,111 flops): 1,193.1 um2 after synthesis with 32.0% SLVT,
+  since logic written out as gates is not read back into the adder trees
+  that synthesis builds; rejected;
+- the sum of the products of taps 0 and 1 and that of taps 2 and 3
+  registered in place of the four products (17 bits each), and stage 9
+  adding the two: 1,007.7 um2 with 1,095 flops and 21.1% SLVT after
+  synthesis at high effort, against 1,111.2 um2 and 1,335 flops. It drops
+  two 16-bit carry-propagate adders and 30 flops per phase.
+
+The second landed in commit 6cc0cdd, with its proof (section 3). Run 17 laid
+out all three levels and the rounding ECO with it in a working build:
+
+=============  ===========  =========  ===========  =========  ===========
+Level          Setup (ps)   Hold (ps)  Cell area    Core use   SLVT
+=============  ===========  =========  ===========  =========  ===========
+thp_precoder   +31.7        +7.5       1,880 um2    54.7%      17.6%
+thp_equalizer  +24.2        +9.3       1,227 um2    56.9%      14.6%
+thp_top        +68.5        +7.5       --           --         --
+=============  ===========  =========  ===========  =========  ===========
+
+The ECO round on the new precoder master changed 1 cell added, 1 removed,
+0 moved and 2 nets rerouted.
+
+3. Proofs
+=========
+
+The equalizer lane is the only unit whose RTL changed. ``make
+eq-lane-equiv`` proves it equal to the lane of release 1.1 at every signal
+that the two share by name, the ports among them, with open tools: the
+release 1.1 lane (``proofs/thp_eq_lane_release_1_1.sv``, written from
+commit 38d5d09 with a block of wires that name its pair sums) and the new
+lane are paired by name, and every pair is proved by induction; both lanes
+reset every register in one cycle, which gives the base. It proved 751
+pairs in under a second, and ``make eq-lane-equiv-bad-input`` sees it fail
+(34 pairs unproven) on a lane whose pair sums subtract. The equivalence
+checker was given the same claim at the lane's ports (``make
+eq_lane_proof``: the lane's netlist against release 1.1's RTL, registers
+free, from reset); see section 6 for its outcome.
+
+The loop's RTL did not change, and its proofs of release 1.1 stand
+(``make loop_proof``, loop revision 1); the loop revision record in the
+runs table gains the slack of the loop register and of the prepared-term
+register at both periods on the final layouts.
+
+4. Area and flop budgets
+========================
+
+The partitions keep their outlines and pin positions, and the top keeps
+the floorplan of release 1.1. The following table gives each partition's
+cell area under its utilization window and its flops before another scan
+chain, in release 1.1 (run 11), in the placed trial with release 1.1's RTL
+at the grade (run 15) and in the final layouts (run 18). Hold buffers are
+counted in the cell area.
+
+=============  ==========  =============  ==========  ==========  ==========
+Partition      Window      Item           Release     Run 15      Run 18
+                                          1.1
+=============  ==========  =============  ==========  ==========  ==========
+thp_precoder   52 +- 3%    area left      55 um2      21 um2      11 um2
+                           flops left     81          81          81
+                           hold buffers   469         --          482
+thp_equalizer  58 +- 3%    area left      36 um2      -54 um2     89 um2
+                           flops left     265         265         505
+                           hold buffers   166         --          155
+=============  ==========  =============  ==========  ==========  ==========
+
+Area left is 55% or 61% of the core (3,438.6 and 2,157.8 um2) less the
+cells after routing; flops left is 400 per chain less the flops (three
+chains in the precoder, four in the equalizer). No partition had to grow.
