@@ -157,10 +157,15 @@ commit 38d5d09 with a block of wires that name its pair sums) and the new
 lane are paired by name, and every pair is proved by induction; both lanes
 reset every register in one cycle, which gives the base. It proved 751
 pairs in under a second, and ``make eq-lane-equiv-bad-input`` sees it fail
-(34 pairs unproven) on a lane whose pair sums subtract. The equivalence
-checker was given the same claim at the lane's ports (``make
-eq_lane_proof``: the lane's netlist against release 1.1's RTL, registers
-free, from reset); see section 6 for its outcome.
+(34 pairs unproven) on a lane whose pair sums subtract. The equivalence checker was given the same claim at the lane's
+ports (``make eq_lane_proof``: the lane's netlist against release 1.1's
+RTL, registers free, from reset, 4 threads, a budget of 1,800 s). It gave no
+answer: after 1,567 s it had found no relation between the pair-sum
+registers and the released lane's product registers (exit 2,
+``tools/eq_lane_proof.txt``). That target therefore fails and stays as a
+listed miss; the open-tool proof above stands in for it. The lane's
+netlist is proved equal to its own RTL by sign-off's equiv check in every
+run of the equalizer and the top.
 
 The loop's RTL did not change, and its proofs of release 1.1 stand
 (``make loop_proof``, loop revision 1); the loop revision record in the
@@ -174,11 +179,12 @@ The partitions keep their outlines and pin positions, and the top keeps
 the floorplan of release 1.1. The following table gives each partition's
 cell area under its utilization window and its flops before another scan
 chain, in release 1.1 (run 11), in the placed trial with release 1.1's RTL
-at the grade (run 15) and in the final layouts (run 18). Hold buffers are
+at the grade (run 15) and in the trial of the final RTL (run 17). Hold
+buffers are
 counted in the cell area.
 
 =============  ==========  =============  ==========  ==========  ==========
-Partition      Window      Item           Release     Run 15      Run 18
+Partition      Window      Item           Release     Run 15      Run 17
                                           1.1
 =============  ==========  =============  ==========  ==========  ==========
 thp_precoder   52 +- 3%    area left      55 um2      21 um2      11 um2
