@@ -106,9 +106,12 @@ SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS   ?=
 SIGNOFF_WHOLE   := signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: sources early $(addprefix sources-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+# The early checks judge each level's constraints in both grades.
+EARLY_CONFIGS := $(LEVELS) $(addsuffix $(GRADE),$(LEVELS))
+
+.PHONY: sources early $(addprefix sources-,$(LEVELS)) $(addprefix early-,$(EARLY_CONFIGS))
 sources: $(addprefix sources-,$(LEVELS))
-early: $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(EARLY_CONFIGS))
 
 # The top's design holds every module, so its coverage and its mutant draw
 # cover the whole RTL; the partitions are tested where they stand, by the
@@ -123,17 +126,18 @@ $(addprefix sources-,$(LEVELS)): sources-%:
 # The precoder is placed in CI, so its constraints are judged on the placed
 # layout with its taps. The other levels use their placed layout where one
 # is newer than their synthesized netlist, and else the netlist itself.
-early-thp_precoder: $(thp_precoder_RESULTS)/3_place.def
-	$(SIGNOFF) signoff/thp_precoder.toml --early $< --out $(BUILD)/early/thp_precoder/constraints
+early-thp_precoder early-thp_precoder$(GRADE): early-%: $(thp_precoder_RESULTS)/3_place.def
+	$(SIGNOFF) signoff/$*.toml --early $< --out $(BUILD)/early/$*/constraints
 
 define EARLY_LEVEL
-early-$(1): $($(1)_NETLIST)
+early-$(2): $($(1)_NETLIST)
 	placed=$($(1)_RESULTS)/3_place.def; input=$$<; \
 	if [ $$$$placed -nt $$< ]; then input=$$$$placed; fi; \
-	$(SIGNOFF) signoff/$(1).toml --early $$$$input --out $(BUILD)/early/$(1)/constraints
+	$(SIGNOFF) signoff/$(2).toml --early $$$$input --out $(BUILD)/early/$(2)/constraints
 endef
 
-$(foreach level,thp_equalizer thp_top,$(eval $(call EARLY_LEVEL,$(level))))
+$(foreach level,thp_equalizer thp_top,$(eval $(call EARLY_LEVEL,$(level),$(level))))
+$(foreach level,thp_equalizer thp_top,$(eval $(call EARLY_LEVEL,$(level),$(level)$(GRADE))))
 
 # -----------------------------------------------------------------------------
 # Placed precoder
@@ -203,7 +207,7 @@ unit-tests:
 ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv eq-lane-equiv-bad-input early \
     check-floorplan-thp_precoder
 	@cat $(BUILD)/synth/cell_counts.txt
-	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, early sign-off and floorplan checks passed"
+	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, equalizer lane proof, early sign-off of both grades and floorplan checks passed"
 
 # -----------------------------------------------------------------------------
 # Sign-off

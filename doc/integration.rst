@@ -20,8 +20,10 @@ specification*.
 2. Clocks and resets
 ====================
 
-``dsp_clk`` must run at 1.0 GHz in operation and ``cfg_clk`` at 100 MHz or
-slower. They may come from unrelated sources. ``dsp_clk`` enters at the west
+``dsp_clk`` must run at 1.0 GHz in operation, or at up to 1.2 GHz (833 ps)
+in parts of the 1.2 GHz speed grade, and ``cfg_clk`` at 100 MHz or
+slower. Both grades are the same layout, signed off at both periods, as one
+silicon is binned. They may come from unrelated sources. ``dsp_clk`` enters at the west
 end of the south edge and ``cfg_clk`` at the west end of the north edge,
 and the block's own trees start at the pins. The chip-level tree should deliver ``dsp_clk`` to the pin
 with the insertion delay that the block's timing model assumes at its clock
@@ -103,6 +105,14 @@ every file. The ECO changes the precoder only, so the equalizer's files are
 the same in both revisions, and the top keeps its base netlist and routing
 with the ECO precoder merged into its GDS.
 
+Since release 1.2 each revision also has a folder of the 1.2 GHz grade,
+``base_1g2`` and ``eco_1g2``, with what is the grade's own for each level:
+its functional constraints (``LEVEL_1g2.func.sdc``, with the body
+``LEVEL.func_body.sdc`` that they source) and the same as resolved by the
+grade's sign-off runs at each corner (``LEVEL_1g2.func_CORNER.sdc``). The
+layouts, views, netlists and parasitics of a grade are those of its
+revision's folder.
+
 The following table lists the files of one level.
 
 ==================================  ==========  ==============================================
@@ -114,6 +124,7 @@ File                                Levels      Contents
 ``LEVEL.v``                         all         final netlist as signed off
 ``LEVEL_CORNER.spef``               all         parasitics of the sign-off extraction
 ``LEVEL.MODE.sdc``                  all         the project's constraints of func and shift
+``LEVEL.func_body.sdc``             all         the body that the func constraints source
 ``LEVEL.MODE_CORNER.sdc``           all         the same, as resolved by sign-off
 ``scan_chains.txt``                 all         the level's own chains, scan_in first
 ``latency.txt``                     all         measured latency of each port
