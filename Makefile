@@ -83,10 +83,10 @@ eq-lane-equiv:
 	    || { grep -h 'Unproven\|ERROR' $(EQ_LANE_EQUIV)/equiv.log | tail -n 5; exit 1; }
 	@grep -h 'are proven and' $(EQ_LANE_EQUIV)/equiv.log
 
-# A lane whose pair sums subtract the second product must fail the proof.
+# A lane whose high pair sum subtracts tap 3's product must fail the proof.
 eq-lane-equiv-bad-input:
 	@mkdir -p $(EQ_LANE_EQUIV)
-	sed "s/17'(product\[h\]\[2\*k\]) + 17'(product\[h\]\[2\*k+1\])/17'(product[h][2*k]) - 17'(product[h][2*k+1])/" \
+	sed "s/17'(product\[h\]\[2\]) + 17'(product\[h\]\[3\])/17'(product[h][2]) - 17'(product[h][3])/" \
 	    rtl/thp_eq_lane.sv > $(EQ_LANE_EQUIV)/bad_lane.sv
 	@if cmp -s rtl/thp_eq_lane.sv $(EQ_LANE_EQUIV)/bad_lane.sv; then echo "the bad lane equals the lane"; exit 1; fi
 	@if LANE=$(EQ_LANE_EQUIV)/bad_lane.sv yosys -q -l $(EQ_LANE_EQUIV)/bad.log -c proofs/eq_lane_equiv.tcl \

@@ -80,13 +80,13 @@ module thp_eq_lane_release_1_1 (
   // Proof aid, not in release 1.1: the sums of the products of taps 0 and 1
   // and of taps 2 and 3, as wires named like the registers that hold them
   // in the lane of release 1.2. No output reads them.
-  logic signed [16:0] pair_sum_q [2][2];
+  logic signed [16:0] pair_low_q  [2];
+  logic signed [16:0] pair_high_q [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      for (int k = 0; k < 2; k++) begin
-        pair_sum_q[h][k] = 17'(product_q[h][2*k]) + 17'(product_q[h][2*k+1]);
-      end
+      pair_low_q[h]  = 17'(product_q[h][0]) + 17'(product_q[h][1]);
+      pair_high_q[h] = 17'(product_q[h][2]) + 17'(product_q[h][3]);
     end
   end
 

@@ -60,11 +60,14 @@ module thp_eq_lane (
   // --------------------------------------------------------------------------
 
   // Each product of two 8-bit words lies within +-2^14, so the sum of taps
-  // 0 and 1 and that of taps 2 and 3 each fit in 17 bits, and the sum of the
-  // two pairs in 18. Registering the two pair sums in place of the four
-  // products leaves the phase-sum stage one add of two words.
-  logic signed [15:0] product    [2][4];
-  logic signed [16:0] pair_sum_q [2][2];
+  // 0 and 1 (the low pair) and that of taps 2 and 3 (the high pair) each fit
+  // in 17 bits, and the sum of the two pairs in 18. Registering the two pair
+  // sums in place of the four products leaves the phase-sum stage one add of
+  // two words. Each pair sum is a register of its own for each phase, so
+  // that its bits have the same names in the RTL and in the netlist.
+  logic signed [15:0] product     [2][4];
+  logic signed [16:0] pair_low_q  [2];
+  logic signed [16:0] pair_high_q [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -76,12 +79,12 @@ module thp_eq_lane (
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      for (int k = 0; k < 2; k++) begin
-        if (!rst_n) begin
-          pair_sum_q[h][k] <= '0;
-        end else begin
-          pair_sum_q[h][k] <= 17'(product[h][2*k]) + 17'(product[h][2*k+1]);
-        end
+      if (!rst_n) begin
+        pair_low_q[h]  <= '0;
+        pair_high_q[h] <= '0;
+      end else begin
+        pair_low_q[h]  <= 17'(product[h][0]) + 17'(product[h][1]);
+        pair_high_q[h] <= 17'(product[h][2]) + 17'(product[h][3]);
       end
     end
   end
@@ -97,7 +100,7 @@ module thp_eq_lane (
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      phase_sum[h] = 18'(pair_sum_q[h][0]) + 18'(pair_sum_q[h][1]);
+      phase_sum[h] = 18'(pair_low_q[h]) + 18'(pair_high_q[h]);
     end
   end
 
