@@ -306,10 +306,11 @@ out against the grade's functional constraints (``constraints/*_1g2.func.sdc``).
 8.1 RTL freeze of the grade
 ---------------------------
 
-The RTL of the grade is frozen at commit 6cc0cdd, before its final layouts.
+The RTL of the grade is frozen at commit 6ccd10c, before its final layouts.
 The one change from release 1.1 is in the equalizer lane: stage 8 registers
 the sum of the products of taps 0 and 1 and that of taps 2 and 3 of each
-phase in place of the four products, and stage 9 adds the two pair sums.
+phase in place of the four products (commit 6cc0cdd; each pair sum a
+register of its own since 6ccd10c), and stage 9 adds the two pair sums.
 Latency, behaviour and ports are unchanged; the lane is proved equal to
 release 1.1's (``make eq-lane-equiv``) and the locked testbench passes
 unchanged. The loop, the tap filter, the message handler and every other

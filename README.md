@@ -20,7 +20,7 @@ revision (an ECO on the routed precoder) rounds it half up.
 ## Status
 
 **Release 1.2 (the 1.2 GHz speed grade) is in progress.** Its RTL is
-frozen at commit 6cc0cdd (plan, section 8.1): the equalizer lane registers
+frozen at commit 6ccd10c (plan, section 8.1): the equalizer lane registers
 pair sums of its tap products; every other unit is that of release 1.1.
 Until release 1.2 is recorded, the figures below are those of release 1.1.
 
