@@ -76,8 +76,25 @@ $(BUILD)/eq/thp_precoder/proved: $(PLACED_STAGE).def $(BUILD)/thp_precoder/synth
 	@grep Verdict $(BUILD)/eq/thp_precoder/equivalence.log
 	@touch $@
 
+# The equalizer's synthesized netlist is proved against its RTL as well,
+# since its pair-sum registers hold sums of products that the sign-off's
+# check of the netlist against the RTL compares only by random cycles. The
+# sign-off's own proof of the final netlist against the synthesized one
+# closes the chain.
+$(BUILD)/eq/thp_equalizer/proved: $(BUILD)/thp_equalizer/synth/thp_equalizer.v $(call content,$(TOOLS_DIR)/equivalence.tcl)
+	@rm -f $@
+	@mkdir -p $(@D)
+	tclsh $(TOOLS_DIR)/equivalence.tcl top=thp_equalizer netlist=$(BUILD)/thp_equalizer/synth/thp_equalizer.v \
+	    stages=$(BUILD)/thp_equalizer/synth/stages out=$(BUILD)/eq/thp_equalizer/job \
+	    threads=$(THREADS) budget=$(EQUIV_BUDGET_S) clocks=dsp_clk \
+	    "held=scan_en 0" "libs=$(SLOW_LIBS)" \
+	    "files=$(call rtl_files,thp_equalizer)" > $(BUILD)/eq/thp_equalizer/equivalence.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/eq/thp_equalizer/equivalence.log; exit 1; }
+	@grep Verdict $(BUILD)/eq/thp_equalizer/equivalence.log
+	@touch $@
+
 .PHONY: equivalence
-equivalence: $(BUILD)/eq/thp_precoder/proved
+equivalence: $(BUILD)/eq/thp_precoder/proved $(BUILD)/eq/thp_equalizer/proved
 
 # -----------------------------------------------------------------------------
 # Installed tools
