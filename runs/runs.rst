@@ -355,6 +355,150 @@ decided something are in the files named in the last column.
      - as run 11
      - --
      - release_1_1.rst
+   * - 13
+     - 2b8fd89
+     - thp_precoder, release 1.1 layout, at 0.833 ns
+     - sign-off timing (grade trial)
+     - -123.5
+     - -3,803.5
+     - +6.8
+     - --
+     - --
+     - 7,176
+     - --
+     - release_1_2.rst
+   * - 13
+     - 2b8fd89
+     - thp_equalizer, release 1.1 layout, at 0.833 ns
+     - sign-off timing (grade trial)
+     - -136.1
+     - -15,564.5
+     - +9.8
+     - --
+     - --
+     - 8,078
+     - --
+     - release_1_2.rst
+   * - 13
+     - 2b8fd89
+     - thp_top, release 1.1 layout, at 0.833 ns
+     - sign-off timing (grade trial)
+     - -70.1
+     - -95.1
+     - +8.2
+     - --
+     - --
+     - 5,352
+     - --
+     - release_1_2.rst
+   * - 14
+     - 419227b, medium effort
+     - thp_precoder, synthesized at 0.833 ns
+     - sign-off timing in a working build
+     - -2.2
+     - -5.3
+     - +5.3
+     - 0
+     - 0
+     - --
+     - --
+     - release_1_2.rst
+   * - 14
+     - 419227b, medium effort
+     - thp_equalizer, synthesized at 0.833 ns
+     - global route, stopped by the flow's floor
+     - -55.0 (flow, scan_en)
+     - --
+     - +10.1 (flow)
+     - 0
+     - --
+     - --
+     - 1,324 cells
+     - release_1_2.rst
+   * - 15
+     - 05620fb, medium effort
+     - thp_precoder at 0.833 ns
+     - sign-off timing in a working build
+     - +36.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - --
+     - 1,870 cells
+     - release_1_2.rst
+   * - 15
+     - 05620fb, medium effort
+     - thp_equalizer at 0.833 ns
+     - sign-off timing in a working build
+     - +31.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - --
+     - 1,370 cells
+     - release_1_2.rst
+   * - 15
+     - 05620fb, medium effort
+     - thp_top at 0.833 ns
+     - sign-off timing in a working build
+     - +104.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - --
+     - --
+     - release_1_2.rst
+   * - 16
+     - 419227b and trials
+     - thp_equalizer at 0.833 ns, three flow settings
+     - routed, flow's own timing
+     - +19.6 to +26.4 (flow)
+     - 0
+     - +22.1 (flow, SS)
+     - 0
+     - 0
+     - --
+     - 1,364 to 1,367 cells
+     - release_1_2.rst
+   * - 17
+     - 6cc0cdd
+     - thp_precoder at 0.833 ns
+     - sign-off timing in a working build
+     - +31.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - --
+     - 1,880 cells
+     - release_1_2.rst
+   * - 17
+     - 6cc0cdd
+     - thp_equalizer (pair sums) at 0.833 ns
+     - sign-off timing in a working build
+     - +24.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - --
+     - 1,227 cells
+     - release_1_2.rst
+   * - 17
+     - 6cc0cdd
+     - thp_top at 0.833 ns, and the rounding ECO
+     - sign-off timing in a working build
+     - +68.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - --
+     - --
+     - release_1_2.rst
 
 2. Loop revisions
 =================
