@@ -164,8 +164,27 @@ answer: after 1,567 s it had found no relation between the pair-sum
 registers and the released lane's product registers (exit 2,
 ``tools/eq_lane_proof.txt``). That target therefore fails and stays as a
 listed miss; the open-tool proof above stands in for it. The lane's
-netlist is proved equal to its own RTL by sign-off's equiv check in every
-run of the equalizer and the top.
+netlist is compared with its own RTL by sign-off's rtl check in every run
+of the equalizer and the top, where 224 compare points of the pair-sum
+registers rest on the check's random cycles (as for a restructured
+multiplier), so ``make equivalence`` now also proves the equalizer's
+synthesized netlist equal to its RTL with the equivalence checker and the
+synthesis stages as hints: EQUIVALENT in 5.8 s (commit 9184ed5, on the
+trial build of the lane of commit 6ccd10c), and NOT-EQUIVALENT on a copy
+of that netlist with one AND2 cell (``_07927_``) made an OR2. Sign-off's
+equiv check proves the final netlist equal to the synthesized one in
+every run, which closes the chain.
+
+The first recording run (run 18, first attempt, commit 1ddd05c) stopped on
+the lane as first written, with the pair sums as one array
+``pair_sum_q[2][2]``: sign-off's rtl check of the base equalizer paired
+none of its 272 bits between the RTL (read as ``pair_sum_q[h][k*17+bit]``)
+and the netlist (``pair_sum_q[h][k][bit]``), and failed on the 96
+registers behind them, while the grade's run of the same files had paired
+them by behaviour and passed. Commit 6ccd10c gives each pair sum and phase
+a register of its own (``pair_low_q[h]``, ``pair_high_q[h]``); both rtl
+checks then passed on a trial layout, and the lane proof was run again
+(751 pairs).
 
 The loop's RTL did not change, and its proofs of release 1.1 stand
 (``make loop_proof``, loop revision 1); the loop revision record in the
