@@ -96,6 +96,12 @@ def read_report(report):
             section = "head"
             continue
         if path is None:
+            # The timer warns once that dsp_clk at 833 ps and cfg_clk at
+            # 10 ns have no common period. Their crossings are timed by a
+            # delay bound with the clock latency left out, so the warning
+            # changes no path of the report.
+            if text.startswith("[WARNING STA-1010] No common period was found between clocks"):
+                continue
             if text and text != "No paths found.":
                 raise ReportError(f"{where}: unread line before the first path: {text}")
             continue
@@ -452,6 +458,19 @@ def verdicts(signoff):
     return ", ".join(found)
 
 
+def dsp_period(signoff):
+    """The functional dsp_clk period of the runs, which must be one for all levels."""
+    periods = set()
+    for level in LEVELS:
+        figures = json.loads((signoff / level / "report.json").read_text()).get("figures", {})
+        if "period_ns" not in figures:
+            raise ReportError(f"{signoff / level / 'report.json'}: no period_ns figure")
+        periods.add(round(figures["period_ns"], 6))
+    if len(periods) != 1:
+        raise ReportError(f"{signoff}: the levels' runs have different periods {sorted(periods)}")
+    return periods.pop()
+
+
 # ----------------------------------------------------------------------------
 # Text
 # ----------------------------------------------------------------------------
@@ -478,7 +497,7 @@ def heading(text, underline):
     return [text, underline * len(text), ""]
 
 
-def write_text(output, command, signoff, run_verdicts, loop_registers, special, tables):
+def write_text(output, command, signoff, run_verdicts, period, loop_registers, special, tables):
     lines = [
         ".. " + "=" * 75,
         ".. worst_paths.rst -- worst setup and hold paths of the sign-off run",
@@ -490,6 +509,7 @@ def write_text(output, command, signoff, run_verdicts, loop_registers, special, 
         "Worst paths at sign-off",
         "=" * 23,
         "",
+        f"dsp_clk is timed at {period:g} ns in the functional mode and at 5 ns in shift mode.",
         "Setup is timed at SS and hold at FF, with the sign-off parasitics and 5% OCV.",
         "Slack, skew and delays are in ps. Skew is the capture clock's latency less the",
         "launch clock's after the reconvergence pessimism is removed, and is given where",
@@ -538,6 +558,7 @@ def main():
         work = arguments.work or Path(temporary)
         try:
             run_verdicts = verdicts(arguments.signoff)
+            period = dsp_period(arguments.signoff)
             loop_registers = check_netlist(arguments.signoff)
             tables = {level: [group_table(arguments.signoff, work, level, mode, check, side, corner)
                               for mode in MODES for check, side, corner in CHECKS]
@@ -547,7 +568,7 @@ def main():
             print(f"worst_paths: {error}", file=sys.stderr)
             return 1
 
-    write_text(arguments.out, command, arguments.signoff, run_verdicts, loop_registers, special, tables)
+    write_text(arguments.out, command, arguments.signoff, run_verdicts, period, loop_registers, special, tables)
     for level, label, result, source in special:
         print(f"{level} {label}: {result.slack * 1000:+.1f} ps at {result.endpoint} ({source})")
     for level in LEVELS:
