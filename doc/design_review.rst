@@ -258,10 +258,13 @@ shows it and the reason why it is accepted.
      - run 11, top sign-off: drc; the top of run 11 with ``--only drc
        --seed 2`` and ``--seed 3``; release 1.0: runs 7 and 8
    * - L3
-     - Three mutants of the top's draw survive the testbench: the clock
-       pin of one coefficient clock gate inverted, bit 1 of the reset value
-       of the precoder's filter history inverted, and the equalizer's
-       sample history left out of reset.
+     - Three mutants of the top's draw survive the testbench in release
+       1.1: the clock pin of one coefficient clock gate inverted, bit 1 of
+       the reset value of the precoder's filter history inverted, and the
+       equalizer's sample history left out of reset. In release 1.2 the
+       draw, on the changed lane, leaves two of these kinds: the clock pin
+       of a precoder coefficient clock gate inverted, and lane 0's sample history
+       left out of reset (29 of 30 caught, 19 of 20 in control logic).
      - No pin can show them. The inverted gate clocks shadow coefficient
        registers half a cycle early or late, and they are read only after
        a swap that lies at least 64 symbols after the write. Each history
@@ -271,7 +274,7 @@ shows it and the reason why it is accepted.
        main tap of the equalizer), and a new set can take effect only
        through a swap at least 64 symbols later. The partitions' own draws
        catch all of their mutants.
-     - runs 8 and 11, top sign-off: mutants
+     - runs 8, 11 and 18, top sign-off: mutants
    * - L4
      - A partition's timing view carries its clock insertion without the
        5% derate of its own sign-off, so the top sees each partition's

@@ -1,7 +1,7 @@
 # Naranjilla-THP
 
 Naranjilla-THP is the four-port Tomlinson-Harashima precoder and transmit
-equalizer of an automotive PAM-16 optical Ethernet PHY, in ASAP7 at 1.0 GHz.
+equalizer of an automotive PAM-16 optical Ethernet PHY, in ASAP7 at 1.0 GHz, with a 1.2 GHz speed grade of the same layouts.
 Each port takes one 4-bit symbol per cycle from the PCS, precodes it with a
 nonlinear modulo loop (a 26-tap feedback filter and a pattern table in two
 256x32 SRAMs), pre-emphasizes it with a two-phase, four-tap filter and sends
@@ -19,76 +19,69 @@ revision (an ECO on the routed precoder) rounds it half up.
 
 ## Status
 
-**Release 1.2 (the 1.2 GHz speed grade) is in progress.** Its RTL is
-frozen at commit 6ccd10c (plan, section 8.1): the equalizer lane registers
-pair sums of its tap products; every other unit is that of release 1.1.
-Until release 1.2 is recorded, the figures below are those of release 1.1.
+**Release 1.2 (the 1.2 GHz speed grade) is recorded at commit 3fafe5a
+(run 18) and not yet released.** At that commit, on a clean checkout,
+`make signoff` and `make signoff-eco` with `--record` ran end to end, and
+all ten configurations give **SIGNOFF PASS** on one set of layouts: at
+1.0 GHz `thp_precoder`, `thp_equalizer`, `thp_top`, `thp_precoder_eco` and
+`thp_top_eco`, and at 1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`,
+`thp_equalizer_1g2`, `thp_top_1g2`, `thp_precoder_eco_1g2` and
+`thp_top_eco_1g2`. The project's own checks pass (15 of 15, flat timing at
+both periods among them), and `signoff/pending` is empty. The RTL of the
+grade is frozen at commit 6ccd10c (plan, section 8.1): the equalizer lane
+registers two pair sums of its tap products in place of the four
+products; every other unit is that of release 1.1.
 
-**Release 1.1 is commit 38d5d09.** At that commit, on a clean checkout
-(run 12), `make signoff` and `make signoff-eco` with `--release` and
-`make handoff` ran end to end, and both revisions give **SIGNOFF PASS** at
-every level: `thp_precoder`, `thp_equalizer` and `thp_top` for the base
-revision, and `thp_precoder_eco` and `thp_top_eco` for the rounding
-revision, whose equalizer is the base one (the `thp_equalizer` run of the
-same `make signoff` stands for it). Every figure met the record of run 11
-(commit 06f55ec, the same steps with `--record`), whose `runs/signoff.csv`
-is committed, and every layout and view was rebuilt equal to run 11's. The
-project's own checks pass, and `signoff/pending` is empty. The commits
-after the release change only documents.
-
-Release 1.1 is the compact-outline derivative of release 1.0. Only the
-top's floorplan changed: the die is 224.1 x 116.64 um (26,139 um2, 1.92:1)
-against 262.44 x 128.52 um (33,728.8 um2). RTL, constraints, model, test
-cases and testbench are those of release 1.0 (RTL frozen), and the
-partitions were rebuilt equal to release 1.0's, file by file, with the
-precoder at 74.52 x 49.68 um and the equalizer at 22.14 x 110.16 um.
+**Release 1.1 is commit 38d5d09** (runs 10 to 12): the compact outline,
+signed off at 1.0 GHz. Release 1.2 keeps its top floorplan, the
+partitions' outlines and pin positions, and its die of 224.1 x 116.64 um.
 
 | Release | Commit | Top die | Area | Records |
 |---|---|---|---|---|
 | 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | runs 8 and 9, `runs/closure_record.rst` |
 | 1.1 | 38d5d09 | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
+| 1.2 | recorded at 3fafe5a | 224.1 x 116.64 um | 26,139.0 um2 | runs 13 to 18, `runs/release_1_2.rst` |
 
-To rebuild release 1.0, check out commit 058e7d5 in a clone of its own and
-run `make signoff`, `make signoff-eco` and `make handoff` there. That
-commit's layouts and views rebuilt equal in runs 7 to 9, as `make
-compare-rebuild REFERENCE=DIR` shows against another build. Its sign-off
-`lock` check compares the project with the limits locked now, whose top
-die goal is that of release 1.1 (at most 28,000 um2). At that commit
-`signoff lock` fails on `signoff/thp_top.limits.toml` (goal at most
-33,729 um2), so no whole run there can give SIGNOFF PASS against today's
-locked limits. Whole runs of release 1.0 were not repeated against them.
+To rebuild an earlier release, check out its commit in a clone of its own
+and run `make signoff`, `make signoff-eco` and `make handoff` there. The
+sign-off `lock` check compares a project with the limits locked now: at
+release 1.0's commit it fails on the top's limits file (die goal at most
+33,729 um2 against today's 28,000), and releases 1.0 and 1.1 lack the
+grade's limits files, which the lock lists, so no whole run at those
+commits can give SIGNOFF PASS against today's lock. Whole runs of the
+earlier releases were not repeated against it.
 
 ## Targets and results
 
-The following table gives each target against the measured figure of both
-revisions of release 1.1, from run 11 (commit 06f55ec) unless the last
-column says otherwise.
-Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at
-every corner with 8 ps.
+The following table gives each target against the figures of run 18
+(commit 3fafe5a, clean checkout, `--record`) for both grades. The rounding
+revision's figures equal the base revision's wherever the table gives one
+figure. Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty;
+hold at every corner with 8 ps.
 
-| Target | Limit | Base (truncation) | Rounding ECO | Source |
+| Target | Limit | 1.0 GHz | 1.2 GHz (0.833 ns) | Source |
 |---|---|---|---|---|
-| dsp_clk setup | slack >= 0 | precoder +43.5 ps, equalizer +30.9 ps, top +96.9 ps | precoder +43.5 ps, top +96.9 ps | sign-off, slack |
-| Hold | slack >= 0 | precoder +6.8 ps, equalizer +9.8 ps, top +8.2 ps | precoder +6.8 ps, top +8.2 ps | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +30.9 ps (func slow); hold +7.3 ps (func fast), +7.9 ps (shift fast) | the same figures | own check, flat timing |
-| Precoder loop | one cycle | +101.9 ps at SS, loop revision 1 | +101.9 ps at SS, same loop RTL, proved again | sign-off parasitics, runs record 2 |
+| dsp_clk setup | slack >= 0 | precoder +112.5 ps (ECO +112.4), equalizer +150.3 ps, top +215.3 ps | precoder +31.7 ps, equalizer +25.9 ps, top +48.3 ps | sign-off, slack |
+| Hold (FF) | slack >= 0 | precoder +7.5 ps, equalizer +8.9 ps, top +7.9 ps | the same layouts and figures | sign-off, slack |
+| Flat timing across the hierarchy | slack >= 0 | setup +192.9 ps (func slow); hold +7.5 ps (func fast), +6.8 ps (shift fast) | setup +25.9 ps (func slow), hold +7.5 ps (func fast) | own check, flat timing, both revisions |
+| Precoder loop | one cycle | +231.5 ps at SS, loop revision 1 | +64.5 ps; prepared-term register +34.5 ps | sign-off parasitics, runs record 2 |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
-| Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | 10 cycles on each of ports 0 to 3, in all ten runs | bench, top's sign-off runs (hand-off `latency.txt`) |
-| Mean output error against the unrounded sample | -- | -0.4958 LSB | +0.0077 LSB | bench, case quantization |
-| ECO size | at most 150 cells added, 400 moved | -- | 1 added, 1 removed, 0 moved, 3 nets rerouted | sign-off, frozen |
-| Frozen in the ECO | floorplan, clock tree, equalizer, top | -- | pins, outline, clock tree, placement unchanged; top ports, netlist and clock tree unchanged | sign-off, frozen; layout comparison |
-| SLVT share | at most 25% | precoder 5.0%, equalizer 4.6%, top 0.1% | precoder 5.0% (the added inverter is LVT) | own check on the final netlists |
-| Utilization | precoder 52%, equalizer 58% | 53.4%, 59.3% (after routing) | 53.4% | sign-off, placement |
+| Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | same RTL and bench | bench; own latency check |
+| Mean output error against the unrounded sample | -- | base -0.4958 LSB, rounding +0.0077 LSB | same | bench, case quantization |
+| ECO size | at most 150 cells added, 400 moved | 1 added, 1 removed, 0 moved, 3 nets rerouted | same ECO database | sign-off, frozen |
+| Frozen in the ECO | floorplan, clock tree, equalizer, top | pins, outline, clock tree, placement unchanged; top ports, netlist and clock tree unchanged | same | sign-off, frozen; layout comparison |
+| SLVT share | at most 25% | precoder 17.6%, equalizer 14.8%, top 2.9% | same layouts | own check on the final netlists |
+| Utilization | precoder 52%, equalizer 58% | 54.7%, 57.1% (after routing) | same | sign-off, placement; own check within 3 points |
 | Die area | precoder 3,703, equalizer 2,439, top 28,000 um2 | 3,702.2, 2,438.9, 26,139.0 um2 | same | sign-off, goals |
 | Outline | about 2:1, long axis west to east | 224.1 x 116.64 um (1.92:1) | same | own layout check, aspect 1.9 to 2.1 |
 | Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
-| Scan chains | at most 400 flops, one clock each | 3 x 373, 4 x 334, top 357, 356 and 141 | same chains, no flop added | own scan shift simulation |
-| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.26%, top 1.56% (VSS; VDD 1.30%) | precoder 0.34%, top 1.56% | sign-off, ir (estimate: typical-only SRAM view) |
+| Scan chains | at most 400 flops, one clock each | precoder 3 x 373, equalizer 4 x 273 to 274, top 356, 357 and 141 | same | own scan shift simulation |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.19%, top 1.52% (VSS; VDD 1.20%) | precoder 0.41%, equalizer 0.23%, top 1.81% (VSS; VDD 1.43%) | sign-off, ir (estimate: typical-only SRAM view, 3 mW and 3.6 mW an SRAM) |
 | Bumps | -- | 15 VDD and 12 VSS on the top | same | bump array, `signoff/thp_top.bumps.toml` |
-| Power at 1.0 GHz | -- | 70.7 mW in all | 70.7 mW | sign-off, power (estimate) |
-| Placed cells | about 110,000 | 42,134 (4 x 7,176, 8,078, 5,352) | same | sign-off, placement |
+| Power | -- | 70.8 mW in all | 85.0 mW in all | sign-off, power (estimate) |
+| Placed cells | about 110,000 | 42,873 (4 x 7,436, 8,059, 5,026) | same | sign-off, placement |
 
-The design is about 38% of the requirement's cell estimate. The first
+The design is about 39% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
 the feedback filter was taken to the largest accepted size (26 taps), and no
 logic was added to reach a size (plan, section 7).
@@ -100,30 +93,43 @@ Closed:
 - Specification, reference model and test cases, plan, review table and
   integration notes (`doc/`).
 - RTL of every unit at full size, with the loop proved equal to its plain
-  form in both revisions (`make loop_proof`, `make eco-loop-proof`).
+  form in both revisions (`make loop_proof`, `make eco-loop-proof`), and
+  the equalizer lane of release 1.2 proved equal to release 1.1's
+  (`make eq-lane-equiv`, in CI with its bad-input check).
 - The testbench: ten runs checked against its own reference and the model's
   cases, at every level; 100% line and branch coverage; the mutant draws
-  catch 30 of 30 in each partition and 28 of 30 at the top.
-- Sign-off of both revisions at every level, and the project's own checks:
-  scan shift through every chain, four-state reset simulation, flat timing
-  in both modes at the slow and fast corners, utilization, outline,
-  channels, SLVT share and latency per port.
-- The compact outline of release 1.1 (`runs/release_1_1.rst`): the
-  floorplan judged at global route, stage times, every figure that moved
-  against release 1.0 and its cause, the clock tree against release 1.0,
-  the partitions shown equal to release 1.0's, worst paths of every level
-  (`runs/worst_paths.rst`), clock trees (`runs/clock_trees.rst`), the
-  top's congestion map and the pictures by unit.
-- Hand-off views of both revisions with their manifest (`make handoff`).
+  catch 30 of 30 in each partition and 29 of 30 (19 of 20 in control) at
+  the top.
+- The 1.2 GHz speed grade on the layouts that serve 1.0 GHz
+  (`runs/release_1_2.rst`): the trial of release 1.1 by class, the fixes
+  with their runs, the area and flop budgets, both grades' sign-off of both
+  revisions, flat timing at both periods, and the grade's worst paths
+  (`runs/worst_paths_1g2.rst`, `runs/worst_paths_eco_1g2.rst`).
+- Hand-off views of both revisions and both grades with their manifest
+  (`make handoff`).
 
-Open, and listed in the review table, section 3:
+Open, and listed in the review table, section 3, or the runs record:
 
+- Release 1.2 is recorded but not yet released: the `--release` run at the
+  release commit has not been made.
+- The equivalence checker gave no answer on the equalizer lane against
+  release 1.1 (`make eq_lane_proof`, no relation found in 1,567 s); that
+  target fails and stays listed. The open-tool proof (`make eq-lane-equiv`)
+  stands in for it.
+- Sign-off's rtl check of the equalizer compares 224 points of its
+  pair-sum registers by random cycles only; `make equivalence` proves the
+  synthesized equalizer equal to its RTL, and sign-off's equiv check the
+  final netlist equal to the synthesized one.
+- Two mutants of the top's draw survive: a clock gate clocked on the
+  inverted clock in front of shadow registers, and a lost reset of the
+  equalizer's sample history (lane 0), which the bench, locked, does not
+  judge before its first valid samples; the review table gives both.
 - The SRAM timing and power rest on the kit's typical-only view, derated by
   10%, so those figures are estimates.
-- The top's DRC runs the deck on 56 of the die's 276 windows of 10 um, the
-  same draw at every run; two more draws of 56 windows (seeds 2 and 3)
-  passed, with their overlap not counted.
-- Three mutants of the top's draw survive; none changes what the pins show.
+- The top's DRC runs the deck on 56 of the die's 276 windows of 10 um.
+  Two M8 markers of each of M8.S.6 and M8.S.8 along the top's north and
+  south edges, among the stock markers that sign-off does not judge, were
+  traced to the grid generator and not removed (review table, L5).
 - A partition's timing view carries its clock insertion without its 5%
   derate. Flat timing covers the paths between the levels.
 
