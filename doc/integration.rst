@@ -89,8 +89,11 @@ stands on one M9 strap of its own net, and the sign-off's supply points are
 written from the same file. The static IR drop inside the block is at most
 2.0% at the top level and 1.0% within each partition, so the chip grid may
 spend the rest of the 3% rail budget. With these bumps the top's drop is
-1.30% on VDD and 1.56% on VSS (run 11), worst in the west strip. Each of the eight SRAMs is taken at
-3 mW.
+1.20% on VDD and 1.52% on VSS at 1.0 GHz, and 1.43% and 1.81% at 1.2 GHz
+(run 18; release 1.1: 1.30% and 1.56%). Each of the eight SRAMs is taken
+at 3 mW at 1.0 GHz and at 3.6 mW at 1.2 GHz. The block takes 70.8 mW at
+1.0 GHz and 85.0 mW at 1.2 GHz in the workload run (estimates, on the
+SRAMs' typical-only view).
 
 7. Views
 ========
@@ -154,33 +157,32 @@ The following table gives, for each partition and corner, the insertion
 that its model assumes (earliest and latest register, at the slew that the
 top delivers to ``u_precoder0`` and ``u_equalizer``), the insertion
 measured in the partition's own sign-off parasitics, and the top's arrival
-at the partition's clock pin, in ps (run 11, func mode; shift mode gives
-the same figures).
+at the partition's clock pin, in ps (run 18, func mode; shift mode gives
+the same figures, and the figures serve both grades, whose layouts are one).
 
 =============  ======  ===============  ===============  ==============
 Partition      Corner  Model            Measured         Top, at pin
 =============  ======  ===============  ===============  ==============
-thp_precoder   slow    102.3 / 127.6    94.4 / 130.6     129.4 to 164.3
-thp_precoder   typ     75.3 / 93.3      69.2 / 95.2      99.2 to 126.5
-thp_precoder   fast    59.9 / 74.5      54.8 / 75.7      82.1 to 104.5
-thp_equalizer  slow    148.1 / 177.7    136.0 / 181.9    92.8 to 106.6
-thp_equalizer  typ     108.4 / 131.3    99.7 / 134.7     71.5 to 81.8
-thp_equalizer  fast    85.9 / 105.6     79.1 / 108.4     59.4 to 67.7
+thp_precoder   slow    102.7 / 131.9    97.0 / 134.9     115.0 to 136.6
+thp_precoder   typ     77.1 / 95.9      70.6 / 97.9      87.7 to 104.7
+thp_precoder   fast    61.1 / 76.8      55.6 / 78.1      71.9 to 86.4
+thp_equalizer  slow    130.4 / 162.3    120.4 / 166.5    95.7 to 109.7
+thp_equalizer  typ     97.6 / 120.1     90.4 / 123.5     74.1 to 84.7
+thp_equalizer  fast    78.5 / 96.4      72.6 / 99.3      61.5 to 70.1
 =============  ======  ===============  ===============  ==============
 
-The top's tree feeds the equalizer's pin 37 to 58 ps before the precoders'
+The top's tree feeds the equalizer's pin 19 to 27 ps before the precoders'
 pins at the slow corner, because the equalizer's own tree is that much
 deeper. With the model's insertion added, every partition's registers land
-within 11 ps of the top's own registers at every corner, and the same holds
-with the measured insertion. The clock tree table in the runs record gives
-every figure. The top's tree of release 1.1 starts at the west end of the
-south edge and is 48 ps deeper at the slow corner than that of release 1.0,
-whose pin stood further east.
+within 10 ps of the top's own registers at every corner (-5.5 to +9.5 ps),
+and the same holds with the measured insertion. The clock tree table in
+the runs record gives every figure.
 
 The top has no timing model. The chip tree should deliver each clock to the
 block's pin so that the block's port registers, whose insertion the same
-table gives for each corner (269.6 to 286.7 ps for ``dsp_clk`` at slow),
-meet the chip's own registers.
+table gives for each corner (248.8 to 269.5 ps for ``dsp_clk`` at slow in
+release 1.2; 269.6 to 286.7 ps in release 1.1), meet the chip's own
+registers.
 
 7.3 Pins and layers
 -------------------

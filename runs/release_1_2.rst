@@ -217,3 +217,111 @@ thp_equalizer  58 +- 3%    area left      36 um2      -54 um2     89 um2
 Area left is 55% or 61% of the core (3,438.6 and 2,157.8 um2) less the
 cells after routing; flops left is 400 per chain less the flops (three
 chains in the precoder, four in the equalizer). No partition had to grow.
+
+5. Sign-off of both grades (run 18)
+===================================
+
+Run 18 made ``make signoff``, ``make signoff-eco`` and ``make handoff`` on
+a clean checkout of commit 3fafe5a with ``--record``. Two earlier attempts
+at the same run stopped and were started again after a fix: at commit
+13b4061 the grade's power and IR checks stopped because the workload ran
+dsp_clk at the bench's default of 1 ns (commit 1ddd05c passes the grade's
+period to it), and at commit 1ddd05c the base equalizer's rtl check failed
+on the pair-sum register names (section 3, commit 6ccd10c).
+
+All ten configurations gave SIGNOFF PASS on one set of layouts:
+
+======================  ========  ===========  =========  ========  ======
+Configuration           Checks    Setup (ps)   Hold (ps)  Power     IR
+                        passed                            (mW)      drop
+======================  ========  ===========  =========  ========  ======
+thp_precoder            28        +112.5       +7.5       15.94     0.34%
+thp_equalizer           27        +150.3       +8.9       4.63      0.19%
+thp_top                 29        +215.3       +7.9       70.83     1.52%
+thp_precoder_eco        29        +112.4       +7.5       15.94     0.34%
+thp_top_eco             30        +215.3       +7.9       70.82     1.52%
+thp_precoder_1g2        28        +31.7        +7.5       19.06     0.41%
+thp_equalizer_1g2       27        +25.9        +8.9       5.80      0.23%
+thp_top_1g2             29        +48.3        +7.9       84.97     1.81%
+thp_precoder_eco_1g2    29        +31.7        +7.5       19.06     0.41%
+thp_top_eco_1g2         30        +48.3        +7.9       84.96     1.81%
+======================  ========  ===========  =========  ========  ======
+
+Setup is at SS and hold at FF in the functional mode (the worst of both
+modes for hold). The IR drop is the worse rail: at the top VSS, with VDD at
+1.20% (1.0 GHz) and 1.43% (1.2 GHz), both worst near ``u_precoder2`` or in
+the west strip; the top's limit is 2.0% and a partition's 1.0%, with each
+SRAM at 3 mW at 1.0 GHz and 3.6 mW at 1.2 GHz. The top's drop at 1.2 GHz
+stays under its share, so neither its grid nor its bumps changed.
+
+The own checks passed, 15 of 15: scan shift through every chain (precoder
+3 x 373 flops, equalizer 274, 273, 274 and 274, top 356, 357 and 141),
+the four-state reset simulation, flat timing of the base revision at
+1.0 GHz (func slow setup +192.9 ps, func fast hold +7.5 ps, shift fast
+hold +6.8 ps) and at 0.833 ns (func slow setup +25.9 ps, func fast hold
++7.5 ps), utilization (precoder 54.7%, equalizer 57.1%), the top's outline
+(1.921:1) and channels (10.78 to 10.82 um), latency (10 cycles on every
+port in all ten runs) and the SLVT share (precoder 17.6%, equalizer 14.8%,
+top 2.9% of the final netlists' cells, against 25%). ``make
+signoff-eco`` ran the rounding revision's flat timing at both periods, and
+both passed with the figures of the base revision but for func fast setup
+(+357.6 ps at 1.0 GHz, +190.6 ps at 0.833 ns).
+
+Stage times, from ``build/signoff/stages.txt`` and ``build/eco/stages.txt``:
+``make signoff`` 29.6 minutes (synthesis 10 s, each level's layout 48 to
+50 s, the two grades' runs side by side: precoder 5.4, equalizer 5.6 and
+top 8.9 minutes, own checks 4.1, clock trees 3.0), ``make signoff-eco``
+18.0 minutes (the ECO round 22 s, the precoder's two runs 4.9 and the
+top's 8.8 minutes, flat timing 2.6 and 1.3 minutes), ``make handoff``
+39 s (148 files, 315 MB).
+
+6. Figures that moved against release 1.1
+=========================================
+
+========================  ==============  ==============  ================================
+Figure                    Release 1.1     Release 1.2     Cause
+                          (run 11)        (run 18)
+========================  ==============  ==============  ================================
+Precoder setup, 1.0 GHz   +43.5 ps        +112.5 ps       synthesized and laid out at
+                                                          0.833 ns
+Equalizer setup, 1.0 GHz  +30.9 ps        +150.3 ps       the same, and pair sums
+Top setup, 1.0 GHz        +96.9 ps        +215.3 ps       the same
+Loop register, 1.0 GHz    +101.9 ps       +231.5 ps       the same
+Precoder cells / area     7,176 /         7,436 /         faster adder trees (SLVT 5.0% to
+                          1,118.3 um2     1,162.1 um2     17.6%), 482 hold buffers
+Equalizer cells / area    8,078 /         8,059 /         pair sums: 240 flops and 16
+                          1,257.1 um2     1,207.9 um2     adders fewer, faster trees
+Top cells / area          5,352 /         5,026 /         fewer clock and repair buffers
+                          715.0 um2       693.7 um2       (not examined further)
+Equalizer wire length     75,584 um       62,087 um       fewer flops and product wires
+Power, 1.0 GHz            70.72 mW        70.83 mW        SLVT leakage, larger precoders
+Top dsp_clk tree at SS    269.6 to        248.8 to        43 buffers in 8 levels against
+                          286.7 ps        269.5 ps        66, for the same 713 registers
+========================  ==============  ==============  ================================
+
+The top's tree is built anew on every run; on this run the tree builder
+used 43 buffers where it used 66 (``runs/clock_trees.rst``). Why it needed
+fewer was not examined.
+
+7. Rounding revision
+====================
+
+The rounding ECO was taken again on the new precoder master by the same
+scripted stage: one tie cell replaced by an inverter in its site, 1 cell
+added, 1 removed, 0 moved and 3 nets rerouted by sign-off's count, with the
+floorplan, the clock tree, the equalizer and the top frozen (sign-off
+frozen, 6 of 6 items, in both grades). The mean output error is +0.0077 LSB
+against -0.4958 LSB for truncation, as in release 1.1.
+
+8. Checks seen to fail
+======================
+
+- ``make eq-lane-equiv-bad-input``: the lane proof on a lane whose high
+  pair sum subtracts tap 3's product fails with 34 pairs unproven.
+- The equalizer's netlist proof on a netlist with one AND2 cell made an OR2
+  gives NOT-EQUIVALENT (section 3).
+- ``scripts/grade_trial.py`` with the top's classes on the precoder's run
+  stops on ``u_taps.group_sum_q[27]``, which no class takes; with a
+  relative work folder it stopped at the timer run, which led to its fix.
+- ``scripts/worst_paths.py`` stopped on the timer's warning line at
+  0.833 ns, before the one warning was passed over (commit 5e2f13c).

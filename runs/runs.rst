@@ -499,13 +499,62 @@ decided something are in the files named in the last column.
      - --
      - --
      - release_1_2.rst
+   * - 18
+     - 3fafe5a
+     - thp_precoder, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +112.5 and +31.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 7,436
+     - 1,162.1 cells
+     - release_1_2.rst
+   * - 18
+     - 3fafe5a
+     - thp_equalizer, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +150.3 and +25.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,059
+     - 1,207.9 cells
+     - release_1_2.rst
+   * - 18
+     - 3fafe5a
+     - thp_top, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +215.3 and +48.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 5,026
+     - 693.7 cells
+     - release_1_2.rst
+   * - 18
+     - 3fafe5a
+     - rounding revision, precoder and top, both grades
+     - sign-off from a clean checkout, --record
+     - precoder +112.4 and +31.7, top as base
+     - 0
+     - as base
+     - 0
+     - 0
+     - as base
+     - as base
+     - release_1_2.rst
 
 2. Loop revisions
 =================
 
 Each revision of the loop RTL is proved equal to the plain form of the
 recurrence before it lands. The slack is that of the worst path ending at
-the loop register, at the slow corner, in the run named.
+the loop register, at the slow corner, in the run named; from release 1.2
+also that of the prepared-term register, and both at 1.0 GHz and 0.833 ns.
 
 .. list-table::
    :header-rows: 1
@@ -531,4 +580,14 @@ the loop register, at the slow corner, in the run named.
      - equal to the RTL and to the plain form again, on the ECO's patched
        copy (``make eco-loop-proof``, both equivalent, run 8)
      - +101.9 ps with the sign-off parasitics of the ECO precoder, run 8
-
+   * - 1, release 1.2 layouts, both revisions
+     - 3fafe5a
+     - the same loop files; the layouts are synthesized and laid out at
+       0.833 ns
+     - equal to the RTL and to the plain form again (``make loop_proof``
+       and ``make eco-loop-proof`` from empty folders, all equivalent, at
+       commit a8432d3)
+     - loop register +231.5 ps at 1.0 GHz and +64.5 ps at 0.833 ns;
+       prepared-term register (with tap 2) +201.5 ps and +34.5 ps; the
+       rounding revision within 0.1 ps of these (sign-off parasitics of
+       run 18)

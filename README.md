@@ -140,12 +140,17 @@ link to a folder on a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence, early sign-off, floorplan check |
-| `make signoff` | synthesis, layout of every level, the sign-off command on each level, the own checks and the clock tree table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
-| `make signoff-eco` | the rounding ECO on the routed precoder, its layout comparison, the sign-off of both ECO configurations and their flat timing, with stage times in `build/eco/stages.txt` |
-| `make handoff` | the hand-off views of both revisions and their manifest, in `build/handoff` |
+| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check |
+| `make signoff` | synthesis, layout of every level, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks and the clock tree table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff-eco` | the rounding ECO on the routed precoder, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
+| `make handoff` | the hand-off views of both revisions, the grade's constraints of each, and their manifest, in `build/handoff` |
 | `make own-checks` | the project's own checks alone |
-| `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs |
+| `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs at 1.0 GHz |
+| `make worst-paths_1g2`, `make worst-paths-eco_1g2` | the same at 0.833 ns |
+| `make grade-trial` | the layouts in the build timed at 0.833 ns, failing endpoints by class |
+| `make eq-lane-equiv`, `make eq-lane-equiv-bad-input` | the equalizer lane against release 1.1 (open tools), and the same on a wrong lane, which must fail |
+| `make eq_lane_proof` | the same claim given to the equivalence checker; it gives no answer and fails (listed open) |
+| `make loop_proof`, `make eco-loop-proof` | the loop against its plain form, in each revision |
 | `make clock-trees` | the clock tree table of the final layouts |
 | `make compare-rebuild REFERENCE=DIR` | every final file of both revisions against another build |
 | `make compare-partitions REFERENCE=DIR` | the partitions' and the ECO precoder's files alone against another build |
@@ -164,7 +169,7 @@ signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | synthesizable SystemVerilog, one module per file |
-| `proofs/` | the plain form of the loop and its proof wrapper |
+| `proofs/` | the plain form of the loop and its proof wrapper; release 1.1's equalizer lane and the lane proof |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated test cases, and unit tests of the model and the layout comparison |
