@@ -315,3 +315,23 @@ Latency, behaviour and ports are unchanged; the lane is proved equal to
 release 1.1's (``make eq-lane-equiv``) and the locked testbench passes
 unchanged. The loop, the tap filter, the message handler and every other
 unit are those of release 1.1.
+
+8.2 Outcome
+-----------
+
+Synthesized and laid out against 0.833 ns, the RTL of release 1.1 met the
+grade at every level in a placed and routed trial (runs record of release
+1.2, run 15), so no loop revision and no change of tap 2 was needed; the
+equalizer, however, took 63.5% of its core. The pair sums of section 8.1
+brought it to 57.1%. The outlines, pin positions and floorplans are those
+of release 1.1, and no partition's die grew. The following table gives
+the outlines as built in run 18, against the die area goals of both
+grades.
+
+=============  ================  ===========  ===========
+Level          Die area (um2)    Goal (um2)   Utilization
+=============  ================  ===========  ===========
+thp_precoder   3,702.2           3,703        54.7%
+thp_equalizer  2,438.9           2,439        57.1%
+thp_top        26,139.0          28,000       71.0%
+=============  ================  ===========  ===========
