@@ -30,17 +30,21 @@ sdc = ["constraints/thp_top.shift.sdc"]
 # Hardened partitions and macros
 # -----------------------------------------------------------------------------
 
+# Each partition is judged by its run in this grade, named here since the
+# grade configurations' runs of the same partitions lie beside it.
 [[macro]]
 name = "thp_precoder"
 lef = "build/thp_precoder/abstract/thp_precoder.lef"
 gds = "build/thp_precoder/results/6_final.gds"
 lib = { slow = "build/thp_precoder/abstract/thp_precoder_slow.lib", typical = "build/thp_precoder/abstract/thp_precoder_typical.lib", fast = "build/thp_precoder/abstract/thp_precoder_fast.lib" }
+report = "build/signoff/thp_precoder/report.json"
 
 [[macro]]
 name = "thp_equalizer"
 lef = "build/thp_equalizer/abstract/thp_equalizer.lef"
 gds = "build/thp_equalizer/results/6_final.gds"
 lib = { slow = "build/thp_equalizer/abstract/thp_equalizer_slow.lib", typical = "build/thp_equalizer/abstract/thp_equalizer_typical.lib", fast = "build/thp_equalizer/abstract/thp_equalizer_fast.lib" }
+report = "build/signoff/thp_equalizer/report.json"
 
 # Held inside each precoder, and listed here as well for the top's models.
 [[macro]]

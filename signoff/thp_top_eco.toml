@@ -59,6 +59,7 @@ name = "thp_equalizer"
 lef = "build/thp_equalizer/abstract/thp_equalizer.lef"
 gds = "build/thp_equalizer/results/6_final.gds"
 lib = { slow = "build/thp_equalizer/abstract/thp_equalizer_slow.lib", typical = "build/thp_equalizer/abstract/thp_equalizer_typical.lib", fast = "build/thp_equalizer/abstract/thp_equalizer_fast.lib" }
+report = "build/signoff/thp_equalizer/report.json"
 
 # Held inside each precoder, and listed here as well for the top's models.
 [[macro]]
