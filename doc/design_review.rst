@@ -218,7 +218,8 @@ The following table lists each finding with its failing case and fix.
      - medium
      - All ten configurations are recorded again on the final layouts at
        one commit before the release run.
-     - recording and release runs of release 1.2 (runs 18 and 19)
+     - recording run 18 and release run 20 of release 1.2 (run 19 failed
+       the top's power record, section 9 of its runs record)
 
 3. Limits of the evidence
 =========================

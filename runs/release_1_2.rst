@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. release_1_2.rst -- runs 13 to 19, the 1.2 GHz speed grade of release 1.2
+.. release_1_2.rst -- runs 13 to 20, the 1.2 GHz speed grade of release 1.2
 .. ===========================================================================
 
 =====================================================
-Runs 13 to 19: the 1.2 GHz speed grade, release 1.2
+Runs 13 to 20: the 1.2 GHz speed grade, release 1.2
 =====================================================
 
 Release 1.2 signs off one set of layouts at 1.0 GHz and at 1.2 GHz
@@ -12,8 +12,8 @@ setup and 8 ps of hold uncertainty). The plan is section 8 of the plan
 document; the grade's limits are the specification's, in the grade's
 limits files. Runs 13 to 17 were made in working builds, each from the
 committed scripts of the commit named with the changes that the run
-describes; runs 18 and 19 are the recording and release runs from clean
-checkouts.
+describes; run 18 is the recording run and runs 19 and 20 the release
+runs, all from clean checkouts. Release 1.2 is commit df99c3b (run 20).
 
 1. Trial of release 1.1 at 0.833 ns (run 13)
 ============================================
@@ -325,3 +325,31 @@ against -0.4958 LSB for truncation, as in release 1.1.
   relative work folder it stopped at the timer run, which led to its fix.
 - ``scripts/worst_paths.py`` stopped on the timer's warning line at
   0.833 ns, before the one warning was passed over (commit 5e2f13c).
+
+9. Release runs (runs 19 and 20)
+================================
+
+Run 19 made the same three steps with ``--release`` on a clean checkout of
+commit a8432d3, which holds run 18's records. Nine configurations gave
+SIGNOFF PASS; ``thp_top`` failed its record check on power alone, 84.48 mW
+against the recorded 70.83 mW. The top takes each partition's power from
+that partition's sign-off run, which it finds under ``build/signoff`` unless
+its configuration names it; since release 1.2 the grade's runs of the same
+partitions lie beside the 1.0 GHz runs there, and run 19's top read the
+grade's (4 x 19.06 + 5.80 mW). The grade's tops named their partitions'
+runs already. Commit df99c3b names them in ``thp_top.toml`` and, for the
+equalizer, in ``thp_top_eco.toml``; on run 19's build the top's power then
+read 70.831 mW, the recorded figure. Layouts, netlists and constraints did
+not change, so run 18's records stand.
+
+Run 20 made the three steps with ``--release`` on a clean checkout of
+commit df99c3b: all ten configurations gave SIGNOFF PASS (precoder 29,
+equalizer 28, top 30, precoder ECO 30, top ECO 31 checks passed in each
+grade), every figure within the record of run 18, and the own checks 15 of
+15. The hand-off holds 148 files (315.3 MB) at the clean commit, and ``make
+compare-rebuild`` against run 18's build found 39 of 39 files equal (every
+final layout and view of both revisions). Stage times: ``make signoff``
+27.9 minutes (the two grades' runs side by side: precoder 4.7, equalizer
+4.9, top 8.8 minutes; own checks 4.1, clock trees 3.0), ``make
+signoff-eco`` 18.0 minutes (precoder 4.8, top 8.8, flat timing 2.5 and 1.4
+minutes), ``make handoff`` and the worst-path tables about one minute.

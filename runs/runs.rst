@@ -547,6 +547,30 @@ decided something are in the files named in the last column.
      - as base
      - as base
      - release_1_2.rst
+   * - 19
+     - a8432d3
+     - every level, both revisions, both grades
+     - release sign-off from a clean checkout: thp_top failed record (power)
+     - as run 18
+     - 0
+     - as run 18
+     - 0
+     - 0
+     - as run 18
+     - --
+     - release_1_2.rst
+   * - 20
+     - df99c3b
+     - every level, both revisions, both grades
+     - release sign-off from a clean checkout, all ten PASS
+     - as run 18
+     - 0
+     - as run 18
+     - 0
+     - 0
+     - as run 18
+     - --
+     - release_1_2.rst
 
 2. Loop revisions
 =================

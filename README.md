@@ -19,18 +19,21 @@ revision (an ECO on the routed precoder) rounds it half up.
 
 ## Status
 
-**Release 1.2 (the 1.2 GHz speed grade) is recorded at commit 3fafe5a
-(run 18) and not yet released.** At that commit, on a clean checkout,
-`make signoff` and `make signoff-eco` with `--record` ran end to end, and
-all ten configurations give **SIGNOFF PASS** on one set of layouts: at
-1.0 GHz `thp_precoder`, `thp_equalizer`, `thp_top`, `thp_precoder_eco` and
+**Release 1.2 is commit df99c3b: the 1.2 GHz speed grade.** At that
+commit, on a clean checkout (run 20), `make signoff` and `make signoff-eco`
+with `--release` and `make handoff` ran end to end, and all ten
+configurations give **SIGNOFF PASS** on one set of layouts: at 1.0 GHz
+`thp_precoder`, `thp_equalizer`, `thp_top`, `thp_precoder_eco` and
 `thp_top_eco`, and at 1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`,
 `thp_equalizer_1g2`, `thp_top_1g2`, `thp_precoder_eco_1g2` and
-`thp_top_eco_1g2`. The project's own checks pass (15 of 15, flat timing at
-both periods among them), and `signoff/pending` is empty. The RTL of the
-grade is frozen at commit 6ccd10c (plan, section 8.1): the equalizer lane
-registers two pair sums of its tap products in place of the four
-products; every other unit is that of release 1.1.
+`thp_top_eco_1g2`. Every figure met the record of run 18 (commit 3fafe5a,
+the same steps with `--record`), whose `runs/signoff.csv` is committed, and
+every layout and view was rebuilt equal to run 18's. The project's own
+checks pass (15 of 15, flat timing at both periods among them), and
+`signoff/pending` is empty. The RTL of the grade is frozen at commit
+6ccd10c (plan, section 8.1): the equalizer lane registers two pair sums of
+its tap products in place of the four products; every other unit is that
+of release 1.1. The commits after the release change only documents.
 
 **Release 1.1 is commit 38d5d09** (runs 10 to 12): the compact outline,
 signed off at 1.0 GHz. Release 1.2 keeps its top floorplan, the
@@ -40,21 +43,23 @@ partitions' outlines and pin positions, and its die of 224.1 x 116.64 um.
 |---|---|---|---|---|
 | 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | runs 8 and 9, `runs/closure_record.rst` |
 | 1.1 | 38d5d09 | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
-| 1.2 | recorded at 3fafe5a | 224.1 x 116.64 um | 26,139.0 um2 | runs 13 to 18, `runs/release_1_2.rst` |
+| 1.2 | df99c3b | 224.1 x 116.64 um | 26,139.0 um2 | runs 13 to 20, `runs/release_1_2.rst` |
 
 To rebuild an earlier release, check out its commit in a clone of its own
 and run `make signoff`, `make signoff-eco` and `make handoff` there. The
 sign-off `lock` check compares a project with the limits locked now: at
 release 1.0's commit it fails on the top's limits file (die goal at most
-33,729 um2 against today's 28,000), and releases 1.0 and 1.1 lack the
-grade's limits files, which the lock lists, so no whole run at those
-commits can give SIGNOFF PASS against today's lock. Whole runs of the
+33,729 um2 against today's 28,000), and at release 1.1's commit
+`signoff lock` fails because the grade's three limits files, which the
+lock now lists, are missing (seen on a clone of 38d5d09), so no whole run
+at those commits can give SIGNOFF PASS against today's lock. Whole runs of the
 earlier releases were not repeated against it.
 
 ## Targets and results
 
 The following table gives each target against the figures of run 18
-(commit 3fafe5a, clean checkout, `--record`) for both grades. The rounding
+(commit 3fafe5a, clean checkout, `--record`) for both grades; the release
+run 20 met every one of them. The rounding
 revision's figures equal the base revision's wherever the table gives one
 figure. Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty;
 hold at every corner with 8 ps.
@@ -110,8 +115,6 @@ Closed:
 
 Open, and listed in the review table, section 3, or the runs record:
 
-- Release 1.2 is recorded but not yet released: the `--release` run at the
-  release commit has not been made.
 - The equivalence checker gave no answer on the equalizer lane against
   release 1.1 (`make eq_lane_proof`, no relation found in 1,567 s); that
   target fails and stays listed. The open-tool proof (`make eq-lane-equiv`)
