@@ -123,10 +123,14 @@ Open, and listed in the review table, section 3, or the runs record:
   pair-sum registers by random cycles only; `make equivalence` proves the
   synthesized equalizer equal to its RTL, and sign-off's equiv check the
   final netlist equal to the synthesized one.
-- Two mutants of the top's draw survive: a clock gate clocked on the
-  inverted clock in front of shadow registers, and a lost reset of the
-  equalizer's sample history (lane 0), which the bench, locked, does not
-  judge before its first valid samples; the review table gives both.
+- Two mutants of the top's draw survive: a precoder coefficient clock
+  gate clocked on the inverted clock, and a lost reset of the equalizer's
+  sample history (lane 0). The testbench is locked; the review table (L3)
+  gives the reasoning by which no pin shows either, which no run was made
+  to confirm.
+- Tap 2 by digit selection of b2 multiples and a new loop revision were
+  not made, since the loop and the prepared term met 0.833 ns without them
+  (plan, section 8.2).
 - The SRAM timing and power rest on the kit's typical-only view, derated by
   10%, so those figures are estimates.
 - The top's DRC runs the deck on 56 of the die's 276 windows of 10 um.
