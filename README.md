@@ -84,7 +84,7 @@ hold at every corner with 8 ps.
 | Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.19%, top 1.52% (VSS; VDD 1.20%) | precoder 0.41%, equalizer 0.23%, top 1.81% (VSS; VDD 1.43%) | sign-off, ir (estimate: typical-only SRAM view, 3 mW and 3.6 mW an SRAM) |
 | Bumps | -- | 15 VDD and 12 VSS on the top | same | bump array, `signoff/thp_top.bumps.toml` |
 | Power | -- | 70.8 mW in all | 85.0 mW in all | sign-off, power (estimate) |
-| Placed cells | about 110,000 | 42,873 (4 x 7,436, 8,059, 5,026) | same | sign-off, placement |
+| Placed cells | about 110,000 | 42,829 (4 x 7,436, 8,059, 5,026) | same | sign-off, placement |
 
 The design is about 39% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
