@@ -80,6 +80,16 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters stand on a grid that brings every register within 18 um of a
+# cluster's centre, which leaves 2 um of the 20 um reach for the spread of
+# a cluster's cells and their legalization. Each level adds clusters beside
+# the registers named in SPARE_EXTRA, one for each group.
+export SPARE_GRID_REACH = 18
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -62,11 +62,14 @@ foreach inst [$block getInsts] {
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own, fed from the same net as the nearest
-# leaf, so that its clock edge arrives with those of the registers. The SRAM
+# Each SRAM gets a buffer of its own, placed at its clock pin and fed from
+# the root of the tree that holds the nearest leaf. The SRAM then clocks
+# about 50 ps (FF) to 85 ps (SS) ahead of its registers, which meets its
+# 50 ps input hold requirement without the two hold buffers that each input
+# took when it was fed beside the leaf, and the setup of its inputs (+485 ps
+# at SS and 0.833 ns) and of its read data (+490 ps) pay for it. The SRAM
 # clock pin has the load of about forty register clock pins, so the buffer
-# is the tree's largest. One of the leaves' x4 size clocked the SRAM 45 ps
-# after its neighbours, and each address pin then took four hold buffers.
+# is the tree's largest.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach {name root} $::sram_clocks {
@@ -93,16 +96,24 @@ foreach {name root} $::sram_clocks {
   set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  while {[llength [$feed getBTerms]] == 0} {
+    set driver [output_iterm $feed]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set_dont_touch [get_cells [$buffer getName]]
-  utl::info FLW 963 [format "%s clocked beside leaf %s, %.1f um away" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDefUnits]}]]
+  utl::info FLW 963 [format "%s clocked from %s, the root above leaf %s %.1f um away" $name \
+    [$feed getName] [$best getName] [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 global_connect
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # ----------------------------------------------------------------------------
 # Port budgets and repair

@@ -2,6 +2,9 @@
 # scan_stitch.tcl  Scan chains stitched by location
 # ============================================================================
 
+# The spare flops join the chains, so their clusters come first.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

@@ -39,6 +39,13 @@ export PLACE_DENSITY     = 0.66
 export MAX_ROUTING_LAYER = M5
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+export SPARE_EXTRA = {u_lane0.scaled_sum_q* u_lane0.out_sample_q*} {u_lane1.scaled_sum_q* u_lane1.out_sample_q*} \
+                     {u_lane2.scaled_sum_q* u_lane2.out_sample_q*} {u_lane3.scaled_sum_q* u_lane3.out_sample_q*}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
