@@ -54,6 +54,7 @@ include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 include scripts/compare_layouts.mk
 
 # -----------------------------------------------------------------------------
@@ -219,7 +220,7 @@ ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv 
 # one has failed, so that one run lists all misses, and only SIGNOFF PASS
 # counts. Each step's wall time and peak memory go to a list of stages.
 SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-grades-,$(LEVELS)) own-checks \
-                  clock-trees
+                  clock-trees hold-buffers
 STAGE_TIMES    := $(BUILD)/signoff/stages.txt
 
 # $(call run_stages,STAGES,LIST) makes each stage in turn and appends its
@@ -272,7 +273,7 @@ partition_level    = $(word 2,$(subst =, ,$(1)))
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) four-state \
               $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
               $(foreach corner,slow fast,flat-timing$(GRADE)-func-$(corner)) \
-              $(addprefix layout-targets-,$(LEVELS)) latency check-vt
+              $(addprefix layout-targets-,$(LEVELS)) latency check-vt check-spares check-spares-bad-input
 
 .PHONY: own-checks scan-shift flat-timing layout-targets $(OWN_CHECKS)
 own-checks:

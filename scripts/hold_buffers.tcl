@@ -1,0 +1,169 @@
+# =============================================================================
+# hold_buffers.tcl  Hold buffers of a routed level by endpoint class
+# =============================================================================
+
+proc stop {text} {
+    puts stderr "hold_buffers: $text"
+    exit 1
+}
+
+foreach name {LEVEL STAGE_ODB} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
+}
+set level $::env(LEVEL)
+if {![file readable $::env(STAGE_ODB)]} { stop "$level: no database $::env(STAGE_ODB)" }
+read_db $::env(STAGE_ODB)
+set block [ord::get_db_block]
+if {$block eq "NULL" || [llength [$block getInsts]] == 0} { stop "$level: $::env(STAGE_ODB) holds no cells" }
+
+# Master sizes are in database units, so the DEF units are used only where
+# they are the same.
+set dbu [$block getDefUnits]
+if {$dbu != [$block getDbUnitsPerMicron]} {
+    stop "$level: $dbu DEF units against [$block getDbUnitsPerMicron] database units per um"
+}
+
+# -----------------------------------------------------------------------------
+# Tracing
+# -----------------------------------------------------------------------------
+
+proc is_hold {inst} {
+    return [string match hold* [$inst getName]]
+}
+
+# Buffers and inverters with a single input carry a path on to its load.
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|HB|INV|CKBUF|CKINV)} [$master getName]]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc has_port {net directions} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in $directions} { return 1 }
+    }
+    return 0
+}
+
+proc load_class {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[string match fakeram7_256x32* [$master getName]]} { return sram }
+    if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} { return scan }
+    return functional
+}
+
+# Classes of the final loads of a net. Each net is followed once, since one
+# reset or enable tree is reached from many hold buffers.
+set net_classes [dict create]
+
+proc net_classes {net} {
+    global net_classes
+    if {$net eq "NULL"} { return {} }
+    set id [$net getId]
+    if {[dict exists $net_classes $id]} { return [dict get $net_classes $id] }
+    dict set net_classes $id {}
+
+    set found {}
+    if {[has_port $net {OUTPUT INOUT}]} { lappend found port }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[is_hold $inst] || [is_repeater $inst]} {
+            set output [output_iterm $inst]
+            if {$output ne ""} { lappend found {*}[net_classes [$output getNet]] }
+        } else {
+            lappend found [load_class $iterm]
+        }
+    }
+    set found [lsort -unique $found]
+    dict set net_classes $id $found
+    return $found
+}
+
+# Whether a net is driven from an input port through buffers alone
+proc from_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 256} {incr depth} {
+        if {[has_port $net {INPUT INOUT}]} { return 1 }
+        set output [driver $net]
+        if {$output eq ""} { return 0 }
+        set inst [$output getInst]
+        if {![is_hold $inst] && ![is_repeater $inst]} { return 0 }
+        set net [[input_iterm $inst] getNet]
+    }
+    return 0
+}
+
+# -----------------------------------------------------------------------------
+# Classes
+# -----------------------------------------------------------------------------
+
+set classes {port sram scan functional}
+foreach class $classes {
+    dict set count $class 0
+    dict set area  $class 0.0
+}
+
+foreach inst [$block getInsts] {
+    if {![is_hold $inst]} { continue }
+    set input  [input_iterm $inst]
+    set output [output_iterm $inst]
+    if {$input eq "" || $output eq ""} {
+        stop "$level: [$inst getName] ([[$inst getMaster] getName]) is no buffer"
+    }
+
+    set found [net_classes [$output getNet]]
+    if {[from_port [$input getNet]] || "port" in $found} {
+        set class port
+    } elseif {"sram" in $found} {
+        set class sram
+    } elseif {"scan" in $found} {
+        set class scan
+    } else {
+        set class functional
+    }
+
+    set master [$inst getMaster]
+    set size   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    dict incr count $class
+    dict set area $class [expr {[dict get $area $class] + $size}]
+}
+
+# -----------------------------------------------------------------------------
+# Table
+# -----------------------------------------------------------------------------
+
+set total_count 0
+set total_area  0.0
+foreach class $classes {
+    puts [format "HOLD  %-14s %-10s %5d %9.4f" $level $class [dict get $count $class] [dict get $area $class]]
+    incr total_count [dict get $count $class]
+    set total_area [expr {$total_area + [dict get $area $class]}]
+}
+puts [format "HOLD  %-14s %-10s %5d %9.4f" $level total $total_count $total_area]
