@@ -48,18 +48,38 @@ include tools/eco_synth.mk
 # ECO round on the routed precoder
 # -----------------------------------------------------------------------------
 
-ECO_START := $(thp_precoder_RESULTS)/6_final.odb
+# The round edits the base's wiring on V1 to M3 alone. It reads the routed
+# database, and the DEF that its scratch routing and its final comparison
+# start from.
+ECO_START     := $(thp_precoder_RESULTS)/6_final.odb
+ECO_START_DEF := $(thp_precoder_RESULTS)/6_final.def
+ECO_SCRIPTS   := $(addprefix $(ECO_DIR)/,rounding_eco.tcl patch_route.tcl net_shapes.tcl)
 
-$(ECO_PRECODER)/results/6_final.def: $(thp_precoder_RESULTS)/6_final.def $(thp_precoder_RESULTS)/settings.txt \
-                                     $(call content,$(ECO_DIR)/rounding_eco.tcl)
+eco_round = ECO_START=$(ECO_START) ECO_START_DEF=$(ECO_START_DEF) \
+	ECO_RESULTS=$(1)/results ECO_REPORTS=$(1)/reports \
+	LAYOUT_SETTINGS=$(thp_precoder_RESULTS)/settings.txt \
+	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(ECO_DIR)/rounding_eco.tcl > $(1)/logs/eco.log 2>&1
+
+$(ECO_PRECODER)/results/6_final.def: $(ECO_START_DEF) $(thp_precoder_RESULTS)/settings.txt $(call content,$(ECO_SCRIPTS))
 	rm -rf $(ECO_PRECODER)
 	mkdir -p $(ECO_PRECODER)/logs
-	ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_PRECODER)/results ECO_REPORTS=$(ECO_PRECODER)/reports \
-	LAYOUT_SETTINGS=$(thp_precoder_RESULTS)/settings.txt \
-	$(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(ECO_DIR)/rounding_eco.tcl \
-	    > $(ECO_PRECODER)/logs/eco.log 2>&1 || { tail -n 20 $(ECO_PRECODER)/logs/eco.log; exit 1; }
+	$(call eco_round,$(ECO_PRECODER)) || { tail -n 20 $(ECO_PRECODER)/logs/eco.log; exit 1; }
 	@cat $(ECO_PRECODER)/reports/eco_changes.txt
 	test -s $@ && test -s $(ECO_PRECODER)/results/6_final.spef
+
+# A round that keeps the cluster tie's branch on the inverter's input must
+# be stopped by the contact check, and by nothing else.
+ECO_TIE_STOP := $(ECO_BUILD)/tie_stop
+
+.PHONY: eco-tie-stop
+eco-tie-stop: $(ECO_START_DEF) $(thp_precoder_RESULTS)/settings.txt $(call content,$(ECO_SCRIPTS))
+	rm -rf $(ECO_TIE_STOP)
+	mkdir -p $(ECO_TIE_STOP)/logs
+	if ECO_KEEP_TIE_BRANCH=1 $(call eco_round,$(ECO_TIE_STOP)); then \
+	  echo "The round kept a tie branch on a rewired pin and was not stopped."; exit 1; \
+	fi
+	grep 'ERROR ECO-0012' $(ECO_TIE_STOP)/logs/eco.log
+	test ! -e $(ECO_TIE_STOP)/results/6_final.def
 
 $(ECO_PRECODER)/results/6_final.gds: $(ECO_PRECODER)/results/6_final.def
 	$(call eco_flow,thp_precoder,do-gds) > $(ECO_PRECODER)/logs/gds.log 2>&1 \

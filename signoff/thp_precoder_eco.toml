@@ -21,11 +21,13 @@ gds = "build/eco/thp_precoder/results/6_final.gds"
 # Frozen layout
 # -----------------------------------------------------------------------------
 
+# The rounding revision is a metal-only change on the patch layers V1 to
+# M3. Every cell of the base stands where it stood, fill included, and
+# every other layer is held.
 [frozen]
 start = "build/thp_precoder/results/6_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_taps.round_bias_q$_DFF_P__4"]
-reason = "the tie-low cell on the D pin of u_taps.round_bias_q is removed, and the new inverter of rst_n_q takes its site"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V0", "M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
