@@ -21,13 +21,46 @@ The register is reset synchronously like the rest of the precoder, so in
 the rounding revision its next state is the registered reset ``rst_n_q``
 and not a constant. A tie-high cell would load 1 during reset, which the
 RTL does not, and the proof of the final netlist against the resynthesized
-RTL would fail. The ECO therefore removes the register's own tie-low cell
-and puts an inverter of the ``QN`` output of ``rst_n_q`` into the same site
-(the scan flops of the kit have ``QN`` alone). The inverter is exactly as
-wide as the tie cell, so no cell moves and no filler changes. The register
-stays on its clock leaf and in its scan chain.
+RTL would fail. The register's D pin is therefore driven by an inverter of
+the ``QN`` output of ``rst_n_q`` (the scan flops of the kit have ``QN``
+alone).
 
-2. Files
+From release 1.3 both revisions share one set of base layers. Every level
+carries spare cell clusters, and the rounding revision is a metal-only
+change that connects the spare inverter nearest the bias register
+(``spare_c02_inv1`` in the cluster placed beside it) by wires and vias. No
+cell is added, removed, moved or resized. The register stays on its clock
+leaf and in its scan chain.
+
+2. Patch layers
+===============
+
+The patch layers were fixed before the patch was made, at the lowest that
+can serve: V1, M2, V2 and M3. Wafers can be held before V1, and every other
+layer (M1 and the cell layers below it, V3 and everything above) is the
+base revision's. The ECO's sign-off holds those layers in its frozen
+comparison, with ``base_layers`` (the same cells in the same places, fill
+included).
+
+The patch changes four nets:
+
+=====================  =====================================================
+Net                    Change
+=====================  =====================================================
+bias register tie      cut at the register's D pin; the tie cell stays,
+                       without loads
+cluster tie            cut at the spare inverter's input; its other loads
+                       keep their wiring
+reset (``QN`` of       keeps every shape and gains a branch to the spare
+``rst_n_q``)           inverter's input
+``eco_round_bias_d``   new, from the spare inverter's output to D
+=====================  =====================================================
+
+A tie shape left on a rewired pin would short the partition's reset to a
+constant or fight the inverter at D, so the round stops if any shape of a
+tie net still touches the inverter's pins or the register's D pin.
+
+3. Files
 ========
 
 The following table lists the files of the ECO. The synthesis rule of the
@@ -42,29 +75,36 @@ rounding.patch         ``RoundBias`` set to 1 in ``thp_pre_taps``,
                        and a ``+cases=FOLDER`` option for the testbench's
                        cases
 rounding_eco.tcl       the ECO round on the routed base precoder
+patch_route.tcl        scratch routing of the patch nets, from the DEF
+net_shapes.tcl         reading, cutting and writing a net's wiring
 eco.mk                 make rules and targets of the ECO
 =====================  =====================================================
 
-3. Build
+4. Build
 ========
 
 ``make eco-precoder`` copies ``rtl/`` and ``tb/`` to ``build/eco/src``,
 applies the patch there and writes the rounding revision's cases beside
 them with ``model/gen_cases.py --rounding``. It then synthesizes the patched
 precoder, runs the ECO round on the base routed database
-(``build/thp_precoder/results/6_final.odb``) and writes the GDS, the
-routed timing summary and the partition views. ``make eco`` does the same
-and also merges the top's GDS again. The top keeps its base routed layout,
-and only the precoder's LEF and GDS in the merge come from the ECO. The
-base sources and the base build are only read.
+(``build/thp_precoder/results/6_final.odb`` and its DEF) and writes the GDS,
+the routed timing summary and the partition views. ``make eco`` does the
+same and also merges the top's GDS again. The top keeps its base routed
+layout, and only the precoder's LEF and GDS in the merge come from the ECO.
+The base sources and the base build are only read.
 
-The ECO round reads the base database, swaps the tie cell for the
-inverter, destroys the wiring of the two nets whose pins changed, routes
-them again globally from the stored guides and in detail, fills any empty
-site, extracts the parasitics and writes the database, DEF, netlist and
-SPEF. It fails if the register's D pin is not on a tie-low cell of its own,
-if detailed routing leaves a violation, or if any cell of the base has
-moved.
+The round reads the base database, picks the free spare inverter nearest
+the register's D pin, makes the netlist change and cuts the two tie
+branches. It then writes a scratch DEF in which every other net is held as
+special wiring, routes the new net and the reset net's branch on M2 and M3
+in a session of its own (the branch ends on a pin drawn on the reset net's
+nearest M2 or M3 segment, whose short with that segment is the only
+violation allowed there, and vanishes when the branch joins the reset
+net), and splices the routed wiring into the base. It fails if a cell is
+added, removed, moved or resized, if a shape outside V1 to M3 changes, if a
+tie shape touches a rewired pin, or if the router's check of the final
+database finds a violation. ``make eco-tie-stop`` keeps the cluster tie's
+branch on the inverter's input and passes only if the round stops there.
 
 The following table gives the outputs under ``build/eco``.
 
@@ -74,30 +114,33 @@ Path                               Content
 src/                               patched RTL and testbench, rounding cases
 synth/thp_precoder.v               synthesized netlist of the patched RTL
 thp_precoder/results/6_final.*     ECO database, DEF, netlist, SPEF and GDS
-thp_precoder/reports/              changes, routing violations, timing
+thp_precoder/reports/              changes (``eco_changes.txt``), changed
+                                   shapes (``eco_shapes.txt``), router
+                                   check, timing
 thp_precoder/abstract/             LEF and Liberty views (slow, typical,
                                    fast) of the ECO precoder
 thp_top/results/6_final.*          base top DEF and its GDS with the ECO
                                    precoder merged in
-so_precoder/, so_top/              sign-off runs of the two configurations
+so_precoder/, so_top/              sign-off runs at 1.0 GHz
+so_precoder_1g2/, so_top_1g2/      sign-off runs at 1.2 GHz
 =================================  ==========================================
 
-4. Sign-off
+5. Sign-off
 ===========
 
-``make signoff-eco`` runs the sign-off command on
-``signoff/thp_precoder_eco.toml`` and then on ``signoff/thp_top_eco.toml``.
-Both include the locked limits of their level unchanged. The top's run
-takes the ECO precoder's views and reads the precoder's ECO run for its
-check of the levels. The following table gives the frozen parts and the
-goals.
+``make signoff-eco`` runs the sign-off command on the precoder's and then
+the top's rounding configurations, in both grades. They include the locked
+limits of their level unchanged. The top's runs take the ECO precoder's
+views and read the precoder's ECO runs for their check of the levels. The
+following table gives the frozen parts and the goals.
 
 =================  ====================================  =====================
 Configuration      Frozen against the base               Goals
 =================  ====================================  =====================
 thp_precoder_eco   routed DEF: pins, pin order,          at most 150 cells
-                   outline, clock tree, placement (the   added and 400 moved
-                   removed tie cell excepted)
+                   outline, clock tree, placement,       added and 400 moved
+                   base layers; every layer but V1,
+                   M2, V2 and M3
 thp_top_eco        routed netlist: ports, netlist,       the top's own
                    clock tree
 =================  ====================================  =====================
@@ -106,34 +149,3 @@ The top's routed DEF is a copy of the base one, so its placement, pins and
 outline are the base's by construction. The sign-off command does not take
 a start that equals the final layout, so the top's freeze is held against
 the base top's routed netlist instead.
-
-5. Results
-==========
-
-The following table compares the sign-off figures of the base precoder with
-those of the ECO revision (``signoff run -j 4 signoff/thp_precoder_eco.toml
---out build/eco/so_precoder``). Slack is the worst over both modes, setup
-at the slow corner and hold at the fast one.
-
-=====================  ==========  ==========
-Figure                 Base        ECO
-=====================  ==========  ==========
-Synthesized cells      6,310       6,310
-Cells added            \-          1
-Cells removed          \-          1
-Cells moved            \-          0
-Cells resized          \-          0
-Nets rerouted          \-          3
-Setup slack (ps)       43.5        43.5
-Hold slack (ps)        6.8         6.8
-Wire length (um)       46,265      46,268
-Power (mW)             15.73       15.73
-Static IR drop         0.34%       0.34%
-Router violations      0           0
-=====================  ==========  ==========
-
-The three rerouted nets are the removed tie net, the output of
-``rst_n_q`` with its new load, and the inverter's output. Every check of
-the precoder's ECO configuration passes except ``record``, because the
-figures of ``thp_precoder_eco`` have not yet been recorded in the runs
-table. The top's ECO configuration has not been run yet.

@@ -86,6 +86,37 @@ $(ECO_PRECODER)/results/6_final.gds: $(ECO_PRECODER)/results/6_final.def
 	    || { tail -n 20 $(ECO_PRECODER)/logs/gds.log; exit 1; }
 	test -s $@
 
+# Every mask layer of the ECO precoder against the base, shape by shape.
+# Only the patch layers may differ.
+ECO_PATCH_LAYERS := V1 M2 V2 M3
+ECO_MASKS        := $(ECO_PRECODER)/reports/masks.txt
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: eco-masks
+eco-masks: $(ECO_PRECODER)/results/6_final.gds $(thp_precoder_RESULTS)/6_final.gds
+	python3 scripts/mask_compare.py $(thp_precoder_RESULTS)/6_final.gds $< \
+	    --properties $(LAYER_PROPERTIES) --patch $(ECO_PATCH_LAYERS) > $(ECO_MASKS); \
+	    status=$$?; grep -v '^SAME' $(ECO_MASKS); exit $$status
+
+# A copy of the ECO layout with one M1 shape more must fail the comparison
+# on M1 alone.
+ECO_MASKS_BAD := $(ECO_BUILD)/masks_bad_input
+
+.PHONY: eco-masks-bad-input
+eco-masks-bad-input: $(ECO_PRECODER)/results/6_final.gds $(thp_precoder_RESULTS)/6_final.gds
+	rm -rf $(ECO_MASKS_BAD)
+	mkdir -p $(ECO_MASKS_BAD)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    layout.top_cell().shapes(layout.layer(19, 0)).insert(db.DBox(5.0, 5.0, 5.018, 5.2)); layout.write(sys.argv[2])' \
+	    $< $(ECO_MASKS_BAD)/6_final.gds
+	if python3 scripts/mask_compare.py $(thp_precoder_RESULTS)/6_final.gds $(ECO_MASKS_BAD)/6_final.gds \
+	    --properties $(LAYER_PROPERTIES) --patch $(ECO_PATCH_LAYERS) > $(ECO_MASKS_BAD)/masks.txt; then \
+	  echo "eco-masks-bad-input: an added M1 shape passed"; exit 1; \
+	fi
+	grep '^FAIL  M1 (19/0)' $(ECO_MASKS_BAD)/masks.txt
+	test "$$(grep -c '^FAIL  [A-Z]' $(ECO_MASKS_BAD)/masks.txt)" -eq 1
+	@echo "eco-masks-bad-input: the added M1 shape failed the comparison, as it should"
+
 # Routed slack at each corner, as for the base layout
 $(ECO_PRECODER)/reports/6_timing.txt: $(ECO_PRECODER)/results/6_final.def $(call content,$(LAYOUT_FLOW_DIR)/timing_summary.tcl)
 	for corner in $(SUMMARY_CORNERS); do \
@@ -204,7 +235,8 @@ eco: eco-precoder $(ECO_TOP)/results/6_final.gds
 # counts. Each stage's wall time and peak memory go to a list, as for the
 # base revision.
 # The two grades' runs of a level go side by side, as for the base revision.
-ECO_STAGES      := eco compare-eco-top signoff-grades-thp_precoder_eco signoff-grades-thp_top_eco \
+ECO_STAGES      := eco eco-masks eco-masks-bad-input eco-tie-stop compare-eco-top \
+                   signoff-grades-thp_precoder_eco signoff-grades-thp_top_eco \
                    flat-timing-eco flat-timing-eco$(GRADE)
 ECO_STAGE_TIMES := $(ECO_BUILD)/stages.txt
 ECO_RUN_thp_precoder_eco        := so_precoder

@@ -23,11 +23,17 @@ gds = "build/eco/thp_precoder/results/6_final.gds"
 
 # The rounding revision is a metal-only change on the patch layers V1 to
 # M3. Every cell of the base stands where it stood, fill included, and
-# every other layer is held.
+# every other layer is held. The comparison counts a V1 via as a shape on
+# M1 too, since the via carries an M1 enclosure, so the four nets whose
+# vias on cell pins the patch adds or removes are excepted. Those
+# enclosures lie inside the pins' own M1, and make eco-masks shows every
+# held mask layer unchanged. The names are those of the base netlist.
 [frozen]
 start = "build/thp_precoder/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V0", "M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["_01099_", "eco_round_bias_d", "net4", "spare_c02_low"]
+reason = "the patch adds V1 vias on the spare inverter's two pins and removes those of both tie branches at the pins, each within the pin's own M1, so the M1 mask is unchanged"
 
 [[goal]]
 figure = "cells_added"
