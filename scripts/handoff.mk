@@ -32,9 +32,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_ABSTRACT_base_$(level) := $(LAY
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_RUN_base_$(level) := $(BUILD)/signoff/$(level)))
 HANDOFF_BENCH_base := $(BUILD)/signoff/thp_top/bench
 
-# The ECO changes the precoder only. The top keeps its base routing, with the
-# ECO precoder's views merged into its GDS. The ECO moves no flop, so every
-# level keeps the scan chains of its base layout.
+# The ECO changes the precoder's wiring only. The top keeps its base
+# routing, with the ECO precoder's views merged into its GDS. Both
+# revisions share one base, so every level keeps the scan chains and the
+# spare list of its base layout, and the ECO precoder's change record names
+# the spare that the rounding revision takes.
 HANDOFF_GDS_eco_thp_precoder       := $(ECO_PRECODER)/results/6_final.gds
 HANDOFF_GDS_eco_thp_equalizer      := $(HANDOFF_GDS_base_thp_equalizer)
 HANDOFF_GDS_eco_thp_top            := $(ECO_TOP)/results/6_final.gds
@@ -64,7 +66,9 @@ handoff_pairs = \
     $(HANDOFF)/$(1)/$(2)/$(2).func_body.sdc=constraints/$(2).func_body.sdc \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF)/$(1)/$(2)/$(2).$(mode)_$(corner).sdc=$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)) \
-    $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt
+    $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt \
+    $(HANDOFF)/$(1)/$(2)/spare_list.tsv=$(LAYOUT_BUILD)/$(2)/reports/spare_list.tsv \
+    $(if $(filter eco_thp_precoder,$(1)_$(2)),$(HANDOFF)/$(1)/$(2)/eco_changes.txt=$(ECO_PRECODER)/reports/eco_changes.txt)
 
 # Extracted rather than copied
 handoff_extracts = \
@@ -152,6 +156,12 @@ HANDOFF_RUN_FILES := $(sort $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_BE
 
 $(HANDOFF_RUN_FILES):
 	@echo "handoff: $@ is missing. It is written by a sign-off run, which must be made first."
+	@exit 1
+
+HANDOFF_SPARE_LISTS := $(foreach level,$(HANDOFF_LEVELS),$(LAYOUT_BUILD)/$(level)/reports/spare_list.tsv)
+
+$(HANDOFF_SPARE_LISTS):
+	@echo "handoff: $@ is missing. It is written by make check-spares, which must be made first."
 	@exit 1
 
 # -----------------------------------------------------------------------------

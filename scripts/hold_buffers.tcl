@@ -12,7 +12,24 @@ foreach name {LEVEL STAGE_ODB} {
 }
 set level $::env(LEVEL)
 if {![file readable $::env(STAGE_ODB)]} { stop "$level: no database $::env(STAGE_ODB)" }
+
+# With the fast corner's libraries, the parasitics and the constraints, a
+# buffer is classed by the worst hold path through it: its endpoint, and a
+# port at either end. The netlist's own loads decide otherwise.
+set timed [expr {[info exists ::env(HOLD_SDC)] && $::env(HOLD_SDC) ne ""}]
+if {$timed} {
+    foreach name {HOLD_LIBS HOLD_SPEF} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} { stop "HOLD_SDC is set and $name is not" }
+    }
+    foreach liberty $::env(HOLD_LIBS) { read_liberty $liberty }
+}
 read_db $::env(STAGE_ODB)
+if {$timed} {
+    read_spef $::env(HOLD_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(HOLD_SDC)
+    set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} { stop "$level: $::env(STAGE_ODB) holds no cells" }
 
@@ -120,6 +137,31 @@ proc from_port {net} {
     return 0
 }
 
+# Classes of the worst hold path through a buffer
+proc path_classes {name} {
+    set paths [find_timing_paths -path_delay min -through [get_pins $name/A] -group_path_count 1]
+    if {[llength $paths] == 0} { stop "no hold path runs through $name" }
+    set path  [lindex $paths 0]
+    set found {}
+    foreach end {startpoint endpoint} {
+        if {[get_property [get_property $path $end] is_port]} { lappend found port }
+    }
+    set endpoint [get_property [get_property $path endpoint] full_name]
+    set divider  [string last / $endpoint]
+    if {$divider > 0} {
+        set inst [[ord::get_db_block] findInst [string range $endpoint 0 [expr {$divider - 1}]]]
+        set pin  [string range $endpoint [expr {$divider + 1}] end]
+        if {$inst eq "NULL"} { stop "hold endpoint $endpoint is no cell's pin" }
+        set cell [[$inst getMaster] getName]
+        if {[string match fakeram7_256x32* $cell]} {
+            lappend found sram
+        } elseif {[string match SDFH* $cell] && $pin eq "SI"} {
+            lappend found scan
+        }
+    }
+    return $found
+}
+
 # -----------------------------------------------------------------------------
 # Classes
 # -----------------------------------------------------------------------------
@@ -138,7 +180,11 @@ foreach inst [$block getInsts] {
         stop "$level: [$inst getName] ([[$inst getMaster] getName]) is no buffer"
     }
 
-    set found [net_classes [$output getNet]]
+    if {$timed} {
+        set found [path_classes [$inst getName]]
+    } else {
+        set found [net_classes [$output getNet]]
+    }
     if {[from_port [$input getNet]] || "port" in $found} {
         set class port
     } elseif {"sram" in $found} {

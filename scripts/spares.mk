@@ -54,9 +54,14 @@ HOLD_TABLE = $(HOLD_BUILD)/hold_buffers.txt
 
 .PHONY: hold-buffers
 hold-buffers: $(foreach level,$(LAYOUT_LEVELS),$(HOLD_BUILD)/$(level)/results/6_final.odb)
+	@test -z "$$(for level in $(LAYOUT_LEVELS); do test -s $(HOLD_BUILD)/$$level/results/settings.txt || echo $$level; done)" \
+	    || { echo "hold-buffers: a level of $(HOLD_BUILD) has no settings list"; exit 1; }
 	@rm -f $(HOLD_TABLE) $(HOLD_TABLE).new
 	@for level in $(LAYOUT_LEVELS); do \
-	    LEVEL=$$level STAGE_ODB=$(HOLD_BUILD)/$$level/results/6_final.odb \
+	    results=$(HOLD_BUILD)/$$level/results; \
+	    LEVEL=$$level STAGE_ODB=$$results/6_final.odb HOLD_SPEF=$$results/6_final.spef \
+	    HOLD_SDC=$(SPARE_SCRIPTS)/../constraints/$$level.flow.sdc \
+	    HOLD_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $$results/settings.txt)" \
 	    $(OPENROAD_EXE) -exit -no_init $(SPARE_SCRIPTS)/hold_buffers.tcl > $(HOLD_TABLE).log 2>&1 \
 	        && grep -q "^HOLD  *$$level  *total " $(HOLD_TABLE).log \
 	        || { cat $(HOLD_TABLE).log; rm -f $(HOLD_TABLE).new; echo "hold-buffers: $$level failed"; exit 1; }; \
