@@ -231,31 +231,37 @@ LAYOUT_PARTITION_GDS := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/re
 $(eval $(call LAYOUT_LEVEL,thp_top,$(LAYOUT_ABSTRACTS),$(LAYOUT_PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
-# Routing congestion of the top
+# Routing congestion
 # ----------------------------------------------------------------------------
 
-# The map is drawn after a fresh global route with the flow's layers and
-# adjustments, and the overflow that the router reports is printed with it.
-CONGESTION_PNG := $(LAYOUT_ROOT)/runs/thp_top_congestion.png
-
-$(CONGESTION_PNG): $(thp_top_RESULTS)/5_1_grt.def $(thp_top_RESULTS)/settings.txt \
-                   $(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
-	mkdir -p $(LAYOUT_BUILD)/thp_top/pictures
-	LAYOUT_VIEW=congestion LAYOUT_DEF=$< LAYOUT_SDC=$(thp_top_RESULTS)/5_1_grt.sdc \
-	LAYOUT_SETTINGS=$(thp_top_RESULTS)/settings.txt \
-	LAYOUT_PNG=$(LAYOUT_BUILD)/thp_top/pictures/congestion.png \
+# The map of each level is drawn after a fresh global route with the flow's
+# layers and adjustments, and the overflow that the router reports is
+# printed with it.
+define LAYOUT_CONGESTION
+$(LAYOUT_ROOT)/runs/$(1)_congestion.png: $$($(1)_RESULTS)/5_1_grt.def $$($(1)_RESULTS)/settings.txt \
+                   $$(call content,$(LAYOUT_ROOT)/scripts/layout_picture.tcl)
+	mkdir -p $(LAYOUT_BUILD)/$(1)/pictures
+	LAYOUT_VIEW=congestion LAYOUT_DEF=$$< LAYOUT_SDC=$$($(1)_RESULTS)/5_1_grt.sdc \
+	LAYOUT_SETTINGS=$$($(1)_RESULTS)/settings.txt \
+	LAYOUT_PNG=$(LAYOUT_BUILD)/$(1)/pictures/congestion.png \
 	$(PICTURE_RUN) -threads $(LAYOUT_THREADS) $(LAYOUT_ROOT)/scripts/layout_picture.tcl \
-	  > $(LAYOUT_BUILD)/thp_top/pictures/congestion.log 2>&1 \
-	  || { tail $(LAYOUT_BUILD)/thp_top/pictures/congestion.log; exit 1; }
-	grep "^Global route of" $(LAYOUT_BUILD)/thp_top/pictures/congestion.log
-	size=$$(stat -c %s $(LAYOUT_BUILD)/thp_top/pictures/congestion.png); \
-	if [ $$size -gt $(PICTURE_MAX_BYTES) ]; then \
-	  echo "The congestion map takes $$size bytes, over $(PICTURE_MAX_BYTES)."; exit 1; \
+	  > $(LAYOUT_BUILD)/$(1)/pictures/congestion.log 2>&1 \
+	  || { tail $(LAYOUT_BUILD)/$(1)/pictures/congestion.log; exit 1; }
+	grep "^Global route of" $(LAYOUT_BUILD)/$(1)/pictures/congestion.log
+	size=$$$$(stat -c %s $(LAYOUT_BUILD)/$(1)/pictures/congestion.png); \
+	if [ $$$$size -gt $(PICTURE_MAX_BYTES) ]; then \
+	  echo "The congestion map of $(1) takes $$$$size bytes, over $(PICTURE_MAX_BYTES)."; exit 1; \
 	fi
-	cp $(LAYOUT_BUILD)/thp_top/pictures/congestion.png $@
+	cp $(LAYOUT_BUILD)/$(1)/pictures/congestion.png $$@
+
+.PHONY: congestion-picture-$(1)
+congestion-picture-$(1): $(LAYOUT_ROOT)/runs/$(1)_congestion.png
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_CONGESTION,$(level))))
 
 .PHONY: congestion-picture
-congestion-picture: $(CONGESTION_PNG)
+congestion-picture: $(addprefix congestion-picture-,$(LAYOUT_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Floorplan paths of the top
@@ -291,8 +297,8 @@ routed-pictures: $(addprefix routed-picture-,$(LAYOUT_LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LAYOUT_LEVELS))
 
 .PHONY: $(addprefix layout-,$(LAYOUT_LEVELS))
-$(foreach p,$(LAYOUT_PARTITIONS),layout-$(p)): layout-%: gds-% views-% timing-% vt-% routed-picture-%
-layout-thp_top: gds-thp_top timing-thp_top vt-thp_top routed-picture-thp_top congestion-picture
+$(foreach p,$(LAYOUT_PARTITIONS),layout-$(p)): layout-%: gds-% views-% timing-% vt-% routed-picture-% congestion-picture-%
+layout-thp_top: gds-thp_top timing-thp_top vt-thp_top routed-picture-thp_top congestion-picture-thp_top
 
 layout: $(addprefix layout-,$(LAYOUT_LEVELS))
 

@@ -31,12 +31,12 @@ set units {
   }
 }
 
-# Cells of the clock tree, scan and repair go to their own groups, whichever
-# unit they serve.
+# Cells of the clock tree, the spare clusters, scan and repair go to their
+# own groups, whichever unit they serve.
 set kinds {
   {clock tree}         {clkbuf_* sram_clock_buffer_* *.u_icg}
-  {scan enable}        {scan_enable_buffer_* scan_out*_buffer}
-  {repair buffers}     {hold* rebuffer* load_slew* max_length* wire* input* output*}
+  {scan and repair}    {scan_enable_buffer_* scan_out*_buffer hold* rebuffer* load_slew* max_length* wire* input* output*}
+  {spare cells}        {spare_c*}
 }
 
 # The GUI has eight highlight groups of fixed colour, listed in group order.
