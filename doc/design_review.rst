@@ -15,7 +15,9 @@ and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Rows R1 to R11
 come from the first review of the plan, rows R12 to R16 from a second one,
 rows R17 and R18 from the review of the compact outline of release 1.1,
-and rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2.
+rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2,
+and rows E1 to E5 from the review of the spare cells and the metal-only
+rounding revision of release 1.3.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -221,6 +223,68 @@ The following table lists each finding with its failing case and fix.
      - recording run 18 and release run 20 of release 1.2 (run 19 failed
        the top's power record, section 9 of its runs record)
 
+   * - E1
+     - Spare flops kept from optimization stop the clock tree builder, and
+       a spare flop made after the scan stitch, which takes only flops whose
+       clock traces to a port, is in no chain; one with its clock pin open
+       stops the stitch.
+     - high
+     - Only the logic spares and their ties are dont_touch. The spare flops
+       are made just before the stitch, after global placement, with their
+       clock pin on the clock port's net, so that the tree gives each an
+       ungated leaf and the stitch a chain by location. Chains stay at most
+       400 flops.
+     - own spare check (each spare flop's leaf, clock and chain); scan shift
+       through every chain with the spare flops in it (own check); spare
+       list in the hand-off; runs 22 and 23
+   * - E2
+     - The spare count of 1.5% does not give the plan's reach, and the
+       precoder's budget breaks: about 13 clusters would be needed at
+       15 um against 11 um2 left in its window, and even without any of its
+       482 hold buffers the precoder would stay above 54%.
+     - high
+     - The count follows from a grid at 18 um from a cluster's centre
+       (20 um to a spare of each kind), and each partition's hold buffers
+       were recovered at their cause before the spares landed: SRAM clocks
+       from the tree's root and chains regrouped by clock leaf took the
+       precoder from 482 to 142 hold buffers, so with 9 clusters it uses
+       53.5% of its core against 54.7%.
+     - own spare check (reach by kind, failing with one grid cluster
+       removed); own utilization check; hold-buffer table by class in the
+       runs record; runs 22 and 23
+   * - E3
+     - A patch routed by the free router on the routed database cannot fix
+       which masks change: it moves neighbouring nets and clock trunks, and
+       the reset net that the patch joins would be destroyed and rerouted
+       on M2 to M5.
+     - high
+     - The patch layers are fixed first (V1 to M3) and every other layer is
+       held in the frozen comparison. The patch nets are routed in a scratch
+       session from the DEF with every other net held as special wiring,
+       and the reset net gains a branch instead of being rerouted.
+     - both grades' ECO sign-off (frozen with base_layers and the held
+       layers); changed shapes by layer in the runs record; runs 22 and 23
+   * - E4
+     - Tie cells left in place leave their wiring on the rewired pins: the
+       cluster tie's branch on the inverter's input would short the reset
+       to a constant, and the bias register's tie branch would fight the
+       inverter at D.
+     - high
+     - The patch cuts both tie branches at the pins, and the ECO round
+       stops if any tie shape still touches a rewired pin.
+     - ECO sign-off: routing and lvs; ``make eco-tie-stop`` (the round
+       stopped on a patch that keeps the cluster tie's branch)
+   * - E5
+     - A spare flop on the nearest leaf may sit behind a clock gate (the
+       precoder's coefficient banks, the top's register file), where it
+       clocks only on writes and swaps, and a later fix cannot move it.
+     - medium
+     - Spare flops hang only on the clock port's net, so their leaves have
+       no clock gate above them, and the spare list records each flop's
+       leaf and clock.
+     - own spare check (every spare flop ungated); spare list in the
+       hand-off; runs 22 and 23
+
 3. Limits of the evidence
 =========================
 
@@ -280,10 +344,18 @@ shows it and the reason why it is accepted.
      - A partition's timing view carries its clock insertion without the
        5% derate of its own sign-off, so the top sees each partition's
        register window about 5% narrower than it is.
-     - The top's paths into and out of the partitions are timed flat as
-       well, with every level's netlist, parasitics and derates, and pass
-       at the slow and fast corners in both modes.
-     - runs 8 and 11, clock tree table; own check, flat timing
+     - The view writer cannot carry the derate into the tree arcs: views
+       of the equalizer at the fast corner written with and without the
+       sign-off's derates have the same tree arcs (83.1 to 112.8 ps),
+       while their setup, hold and clock-to-output arcs differ (release
+       1.3 layout). The integration notes (section 7.2) give the
+       correction that a user must apply (maximum arcs times 1.05,
+       minimum arcs times 0.95). The top's paths into and out of the
+       partitions are timed flat as well, with every level's netlist,
+       parasitics and derates, and pass at the slow and fast corners in
+       both modes.
+     - runs 8 and 11, clock tree table; own check, flat timing; the two
+       views written from run 22's equalizer
    * - L5
      - Two markers each of M8.S.8 and M8.S.6 lie along the top's north and
        south edges (release 1.0: one M8.S.8 marker in the south rows),

@@ -104,9 +104,11 @@ SRAMs' typical-only view).
 Each revision is handed over as one folder per level, ``base`` with
 truncation and ``eco`` with rounding half up (``make handoff``, in
 ``build/handoff``). ``MANIFEST.txt`` gives the size, SHA-256 and commit of
-every file. The ECO changes the precoder only, so the equalizer's files are
-the same in both revisions, and the top keeps its base netlist and routing
-with the ECO precoder merged into its GDS.
+every file. From release 1.3 both revisions share one set of base layers:
+the rounding revision changes only the precoder's wiring on V1 to M3
+(section 7.8). The equalizer's files are the same in both revisions, and
+the top keeps its base netlist and routing with the ECO precoder merged
+into its GDS.
 
 Since release 1.2 each revision also has a folder of the 1.2 GHz grade,
 ``base_1g2`` and ``eco_1g2``, with what is the grade's own for each level:
@@ -130,6 +132,10 @@ File                                Levels      Contents
 ``LEVEL.func_body.sdc``             all         the body that the func constraints source
 ``LEVEL.MODE_CORNER.sdc``           all         the same, as resolved by sign-off
 ``scan_chains.txt``                 all         the level's own chains, scan_in first
+``spare_list.tsv``                  all         spare cells: instance, cell, place, tie, and
+                                                a flop's leaf, clock and chain
+``eco_changes.txt``                 precoder    ECO only: cells and nets changed, patch
+                                                layers and the spare taken
 ``latency.txt``                     all         measured latency of each port
 ``loop_revisions.rst``              all         record of the precoder loop revisions
 ==================================  ==========  ==============================================
@@ -152,6 +158,14 @@ the partition's own sign-off applies, so the top sees each partition's
 register window about 5% narrower than it is. Flat timing across the
 hierarchy (``make own-checks``) is the reference for the paths between the
 top and the partitions.
+
+The view writer cannot carry the derate into the tree arcs: a view
+written with the sign-off's ``set_timing_derate`` lines and one written
+without them have the same tree arcs, while their setup, hold and
+clock-to-output arcs differ. A chip STA or tree builder that reads the
+tree arcs should therefore multiply the maximum arcs by 1.05 and the
+minimum arcs by 0.95 to see the insertion that the partition's sign-off
+sees.
 
 The following table gives, for each partition and corner, the insertion
 that its model assumes (earliest and latest register, at the slew that the
@@ -221,7 +235,8 @@ are its M9 straps, 1.6 um wide, every 8.0 um for each net, with the two nets
 Each ``scan_chains.txt`` lists a level's chains in order from ``scan_in`` to
 ``scan_out``, with the instance names of its own netlist. Chain ``n`` of
 precoder ``p`` is chain ``3 + 3p + n`` of the top, and chain ``n`` of the
-equalizer is chain ``15 + n``. The ECO adds no flop and keeps every chain.
+equalizer is chain ``15 + n``. The spare flops are in the chains, so the
+chain lengths count them. The ECO adds no flop and keeps every chain.
 
 7.6 Resets and port budgets
 ---------------------------
@@ -237,3 +252,39 @@ BUFx4_ASAP7_75t_L driver and a 5 fF load on every port.
 
 The SRAM views are the kit's, whose timing is typical only and is derated
 by 10% at sign-off, so any figure that depends on it is an estimate.
+
+7.8 Spare cells and metal-only changes
+--------------------------------------
+
+Every level carries clusters of spare cells (plan, section 9.1), listed in
+its ``spare_list.tsv``. A logic spare has its inputs on its cluster's
+tie-low cell and its output open. The spare flop of a cluster is an
+ungated scan flop on its clock's root tree, with its D input on the tie and
+its place in a scan chain. Every register of a level is within 20 um of a
+spare of each kind.
+
+A later fix is made on the patch layers V1, M2, V2 and M3, so that wafers
+can be held before V1. Every other layer, M1 and the cell layers included,
+is held. A fix is mapped onto the spares nearest the registers it touches,
+and is made in these steps on the routed database of the level:
+
+#. Connect the spares in the netlist, and take each rewired input off its
+   tie net.
+#. Cut the wiring of each tie net at every rewired pin, back to the
+   junction with the wiring that still serves other pins, and of any
+   other net that loses a pin. No tie shape may touch a rewired pin.
+#. Route only the changed nets on M2 and M3, in a scratch session from the
+   DEF in which every other net is held as special wiring. A net that
+   gains a load keeps its wiring and gains a branch.
+#. Splice the routed wiring into the base DEF, and check that no cell was
+   added, removed, moved or resized and that only shapes on V1 to M3
+   changed.
+
+The rounding revision is made in exactly these steps (``eco/``). Its
+sign-off keeps the base's pins, pin order, outline, clock tree, placement
+and base layers (the same cells in the same places, fill included) and
+holds every layer outside V1 to M3. That comparison counts a V1 via as a
+shape on M1 as well, since the via carries an M1 enclosure, so the nets
+whose vias on cell pins the patch adds or removes are excepted by name;
+the mask comparison of the base and ECO layouts (``make eco-masks``) shows
+M1 and every other held layer unchanged, shape by shape.

@@ -335,3 +335,53 @@ thp_precoder   3,702.2           3,703        54.7%
 thp_equalizer  2,438.9           2,439        57.1%
 thp_top        26,139.0          28,000       71.0%
 =============  ================  ===========  ===========
+
+9. One base for both revisions
+==============================
+
+Release 1.3 gives both revisions one set of base layers. Every level
+carries spare cell clusters, and the rounding revision becomes a
+metal-only change that connects a spare inverter. The RTL is that of
+release 1.2 (frozen at commit 6ccd10c), and the outlines, pin positions,
+floorplans, layers, scan ports and both grades stay.
+
+9.1 Spare clusters
+------------------
+
+A cluster holds two inverters (INVx1, INVx2), two buffers (BUFx2, BUFx4),
+NAND2, NOR2, AND2, OR2, XOR2, XNOR2, AOI21, OAI21, a scan flop (SDFHx1)
+and a tie-low cell for its inputs, all LVT: 14 cells and 1.62 um2. The
+clusters stand on a diamond grid over each level's registers, at the
+pitch that brings every register within 18 um (Manhattan) of a cluster's
+centre. The remaining 2 um of the 20 um reach is left for the spread of a
+cluster's cells and for legalization. Extra clusters stand beside the
+units where a late change is most likely. The following table gives the
+count that the grid gives at each level.
+
+=============  ======  =====  ==========================================
+Level          Grid    Extra  Extra clusters beside
+=============  ======  =====  ==========================================
+thp_precoder   7       2      loop register, bias register
+thp_equalizer  6       4      saturation and output registers, each lane
+thp_top        21      5      message handler, swap control, register
+                              file, ring node, DAC port register
+=============  ======  =====  ==========================================
+
+The top needs more clusters than the west strip and east rows alone would
+take, because some of its registers (lane mappers, part of the message
+handler and PCS input) are placed in the channels and the north and south
+rows near the partitions' pins.
+
+9.2 Area
+--------
+
+A cluster takes 1.62 um2, so the precoder's nine take 14.6 um2 against the
+11 um2 left in its window in release 1.2. The area came from hold repair,
+fixed at its causes before the spares landed. Each SRAM's clock buffer is
+fed from the root of the tree, so the SRAM clocks ahead of its registers
+and meets its 50 ps input hold requirement without buffers (the SRAM's
+input setup and its read path keep more than 480 ps at 0.833 ns). The
+scan chains are regrouped by clock leaf after the tree is built, so that
+shift paths rarely cross leaves. The precoder's hold buffers fell from 482
+to 142, and with its spares it uses 53.5% of its core against 54.7% in
+release 1.2. Delay cells in place of buffer chains were not needed.
