@@ -183,6 +183,10 @@ $(ECO_TOP)/results/6_final.gds: $(ECO_TOP)/results/6_final.def $(ECO_PRECODER)/r
 # the equalizer are the base ones.
 ECO_FLAT := $(ECO_BUILD)/flat
 
+# The rewired pins of the patch in every precoder instance
+ECO_FLAT_PINS = $(foreach entry,$(filter %=thp_precoder,$(TOP_PARTITIONS)),$(foreach pin,u_taps.round_bias_q$$$$_DFF_P_/D spare_c02_inv1/A spare_c02_inv1/Y, \
+                     $(call partition_instance,$(entry))/$(pin)))
+
 eco_flat_spef = $(if $(filter thp_precoder,$(1)),$(ECO_BUILD)/so_precoder/parasitics/$(OWN_CORNER_$(2)).spef,$(call own_spef,$(1),$(2)))
 
 define ECO_FLAT_RUN
@@ -194,6 +198,7 @@ flat-timing-eco-$(1)-$(2):
 	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(2)) $$(foreach entry,$(TOP_PARTITIONS), \
 	    $$(call partition_instance,$$(entry))=$$(call eco_flat_spef,$$(call partition_level,$$(entry)),$(2))))" \
 	FLAT_SDC=constraints/thp_top.$(1).sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level).$(1).sdc)" \
+	FLAT_PINS='$(ECO_FLAT_PINS)' \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_FLAT)/$(1)_$(2).log 2>&1; \
 	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_FLAT)/$(1)_$(2).log; exit $$$$status
 endef
@@ -208,6 +213,7 @@ flat-timing-eco$(GRADE)-func-$(1):
 	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(1)) $$(foreach entry,$(TOP_PARTITIONS), \
 	    $$(call partition_instance,$$(entry))=$$(call eco_flat_spef,$$(call partition_level,$$(entry)),$(1))))" \
 	FLAT_SDC=constraints/thp_top$(GRADE).func.sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level)$(GRADE).func.sdc)" \
+	FLAT_PINS='$(ECO_FLAT_PINS)' \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_FLAT)$(GRADE)/func_$(1).log 2>&1; \
 	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_FLAT)$(GRADE)/func_$(1).log; exit $$$$status
 endef

@@ -113,6 +113,23 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     > $reports/hold_${mode}_${corner}.rpt
 
+# Pins named by the caller, such as those that an ECO rewired, get their
+# own slack lines and paths.
+if {[info exists ::env(FLAT_PINS)] && $::env(FLAT_PINS) ne ""} {
+    foreach name $::env(FLAT_PINS) {
+        set pin [get_pins -quiet [list $name]]
+        if {[llength $pin] != 1} { stop "FLAT_PINS names $name, which is not one pin" }
+        set pin_setup [get_property $pin slack_max]
+        set pin_hold  [get_property $pin slack_min]
+        foreach value [list $pin_setup $pin_hold] {
+            if {![string is double -strict $value] || $value > 1e20} { stop "no timed path ends at $name" }
+        }
+        puts [format "INFO  pin  %s %s: %s setup %.1f, hold %.1f %s" $mode $corner $name $pin_setup $pin_hold $unit]
+        report_checks -path_delay min -through $pin -format full_clock_expanded -digits 1 \
+            >> $reports/pins_${mode}_${corner}.rpt
+    }
+}
+
 set figures [format "setup %s, hold %s %s, %d cells, %d SRAMs derated" \
     [expr {[string is double -strict $setup] ? [format %.1f $setup] : $setup}] \
     [expr {[string is double -strict $hold] ? [format %.1f $hold] : $hold}] \
