@@ -89,10 +89,10 @@ stands on one M9 strap of its own net, and the sign-off's supply points are
 written from the same file. The static IR drop inside the block is at most
 2.0% at the top level and 1.0% within each partition, so the chip grid may
 spend the rest of the 3% rail budget. With these bumps the top's drop is
-1.20% on VDD and 1.52% on VSS at 1.0 GHz, and 1.43% and 1.81% at 1.2 GHz
-(run 18; release 1.1: 1.30% and 1.56%). Each of the eight SRAMs is taken
-at 3 mW at 1.0 GHz and at 3.6 mW at 1.2 GHz. The block takes 70.8 mW at
-1.0 GHz and 85.0 mW at 1.2 GHz in the workload run (estimates, on the
+1.18% on VDD and 1.49% on VSS at 1.0 GHz, and 1.41% and 1.78% at 1.2 GHz
+(run 22; release 1.2: 1.20% and 1.52% at 1.0 GHz). Each of the eight SRAMs
+is taken at 3 mW at 1.0 GHz and at 3.6 mW at 1.2 GHz. The block takes
+69.5 mW at 1.0 GHz and 83.3 mW at 1.2 GHz in the workload run (estimates, on the
 SRAMs' typical-only view).
 
 7. Views
@@ -168,34 +168,40 @@ minimum arcs by 0.95 to see the insertion that the partition's sign-off
 sees.
 
 The following table gives, for each partition and corner, the insertion
-that its model assumes (earliest and latest register, at the slew that the
-top delivers to ``u_precoder0`` and ``u_equalizer``), the insertion
-measured in the partition's own sign-off parasitics, and the top's arrival
-at the partition's clock pin, in ps (run 18, func mode; shift mode gives
-the same figures, and the figures serve both grades, whose layouts are one).
+that its model assumes (earliest and latest sink, at the slew that the top
+delivers to ``u_precoder0`` and ``u_equalizer``), the same with the
+correction above, the insertion measured in the partition's own sign-off
+parasitics with its derates (earliest and latest register), and the top's
+arrival at the partition's clock pin, in ps (run 22, func mode; shift mode
+gives the same figures, and the figures serve both grades, whose layouts
+are one).
 
-=============  ======  ===============  ===============  ==============
-Partition      Corner  Model            Measured         Top, at pin
-=============  ======  ===============  ===============  ==============
-thp_precoder   slow    102.7 / 131.9    97.0 / 134.9     115.0 to 136.6
-thp_precoder   typ     77.1 / 95.9      70.6 / 97.9      87.7 to 104.7
-thp_precoder   fast    61.1 / 76.8      55.6 / 78.1      71.9 to 86.4
-thp_equalizer  slow    130.4 / 162.3    120.4 / 166.5    95.7 to 109.7
-thp_equalizer  typ     97.6 / 120.1     90.4 / 123.5     74.1 to 84.7
-thp_equalizer  fast    78.5 / 96.4      72.6 / 99.3      61.5 to 70.1
-=============  ======  ===============  ===============  ==============
+=============  ======  ===============  ===============  ===============  ==============
+Partition      Corner  Model            Model, derated   Measured         Top, at pin
+=============  ======  ===============  ===============  ===============  ==============
+thp_precoder   slow    45.5 / 134.3     43.2 / 141.0     103.6 / 132.0    126.8 to 146.4
+thp_precoder   typ     36.1 / 99.1      34.3 / 104.1     76.2 / 93.2      96.3 to 110.9
+thp_precoder   fast    30.7 / 79.3      29.2 / 83.3      59.9 / 71.2      79.2 to 90.9
+thp_equalizer  slow    143.6 / 168.1    136.4 / 176.5    134.4 / 173.4    92.4 to 105.9
+thp_equalizer  typ     107.5 / 124.8    102.1 / 131.0    100.5 / 129.2    70.8 to 80.8
+thp_equalizer  fast    86.2 / 101.8     81.9 / 106.9     80.7 / 106.0     58.1 to 66.1
+=============  ======  ===============  ===============  ===============  ==============
 
-The top's tree feeds the equalizer's pin 19 to 27 ps before the precoders'
-pins at the slow corner, because the equalizer's own tree is that much
-deeper. With the model's insertion added, every partition's registers land
-within 10 ps of the top's own registers at every corner (-5.5 to +9.5 ps),
-and the same holds with the measured insertion. The clock tree table in
-the runs record gives every figure.
+With the correction the equalizer's model lies within 3.1 ps of its
+measured insertion at every corner. The precoder's earliest sink is an
+SRAM, which its tree clocks from the root (plan, section 9.2), so its
+model's minimum lies far below its earliest register; its latest register
+is within 9 ps. The top's tree feeds the equalizer's pin 34 to 44 ps
+before the precoders' pins at the slow corner, because the equalizer's own
+tree is that much deeper. With the measured insertion, every partition's
+registers land within 9 ps of the top's own registers at every corner
+(-2.0 to +8.1 ps). The clock tree table in the runs record gives every
+figure.
 
 The top has no timing model. The chip tree should deliver each clock to the
 block's pin so that the block's port registers, whose insertion the same
-table gives for each corner (248.8 to 269.5 ps for ``dsp_clk`` at slow in
-release 1.2; 269.6 to 286.7 ps in release 1.1), meet the chip's own
+table gives for each corner (262.1 to 277.0 ps for ``dsp_clk`` at slow in
+release 1.3; 248.8 to 269.5 ps in release 1.2), meet the chip's own
 registers.
 
 7.3 Pins and layers

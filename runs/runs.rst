@@ -572,6 +572,70 @@ decided something are in the files named in the last column.
      - --
      - release_1_2.rst
 
+   * - 21
+     - 0cc8f87 with changes
+     - every level, both revisions, both grades
+     - working build: spares, SRAM clocks from the root, chains by leaf,
+       metal-only ECO; failed only record (and levels, frozen before the
+       exception list)
+     - as run 22
+     - 0
+     - as run 22
+     - 0
+     - 0
+     - as run 22
+     - --
+     - release_1_3.rst
+   * - 22
+     - 2d7ed06
+     - thp_precoder, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +99.2 and +32.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 6,961
+     - 1,123.1 cells
+     - release_1_3.rst
+   * - 22
+     - 2d7ed06
+     - thp_equalizer, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +139.3 and +31.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,855
+     - 1,197.6 cells
+     - release_1_3.rst
+   * - 22
+     - 2d7ed06
+     - thp_top, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +213.3 and +46.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,917
+     - 699.6 cells
+     - release_1_3.rst
+   * - 22
+     - 2d7ed06
+     - rounding revision, precoder and top, both grades
+     - sign-off from a clean checkout, --record; metal-only patch on V1
+       to M3
+     - as base
+     - 0
+     - as base
+     - 0
+     - 0
+     - as base (0 cells added)
+     - as base
+     - release_1_3.rst
+
 2. Loop revisions
 =================
 
@@ -615,3 +679,13 @@ also that of the prepared-term register, and both at 1.0 GHz and 0.833 ns.
        prepared-term register (with tap 2) +201.5 ps and +34.5 ps; the
        rounding revision within 0.1 ps of these (sign-off parasitics of
        run 18)
+   * - 1, release 1.3 layouts, both revisions
+     - 2d7ed06
+     - the same loop files; the base layouts carry spare cells, and the
+       rounding revision is a metal-only patch outside the loop
+     - equal to the RTL and to the plain form again (``make loop_proof``
+       and ``make eco-loop-proof`` from empty folders, all equivalent, at
+       commit 4159747)
+     - loop register +231.6 ps at 1.0 GHz and +64.6 ps at 0.833 ns;
+       prepared-term register +201.9 ps and +34.9 ps (sign-off parasitics
+       of run 22)
