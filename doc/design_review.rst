@@ -379,3 +379,18 @@ shows it and the reason why it is accepted.
      - Stock blocks break the same rules, and the sign-off command lists
        these classes as not judged on this kit.
      - runs 8, 11 and 18, top sign-off: drc_stock_markers
+   * - L6
+     - The rounding revision's frozen comparison holds every layer outside
+       V1 to M3 but excepts four nets by name (the reset register's
+       ``QN`` net, the two tie nets and the new net), on which it counts
+       two V1 vias added and two removed as changes on M1.
+     - The comparison takes a via as a shape on every layer of its
+       definition, and VIA12 carries an M1 enclosure. Each of the four vias
+       stands on a cell pin whose own M1 covers that enclosure, so no M1
+       mask shape changes: the project's comparison of every mask layer of
+       the base and ECO layouts finds M1 and every other held layer equal,
+       and fails on a copy with one M1 shape added. The names are those of
+       the base netlist, so a base built with other names fails the check
+       until the list follows it.
+     - run 22, ECO sign-off: frozen (23 of 23, with the exception's note);
+       ``make eco-masks`` and ``make eco-masks-bad-input``, run 22
