@@ -321,3 +321,13 @@ signoff-eco`` 20.2 minutes (the ECO round 24 s, the mask comparison and
 its bad input 29 and 31 s, the tie stop 2 s, the precoder's two runs 5.2
 and the top's 9.1 minutes, flat timing 2.8 and 1.6 minutes), ``make
 handoff`` under a minute (155 files).
+
+Run 23 made the same three steps with ``--release`` on a clean checkout of
+commit c1b059d, the release commit, which holds run 22's record. All ten
+configurations gave SIGNOFF PASS (the checks passed are one more than in
+the table above, the record check among them), every figure met the
+record, and ``make compare-rebuild`` against run 22's build found 39 of 39
+final files equal. The own checks passed again, 17 of 17, and the hand-off
+holds 155 files (284.0 MB) at the clean commit. Stage times: ``make
+signoff`` 34.0 minutes, ``make signoff-eco`` 21.7 minutes, ``make handoff``
+and the worst-path tables 1.2 minutes.

@@ -635,6 +635,18 @@ decided something are in the files named in the last column.
      - as base (0 cells added)
      - as base
      - release_1_3.rst
+   * - 23
+     - c1b059d
+     - every level, both revisions, both grades
+     - release sign-off from a clean checkout, all ten PASS
+     - as run 22
+     - 0
+     - as run 22
+     - 0
+     - 0
+     - as run 22
+     - --
+     - release_1_3.rst
 
 2. Loop revisions
 =================

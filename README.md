@@ -13,80 +13,91 @@ The design has three levels: four copies of the precoder partition
 (`thp_precoder`), one equalizer partition (`thp_equalizer`) and the top
 (`thp_top`), with eight SRAMs in all. It comes in two revisions: the base
 revision truncates the precoder's output to the DAC step, and the rounding
-revision (an ECO on the routed precoder) rounds it half up.
+revision, a metal-only change on the same base layers, rounds it half up.
+Every level carries spare cell clusters for such changes.
 
 ![Top level, placed cells coloured by unit](doc/images/thp_top.png)
 
 ## Status
 
-**Release 1.2 is commit df99c3b: the 1.2 GHz speed grade.** At that
-commit, on a clean checkout (run 20), `make signoff` and `make signoff-eco`
-with `--release` and `make handoff` ran end to end, and all ten
-configurations give **SIGNOFF PASS** on one set of layouts: at 1.0 GHz
-`thp_precoder`, `thp_equalizer`, `thp_top`, `thp_precoder_eco` and
-`thp_top_eco`, and at 1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`,
-`thp_equalizer_1g2`, `thp_top_1g2`, `thp_precoder_eco_1g2` and
-`thp_top_eco_1g2`. Every figure met the record of run 18 (commit 3fafe5a,
-the same steps with `--record`), whose `runs/signoff.csv` is committed, and
-every layout and view was rebuilt equal to run 18's. The project's own
-checks pass (15 of 15, flat timing at both periods among them), and
-`signoff/pending` is empty. The RTL of the grade is frozen at commit
-6ccd10c (plan, section 8.1): the equalizer lane registers two pair sums of
-its tap products in place of the four products; every other unit is that
-of release 1.1. The commits after the release change only documents.
+**Release 1.3 is commit c1b059d: one base for both revisions.** Every
+level carries spare cell clusters, and the rounding revision is a
+metal-only change on V1 to M3 that connects a spare inverter, so both
+revisions share one set of base layers. At that commit, on a clean
+checkout (run 23), `make signoff` and `make signoff-eco` with `--release`
+and `make handoff` ran end to end, and all ten configurations give
+**SIGNOFF PASS** on one set of layouts: at 1.0 GHz `thp_precoder`,
+`thp_equalizer`, `thp_top`, `thp_precoder_eco` and `thp_top_eco`, and at
+1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`, `thp_equalizer_1g2`,
+`thp_top_1g2`, `thp_precoder_eco_1g2` and `thp_top_eco_1g2`. Every figure
+met the record of run 22 (commit 2d7ed06, the same steps with `--record`),
+whose `runs/signoff.csv` is committed, and every final file was rebuilt
+equal to run 22's (39 of 39). The rounding revision's sign-off
+keeps the base layers and holds every layer outside V1 to M3; it excepts by
+name the four patch nets whose V1 vias on cell pins it also counts on M1,
+and the project's mask comparison (`make eco-masks`) shows M1 and every
+other held layer unchanged. The project's own checks pass (17 of 17, the
+spare check among them), and `signoff/pending` is empty. The RTL is that
+of release 1.2 (frozen at commit 6ccd10c). The commits after the release
+change only documents.
 
-**Release 1.1 is commit 38d5d09** (runs 10 to 12): the compact outline,
-signed off at 1.0 GHz. Release 1.2 keeps its top floorplan, the
-partitions' outlines and pin positions, and its die of 224.1 x 116.64 um.
+Release 1.2 (commit df99c3b, runs 13 to 20) is the last base without
+spares: its two revisions differ in the precoder's base layers. Release
+1.1 (commit 38d5d09) is the compact outline at 1.0 GHz, and release 1.0
+(commit 058e7d5) the first sign-off.
 
 | Release | Commit | Top die | Area | Records |
 |---|---|---|---|---|
 | 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | runs 8 and 9, `runs/closure_record.rst` |
 | 1.1 | 38d5d09 | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
 | 1.2 | df99c3b | 224.1 x 116.64 um | 26,139.0 um2 | runs 13 to 20, `runs/release_1_2.rst` |
+| 1.3 | c1b059d | 224.1 x 116.64 um | 26,139.0 um2 | runs 21 to 23, `runs/release_1_3.rst` |
 
-To rebuild an earlier release, check out its commit in a clone of its own
-and run `make signoff`, `make signoff-eco` and `make handoff` there. The
-sign-off `lock` check compares a project with the limits locked now: at
-release 1.0's commit it fails on the top's limits file (die goal at most
-33,729 um2 against today's 28,000), and at release 1.1's commit
-`signoff lock` fails because the grade's three limits files, which the
-lock now lists, are missing (seen on a clone of 38d5d09), so no whole run
-at those commits can give SIGNOFF PASS against today's lock. Whole runs of the
-earlier releases were not repeated against it.
+To rebuild an earlier release (1.0, 1.1 or 1.2), check out its commit in a
+clone of its own, link its `build/` to an empty folder, and run `make
+signoff`, `make signoff-eco` and `make handoff` there. The sign-off `lock`
+check compares a project with the limits locked now: at release 1.0's
+commit it fails on the top's limits file (die goal at most 33,729 um2
+against today's 28,000), and at release 1.1's commit because the grade's
+three limits files, which the lock now lists, are missing (seen on a clone
+of 38d5d09), so no whole run at those commits can give SIGNOFF PASS
+against today's lock. Release 1.2's commit holds today's limits files.
+Whole runs of the earlier releases were not repeated for release 1.3.
 
 ## Targets and results
 
-The following table gives each target against the figures of run 18
-(commit 3fafe5a, clean checkout, `--record`) for both grades; the release
-run 20 met every one of them. The rounding
-revision's figures equal the base revision's wherever the table gives one
-figure. Setup is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty;
-hold at every corner with 8 ps.
+The following table gives each target against the figures of run 22
+(commit 2d7ed06, clean checkout, `--record`) for both grades; the release
+run 23 met every one of them. The rounding revision's figures equal the
+base revision's wherever the table gives one figure. Setup is at SS
+(0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at every corner
+with 8 ps.
 
 | Target | Limit | 1.0 GHz | 1.2 GHz (0.833 ns) | Source |
 |---|---|---|---|---|
-| dsp_clk setup | slack >= 0 | precoder +112.5 ps (ECO +112.4), equalizer +150.3 ps, top +215.3 ps | precoder +31.7 ps, equalizer +25.9 ps, top +48.3 ps | sign-off, slack |
-| Hold (FF) | slack >= 0 | precoder +7.5 ps, equalizer +8.9 ps, top +7.9 ps | the same layouts and figures | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +192.9 ps (func slow); hold +7.5 ps (func fast), +6.8 ps (shift fast) | setup +25.9 ps (func slow), hold +7.5 ps (func fast) | own check, flat timing, both revisions |
-| Precoder loop | one cycle | +231.5 ps at SS, loop revision 1 | +64.5 ps; prepared-term register +34.5 ps | sign-off parasitics, runs record 2 |
+| dsp_clk setup | slack >= 0 | precoder +99.2 ps, equalizer +139.3 ps, top +213.3 ps | precoder +32.5 ps, equalizer +31.2 ps, top +46.3 ps | sign-off, slack |
+| Hold (FF) | slack >= 0 | precoder +7.4 ps, equalizer +8.9 ps, top +8.9 ps | the same layouts and figures | sign-off, slack |
+| Flat timing across the hierarchy | slack >= 0 | setup +198.2 ps (func slow); hold +8.9 ps (func and shift fast) | setup +31.2 ps (func slow), hold +8.9 ps (func fast) | own check, flat timing, both revisions |
+| Rewired pins of the rounding revision | slack >= 0 | hold +20.1 ps at FF in every precoder | the same | flat timing of the rounding revision |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
 | Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | same RTL and bench | bench; own latency check |
 | Mean output error against the unrounded sample | -- | base -0.4958 LSB, rounding +0.0077 LSB | same | bench, case quantization |
-| ECO size | at most 150 cells added, 400 moved | 1 added, 1 removed, 0 moved, 3 nets rerouted | same ECO database | sign-off, frozen |
-| Frozen in the ECO | floorplan, clock tree, equalizer, top | pins, outline, clock tree, placement unchanged; top ports, netlist and clock tree unchanged | same | sign-off, frozen; layout comparison |
-| SLVT share | at most 25% | precoder 17.6%, equalizer 14.8%, top 2.9% | same layouts | own check on the final netlists |
-| Utilization | precoder 52%, equalizer 58% | 54.7%, 57.1% (after routing) | same | sign-off, placement; own check within 3 points |
+| ECO size | at most 150 cells added, 400 moved | 0 added, 0 removed, 0 moved, 0 resized; 4 nets rerouted; 1 spare used | same ECO database | sign-off, frozen |
+| Patch layers of the ECO | V1 to M3, every other layer held | V1, M2, V2, M3 changed; every other mask equal | same | sign-off, frozen (base layers); own mask comparison |
+| Frozen in the ECO | floorplan, clock tree, equalizer, top | pins, outline, clock tree, placement, base layers unchanged; top ports, netlist and clock tree unchanged | same | sign-off, frozen; layout comparison |
+| Spare cells | every register within about 20 um of each kind | precoder 9 clusters (126 cells, 14.6 um2, 18.1 um), equalizer 10 (140, 16.2 um2, 19.5 um), top 26 (364, 42.1 um2, 19.0 um) | same layouts | own spare check |
+| SLVT share | at most 25% | precoder 18.7%, equalizer 15.7%, top 2.9% | same layouts | own check on the final netlists |
+| Utilization | precoder 52%, equalizer 58% | 53.5%, 56.6% (after routing, spares included) | same | sign-off, placement; own check within 3 points |
 | Die area | precoder 3,703, equalizer 2,439, top 28,000 um2 | 3,702.2, 2,438.9, 26,139.0 um2 | same | sign-off, goals |
 | Outline | about 2:1, long axis west to east | 224.1 x 116.64 um (1.92:1) | same | own layout check, aspect 1.9 to 2.1 |
 | Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
-| Scan chains | at most 400 flops, one clock each | precoder 3 x 373, equalizer 4 x 273 to 274, top 356, 357 and 141 | same | own scan shift simulation |
-| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.34%, equalizer 0.19%, top 1.52% (VSS; VDD 1.20%) | precoder 0.41%, equalizer 0.23%, top 1.81% (VSS; VDD 1.43%) | sign-off, ir (estimate: typical-only SRAM view, 3 mW and 3.6 mW an SRAM) |
+| Scan chains | at most 400 flops, one clock each | precoder 3 x 376, equalizer 276 to 277, top 369, 370 and 141, spare flops included | same | own scan shift simulation |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.28%, equalizer 0.29%, top 1.49% (VSS; VDD 1.18%) | precoder 0.34%, equalizer 0.36%, top 1.78% (VSS; VDD 1.41%) | sign-off, ir (estimate: typical-only SRAM view, 3 mW and 3.6 mW an SRAM) |
 | Bumps | -- | 15 VDD and 12 VSS on the top | same | bump array, `signoff/thp_top.bumps.toml` |
-| Power | -- | 70.8 mW in all | 85.0 mW in all | sign-off, power (estimate) |
-| Placed cells | about 110,000 | 42,829 (4 x 7,436, 8,059, 5,026) | same | sign-off, placement |
+| Power | -- | 69.5 mW in all | 83.3 mW in all | sign-off, power (estimate) |
+| Placed cells | about 110,000 | 40,616 (4 x 6,961, 7,855, 4,917) | same | sign-off, placement |
 
-The design is about 39% of the requirement's cell estimate. The first
+The design is about 37% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
 the feedback filter was taken to the largest accepted size (26 taps), and no
 logic was added to reach a size (plan, section 7).
@@ -110,8 +121,13 @@ Closed:
   with their runs, the area and flop budgets, both grades' sign-off of both
   revisions, flat timing at both periods, and the grade's worst paths
   (`runs/worst_paths_1g2.rst`, `runs/worst_paths_eco_1g2.rst`).
-- Hand-off views of both revisions and both grades with their manifest
-  (`make handoff`).
+- One base for both revisions (`runs/release_1_3.rst`): hold buffers by
+  class before and after (precoder 482 to 142), spare clusters at every
+  level with the own spare check, the rounding revision as a metal-only
+  patch on V1 to M3 with its mask comparison, and all ten configurations
+  signed off on the new base.
+- Hand-off views of both revisions and both grades with their manifest and
+  each level's spare list (`make handoff`).
 
 Open, and listed in the review table, section 3, or the runs record:
 
@@ -137,8 +153,21 @@ Open, and listed in the review table, section 3, or the runs record:
   Two M8 markers of each of M8.S.6 and M8.S.8 along the top's north and
   south edges, among the stock markers that sign-off does not judge, were
   traced to the grid generator and not removed (review table, L5).
-- A partition's timing view carries its clock insertion without its 5%
-  derate. Flat timing covers the paths between the levels.
+- A partition's timing view carries its clock tree arcs without its 5%
+  derate, since the view writer does not apply it to those arcs (seen by
+  writing one view with and without the derates). The integration notes,
+  section 7.2, give the correction; flat timing covers the paths between
+  the levels.
+- The rounding revision's sign-off counts a V1 via as a shape on M1, so it
+  excepts the four patch nets by name; the own mask comparison shows that
+  no held mask changed. The except list names nets of the base netlist and
+  must follow it if the base is built again with other names.
+- The top needs 26 spare clusters against the plan's estimate of about 9,
+  because some of its registers stand in the channels and the north and
+  south rows; the top's hold buffers grew from 151 to 211 (port paths and
+  paths from the equalizer), which its area allows. Port-class hold buffers
+  grew at every level and were not fixed, since they follow the
+  specification's port budgets.
 
 ## Building
 
@@ -148,9 +177,12 @@ link to a folder on a larger disk.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check |
-| `make signoff` | synthesis, layout of every level, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks and the clock tree table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
-| `make signoff-eco` | the rounding ECO on the routed precoder, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
-| `make handoff` | the hand-off views of both revisions, the grade's constraints of each, and their manifest, in `build/handoff` |
+| `make signoff` | synthesis, layout of every level with its spare clusters, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks, the clock tree table and the hold-buffer table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make signoff-eco` | the metal-only rounding ECO on the routed precoder, its mask comparison and their bad-input checks, the tie-contact stop, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
+| `make handoff` | the hand-off views of both revisions, the grade's constraints of each, the spare lists, and their manifest, in `build/handoff` |
+| `make check-spares`, `make check-spares-bad-input` | the own spare check of every level, and the same with one grid cluster taken out, which must fail |
+| `make hold-buffers` | hold buffers of every level by class (`HOLD_BUILD=DIR` for another build) |
+| `make eco-masks`, `make eco-masks-bad-input`, `make eco-tie-stop` | the ECO's mask comparison, the same on a layout with one M1 shape more, and the ECO round keeping a tie branch, both of which must fail |
 | `make own-checks` | the project's own checks alone |
 | `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs at 1.0 GHz |
 | `make worst-paths_1g2`, `make worst-paths-eco_1g2` | the same at 0.833 ns |
@@ -182,8 +214,8 @@ signed off.
 | `tests/` | generated test cases, and unit tests of the model and the layout comparison |
 | `designs/` | design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, pins, macros, power grid and bumps, scan, clock tree and routing scripts |
-| `eco/` | the rounding ECO: RTL and bench patch, and the ECO stage |
+| `flow/` | floorplan, pins, macros, power grid and bumps, spare cells, scan, clock tree and routing scripts |
+| `eco/` | the rounding ECO: RTL and bench patch, and the metal-only ECO stage with its scratch routing |
 | `signoff/` | sign-off configurations, locked limits, supply points, pending list |
 | `scripts/` | the project's own checks, pictures, tables and hand-off |
 | `tools/` | everything that names the installed design tools |
