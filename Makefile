@@ -55,6 +55,7 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/power.mk
 include scripts/compare_layouts.mk
 
 # -----------------------------------------------------------------------------
