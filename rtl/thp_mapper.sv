@@ -7,6 +7,7 @@ module thp_mapper #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [3:0] symbol,
   input  logic       training,
   input  logic       swap,
@@ -26,6 +27,7 @@ module thp_mapper #(
   ) u_training_gen (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .advance   (training),
     .level_bit (training_bit)
   );

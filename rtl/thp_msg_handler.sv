@@ -5,6 +5,7 @@
 module thp_msg_handler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bc_valid,
   input  logic [31:0] bc_data,
@@ -185,19 +186,37 @@ module thp_msg_handler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        low_valid_q[p]   <= 1'b0;
-        low_address_q[p] <= '0;
-        low_data_q[p]    <= '0;
+        low_valid_q[p] <= 1'b0;
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (accept_low && lane_select[p]) begin
-          low_valid_q[p]   <= 1'b1;
-          low_address_q[p] <= table_address;
-          low_data_q[p]    <= payload;
+          low_valid_q[p] <= 1'b1;
         end else if (accept_high && lane_select[p]) begin
           low_valid_q[p] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // A lane's low half is clocked only when that lane takes one
+  for (genvar p = 0; p < 4; p++) begin : g_low
+    logic low_clk;
+
+    thp_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      ((accept_low && lane_select[p]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      if (!rst_n) begin
+        low_address_q[p] <= '0;
+        low_data_q[p]    <= '0;
+      end else begin
+        low_address_q[p] <= table_address;
+        low_data_q[p]    <= payload;
       end
     end
   end
@@ -217,20 +236,34 @@ module thp_msg_handler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pre_valid_q <= '0;
+    end else begin
+      pre_valid_q <= {4{pre_write}} & lane_select;
+    end
+  end
+
+  // The bus words change only with a write
+  logic pre_clk;
+
+  thp_clock_gate u_pre_gate (
+    .clk         (clk),
+    .enable      (pre_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pre_clk)
+  );
+
+  always_ff @(posedge pre_clk) begin
+    if (!rst_n) begin
       pre_table_q <= 1'b0;
       pre_addr_q  <= '0;
       pre_data_q  <= '0;
+    end else if (accept_high) begin
+      pre_table_q <= 1'b1;
+      pre_addr_q  <= table_address;
+      pre_data_q  <= {payload, low_data_q[lane_q]};
     end else begin
-      pre_valid_q <= {4{pre_write}} & lane_select;
-      if (accept_high) begin
-        pre_table_q <= 1'b1;
-        pre_addr_q  <= table_address;
-        pre_data_q  <= {payload, low_data_q[lane_q]};
-      end else if (accept_tap) begin
-        pre_table_q <= 1'b0;
-        pre_addr_q  <= {3'b000, field_q[20:16]};
-        pre_data_q  <= {22'd0, field_q[9:0]};
-      end
+      pre_table_q <= 1'b0;
+      pre_addr_q  <= {3'b000, field_q[20:16]};
+      pre_data_q  <= {22'd0, field_q[9:0]};
     end
   end
 
@@ -252,18 +285,31 @@ module thp_msg_handler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eq_valid_q <= 1'b0;
+    end else begin
+      eq_valid_q <= accept_eq;
+    end
+  end
+
+  logic eq_clk;
+
+  thp_clock_gate u_eq_gate (
+    .clk         (clk),
+    .enable      (accept_eq || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (eq_clk)
+  );
+
+  always_ff @(posedge eq_clk) begin
+    if (!rst_n) begin
       eq_lane_q  <= '0;
       eq_phase_q <= 1'b0;
       eq_tap_q   <= '0;
       eq_data_q  <= '0;
     end else begin
-      eq_valid_q <= accept_eq;
-      if (accept_eq) begin
-        eq_lane_q  <= lane_q;
-        eq_phase_q <= field_q[18];
-        eq_tap_q   <= field_q[17:16];
-        eq_data_q  <= field_q[7:0];
-      end
+      eq_lane_q  <= lane_q;
+      eq_phase_q <= field_q[18];
+      eq_tap_q   <= field_q[17:16];
+      eq_data_q  <= field_q[7:0];
     end
   end
 

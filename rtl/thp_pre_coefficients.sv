@@ -100,16 +100,28 @@ module thp_pre_coefficients (
   // Tap 2 for stage 4
   // --------------------------------------------------------------------------
 
-  logic [9:0] tap2_coefficient_q;
-
   // Selected and gated by the stage-3 symbol as it enters stage 4. No write
   // reaches its bank at this edge, because writes go to the bank that the
-  // symbol in stage 3 does not use.
-  always_ff @(posedge clk) begin
-    if (!rst_n || tap2_bypass) begin
+  // symbol in stage 3 does not use. The register changes only at a swap or
+  // a bypass, so its clock runs only when the new value differs.
+  logic [9:0] tap2_next;
+  logic [9:0] tap2_coefficient_q;
+  logic       tap2_clk;
+
+  assign tap2_next = tap2_bypass ? 10'd0 : (tap2_bank ? bank_value[1][2] : bank_value[0][2]);
+
+  thp_clock_gate u_tap2_gate (
+    .clk         (clk),
+    .enable      (!rst_n || tap2_next != tap2_coefficient_q),
+    .test_enable (scan_en),
+    .gated_clk   (tap2_clk)
+  );
+
+  always_ff @(posedge tap2_clk) begin
+    if (!rst_n) begin
       tap2_coefficient_q <= '0;
     end else begin
-      tap2_coefficient_q <= tap2_bank ? bank_value[1][2] : bank_value[0][2];
+      tap2_coefficient_q <= tap2_next;
     end
   end
 
@@ -119,20 +131,32 @@ module thp_pre_coefficients (
   // Leading tap for the loop, stage 5
   // --------------------------------------------------------------------------
 
+  // Selected and gated a stage early, so that the loop reads plain
+  // registers. Clocked like tap 2, only when a value changes.
+  logic [29:0] loop_next;
   logic [9:0]  b1_q;
   logic [11:0] b1_triple_q;
   logic [7:0]  b1_negative_q;
+  logic        loop_clk;
 
-  // Selected and gated a stage early, so that the loop reads plain registers
-  always_ff @(posedge clk) begin
-    if (!rst_n || loop_bypass) begin
+  assign loop_next = loop_bypass ? 30'd0
+                   : loop_bank   ? {bank_value[1][1], triple_value[1], negative_value[1]}
+                   :               {bank_value[0][1], triple_value[0], negative_value[0]};
+
+  thp_clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (!rst_n || loop_next != {b1_q, b1_triple_q, b1_negative_q}),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    if (!rst_n) begin
       b1_q          <= '0;
       b1_triple_q   <= '0;
       b1_negative_q <= '0;
     end else begin
-      b1_q          <= loop_bank ? bank_value[1][1] : bank_value[0][1];
-      b1_triple_q   <= loop_bank ? triple_value[1] : triple_value[0];
-      b1_negative_q <= loop_bank ? negative_value[1] : negative_value[0];
+      {b1_q, b1_triple_q, b1_negative_q} <= loop_next;
     end
   end
 

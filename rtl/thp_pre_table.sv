@@ -5,6 +5,7 @@
 module thp_pre_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  level,
   input  logic [3:0]  previous_level,
   input  logic        read_bank,
@@ -38,6 +39,7 @@ module thp_pre_table (
     thp_sram_256x32 u_sram (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .enable     (bank_enable),
       .write      (bank_write),
       .address    (bank_address),

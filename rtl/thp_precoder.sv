@@ -41,11 +41,28 @@ module thp_precoder (
   always_ff @(posedge dsp_clk) begin
     if (!rst_n_q) begin
       wr_valid_q <= 1'b0;
+    end else begin
+      wr_valid_q <= wr_valid;
+    end
+  end
+
+  // The bus carries every lane's writes, and this lane reads its copy only
+  // when wr_valid_q is set, so the copy loads only with wr_valid.
+  logic wr_bus_clk;
+
+  thp_clock_gate u_wr_bus_gate (
+    .clk         (dsp_clk),
+    .enable      (wr_valid || !rst_n_q),
+    .test_enable (scan_en),
+    .gated_clk   (wr_bus_clk)
+  );
+
+  always_ff @(posedge wr_bus_clk) begin
+    if (!rst_n_q) begin
       wr_table_q <= 1'b0;
       wr_addr_q  <= '0;
       wr_data_q  <= '0;
     end else begin
-      wr_valid_q <= wr_valid;
       wr_table_q <= wr_table;
       wr_addr_q  <= wr_addr;
       wr_data_q  <= wr_data;
@@ -101,7 +118,6 @@ module thp_precoder (
       stage3_training_q    <= 1'b0;
       stage3_swap_q        <= 1'b0;
       stage3_bank_q        <= 1'b0;
-      stage3_tap_bank_q    <= '0;
       stage3_valid_q       <= 1'b0;
       stage4_level_q       <= '0;
       stage4_training_q    <= 1'b0;
@@ -115,7 +131,6 @@ module thp_precoder (
       stage3_training_q    <= in_training;
       stage3_swap_q        <= in_swap;
       stage3_bank_q        <= input_bank;
-      stage3_tap_bank_q    <= {24{input_bank}};
       stage3_valid_q       <= started_q;
       stage4_level_q       <= stage3_level_q;
       stage4_training_q    <= stage3_training_q;
@@ -124,6 +139,25 @@ module thp_precoder (
       stage4_valid_q       <= stage3_valid_q;
       stage5_swap_q        <= stage4_swap_q;
       stage6_swap_q        <= stage5_swap_q;
+    end
+  end
+
+  // The bank flag changes only with a swap flag, so its tap copies load
+  // only then. They hold stage3_bank_q's value on every other cycle.
+  logic tap_bank_clk;
+
+  thp_clock_gate u_tap_bank_gate (
+    .clk         (dsp_clk),
+    .enable      (in_swap || !rst_n_q),
+    .test_enable (scan_en),
+    .gated_clk   (tap_bank_clk)
+  );
+
+  always_ff @(posedge tap_bank_clk) begin
+    if (!rst_n_q) begin
+      stage3_tap_bank_q <= '0;
+    end else begin
+      stage3_tap_bank_q <= {24{input_bank}};
     end
   end
 
@@ -155,6 +189,7 @@ module thp_precoder (
   thp_pre_table u_table (
     .clk            (dsp_clk),
     .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
     .level          (in_level),
     .previous_level (previous_level),
     .read_bank      (input_bank),

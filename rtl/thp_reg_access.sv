@@ -5,6 +5,7 @@
 module thp_reg_access (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic [7:0]  request_address,
@@ -60,23 +61,36 @@ module thp_reg_access (
     if (!rst_n) begin
       request_last_q <= 1'b1;
       access_q       <= 1'b0;
-      address_q      <= '0;
-      write_q        <= 1'b0;
-      write_data_q   <= '0;
       acknowledge_q  <= 1'b0;
     end else begin
       request_last_q <= request_sync;
       access_q       <= take;
-      if (take) begin
-        address_q    <= request_address;
-        write_q      <= request_write;
-        write_data_q <= request_data;
-      end
       if (access_q) begin
         acknowledge_q <= 1'b1;
       end else if (!request_sync) begin
         acknowledge_q <= 1'b0;
       end
+    end
+  end
+
+  logic request_clk;
+
+  thp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
+      address_q    <= '0;
+      write_q      <= 1'b0;
+      write_data_q <= '0;
+    end else begin
+      address_q    <= request_address;
+      write_q      <= request_write;
+      write_data_q <= request_data;
     end
   end
 
@@ -93,12 +107,18 @@ module thp_reg_access (
   // while this domain is reset, so the word changes only with a new access.
   logic [15:0] response_data_q;
   logic        response_error_q;
+  logic        response_clk;
 
-  always_ff @(posedge clk) begin
-    if (access_q) begin
-      response_data_q  <= read_data;
-      response_error_q <= error;
-    end
+  thp_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (access_q),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data_q  <= read_data;
+    response_error_q <= error;
   end
 
   assign acknowledge    = acknowledge_q;

@@ -35,29 +35,60 @@ module thp_regfile (
   // Event counters
   // --------------------------------------------------------------------------
 
+  // Each counter is clocked only on its event and in reset
   logic [15:0] swaps_q    [4];
   logic [15:0] rejected_q [4];
   logic [15:0] bad_opcode_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        swaps_q[p]    <= '0;
-        rejected_q[p] <= '0;
+  for (genvar p = 0; p < 4; p++) begin : g_counter
+    logic swap_clk;
+    logic reject_clk;
+
+    thp_clock_gate u_swap_gate (
+      .clk         (clk),
+      .enable      (count_swap[p] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (swap_clk)
+    );
+
+    thp_clock_gate u_reject_gate (
+      .clk         (clk),
+      .enable      (count_reject[p] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (reject_clk)
+    );
+
+    always_ff @(posedge swap_clk) begin
+      if (!rst_n) begin
+        swaps_q[p] <= '0;
+      end else begin
+        swaps_q[p] <= swaps_q[p] + 16'd1;
       end
+    end
+
+    always_ff @(posedge reject_clk) begin
+      if (!rst_n) begin
+        rejected_q[p] <= '0;
+      end else begin
+        rejected_q[p] <= rejected_q[p] + 16'd1;
+      end
+    end
+  end
+
+  logic bad_opcode_clk;
+
+  thp_clock_gate u_bad_opcode_gate (
+    .clk         (clk),
+    .enable      (count_bad || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bad_opcode_clk)
+  );
+
+  always_ff @(posedge bad_opcode_clk) begin
+    if (!rst_n) begin
       bad_opcode_q <= '0;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (count_swap[p]) begin
-          swaps_q[p] <= swaps_q[p] + 16'd1;
-        end
-        if (count_reject[p]) begin
-          rejected_q[p] <= rejected_q[p] + 16'd1;
-        end
-      end
-      if (count_bad) begin
-        bad_opcode_q <= bad_opcode_q + 16'd1;
-      end
+      bad_opcode_q <= bad_opcode_q + 16'd1;
     end
   end
 

@@ -5,6 +5,7 @@
 module thp_sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -20,14 +21,31 @@ module thp_sram_256x32 (
   // Macro input registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_q     <= 1'b0;
-      write_q      <= 1'b0;
-      address_q    <= '0;
+      enable_q  <= 1'b0;
+      write_q   <= 1'b0;
+      address_q <= '0;
+    end else begin
+      enable_q  <= enable;
+      write_q   <= write;
+      address_q <= address;
+    end
+  end
+
+  // The macro reads wd_in only with we_in, so the data loads only for a
+  // write.
+  logic data_clk;
+
+  thp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
       write_data_q <= '0;
     end else begin
-      enable_q     <= enable;
-      write_q      <= write;
-      address_q    <= address;
       write_data_q <= write_data;
     end
   end

@@ -5,6 +5,7 @@
 module thp_swap_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] symbol_count,
   input  logic        accept,
   input  logic [15:0] accept_index,
@@ -59,12 +60,28 @@ module thp_swap_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
-      index_q   <= '0;
     end else if (accept) begin
       pending_q <= 1'b1;
-      index_q   <= accept_index;
     end else if (close_count_q == 4'd1) begin
       pending_q <= 1'b0;
+    end
+  end
+
+  // The index changes only with an accepted swap message
+  logic index_clk;
+
+  thp_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    if (!rst_n) begin
+      index_q <= '0;
+    end else begin
+      index_q <= accept_index;
     end
   end
 

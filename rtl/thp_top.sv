@@ -101,6 +101,7 @@ module thp_top (
     thp_swap_control u_swap_control (
       .clk          (dsp_clk),
       .rst_n        (dsp_reset_n),
+      .scan_en      (scan_en),
       .symbol_count (symbol_count),
       .accept       (swap_accept[p]),
       .accept_index (swap_index),
@@ -113,6 +114,7 @@ module thp_top (
     ) u_mapper (
       .clk            (dsp_clk),
       .rst_n          (dsp_reset_n),
+      .scan_en        (scan_en),
       .symbol         (port_symbol[4*p +: 4]),
       .training       (port_training[p]),
       .swap           (swap_symbol[p]),
@@ -145,6 +147,7 @@ module thp_top (
   thp_msg_handler u_msg_handler (
     .clk          (dsp_clk),
     .rst_n        (dsp_reset_n),
+    .scan_en      (scan_en),
     .bc_valid     (bc_valid),
     .bc_data      (bc_data),
     .bc_ready     (bc_ready),
@@ -296,6 +299,7 @@ module thp_top (
   thp_reg_access u_reg_access (
     .clk             (dsp_clk),
     .rst_n           (dsp_reset_n),
+    .scan_en         (scan_en),
     .request         (request),
     .request_address (request_address),
     .request_write   (request_write),

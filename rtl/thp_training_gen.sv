@@ -7,6 +7,7 @@ module thp_training_gen #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic advance,
   output logic level_bit
 );
@@ -14,10 +15,20 @@ module thp_training_gen #(
   // x^11 + x^9 + 1, shifted towards bit 10
   logic [10:0] state_q;
 
-  always_ff @(posedge clk) begin
+  // Clocked only by training symbols, 0.3% of a normal stream
+  logic state_clk;
+
+  thp_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (advance || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       state_q <= SEED;
-    end else if (advance) begin
+    end else begin
       state_q <= {state_q[9:0], state_q[10] ^ state_q[8]};
     end
   end
