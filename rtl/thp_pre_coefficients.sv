@@ -97,31 +97,61 @@ module thp_pre_coefficients (
   end
 
   // --------------------------------------------------------------------------
+  // Change flags of the selected taps
+  // --------------------------------------------------------------------------
+
+  // Tap 2 and the leading tap change only when their symbol's bank or bypass
+  // differs from the last cycle's, or after a write, so their registers are
+  // clocked only then. A write reaches the bank registers one edge later.
+  logic write_q;
+  logic tap2_bank_q;
+  logic tap2_bypass_q;
+  logic loop_bank_q;
+  logic loop_bypass_q;
+  logic tap2_change;
+  logic loop_change;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q       <= 1'b0;
+      tap2_bank_q   <= 1'b0;
+      tap2_bypass_q <= 1'b0;
+      loop_bank_q   <= 1'b0;
+      loop_bypass_q <= 1'b0;
+    end else begin
+      write_q       <= write;
+      tap2_bank_q   <= tap2_bank;
+      tap2_bypass_q <= tap2_bypass;
+      loop_bank_q   <= loop_bank;
+      loop_bypass_q <= loop_bypass;
+    end
+  end
+
+  assign tap2_change = !rst_n || write_q || (tap2_bank != tap2_bank_q) || (tap2_bypass != tap2_bypass_q);
+  assign loop_change = !rst_n || write_q || (loop_bank != loop_bank_q) || (loop_bypass != loop_bypass_q);
+
+  // --------------------------------------------------------------------------
   // Tap 2 for stage 4
   // --------------------------------------------------------------------------
 
   // Selected and gated by the stage-3 symbol as it enters stage 4. No write
   // reaches its bank at this edge, because writes go to the bank that the
-  // symbol in stage 3 does not use. The register changes only at a swap or
-  // a bypass, so its clock runs only when the new value differs.
-  logic [9:0] tap2_next;
+  // symbol in stage 3 does not use.
   logic [9:0] tap2_coefficient_q;
   logic       tap2_clk;
 
-  assign tap2_next = tap2_bypass ? 10'd0 : (tap2_bank ? bank_value[1][2] : bank_value[0][2]);
-
   thp_clock_gate u_tap2_gate (
     .clk         (clk),
-    .enable      (!rst_n || tap2_next != tap2_coefficient_q),
+    .enable      (tap2_change),
     .test_enable (scan_en),
     .gated_clk   (tap2_clk)
   );
 
   always_ff @(posedge tap2_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || tap2_bypass) begin
       tap2_coefficient_q <= '0;
     end else begin
-      tap2_coefficient_q <= tap2_next;
+      tap2_coefficient_q <= tap2_bank ? bank_value[1][2] : bank_value[0][2];
     end
   end
 
@@ -131,32 +161,28 @@ module thp_pre_coefficients (
   // Leading tap for the loop, stage 5
   // --------------------------------------------------------------------------
 
-  // Selected and gated a stage early, so that the loop reads plain
-  // registers. Clocked like tap 2, only when a value changes.
-  logic [29:0] loop_next;
+  // Selected and gated a stage early, so that the loop reads plain registers
   logic [9:0]  b1_q;
   logic [11:0] b1_triple_q;
   logic [7:0]  b1_negative_q;
   logic        loop_clk;
 
-  assign loop_next = loop_bypass ? 30'd0
-                   : loop_bank   ? {bank_value[1][1], triple_value[1], negative_value[1]}
-                   :               {bank_value[0][1], triple_value[0], negative_value[0]};
-
   thp_clock_gate u_loop_gate (
     .clk         (clk),
-    .enable      (!rst_n || loop_next != {b1_q, b1_triple_q, b1_negative_q}),
+    .enable      (loop_change),
     .test_enable (scan_en),
     .gated_clk   (loop_clk)
   );
 
   always_ff @(posedge loop_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || loop_bypass) begin
       b1_q          <= '0;
       b1_triple_q   <= '0;
       b1_negative_q <= '0;
     end else begin
-      {b1_q, b1_triple_q, b1_negative_q} <= loop_next;
+      b1_q          <= loop_bank ? bank_value[1][1] : bank_value[0][1];
+      b1_triple_q   <= loop_bank ? triple_value[1] : triple_value[0];
+      b1_negative_q <= loop_bank ? negative_value[1] : negative_value[0];
     end
   end
 

@@ -118,6 +118,7 @@ module thp_precoder (
       stage3_training_q    <= 1'b0;
       stage3_swap_q        <= 1'b0;
       stage3_bank_q        <= 1'b0;
+      stage3_tap_bank_q    <= '0;
       stage3_valid_q       <= 1'b0;
       stage4_level_q       <= '0;
       stage4_training_q    <= 1'b0;
@@ -131,6 +132,7 @@ module thp_precoder (
       stage3_training_q    <= in_training;
       stage3_swap_q        <= in_swap;
       stage3_bank_q        <= input_bank;
+      stage3_tap_bank_q    <= {24{input_bank}};
       stage3_valid_q       <= started_q;
       stage4_level_q       <= stage3_level_q;
       stage4_training_q    <= stage3_training_q;
@@ -139,25 +141,6 @@ module thp_precoder (
       stage4_valid_q       <= stage3_valid_q;
       stage5_swap_q        <= stage4_swap_q;
       stage6_swap_q        <= stage5_swap_q;
-    end
-  end
-
-  // The bank flag changes only with a swap flag, so its tap copies load
-  // only then. They hold stage3_bank_q's value on every other cycle.
-  logic tap_bank_clk;
-
-  thp_clock_gate u_tap_bank_gate (
-    .clk         (dsp_clk),
-    .enable      (in_swap || !rst_n_q),
-    .test_enable (scan_en),
-    .gated_clk   (tap_bank_clk)
-  );
-
-  always_ff @(posedge tap_bank_clk) begin
-    if (!rst_n_q) begin
-      stage3_tap_bank_q <= '0;
-    end else begin
-      stage3_tap_bank_q <= {24{input_bank}};
     end
   end
 
