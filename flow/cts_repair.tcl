@@ -127,6 +127,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Power recovery: cells are downsized where setup keeps POWER_SETUP_MARGIN
+# at the slow corner, and hold is repaired again behind it.
+if {[info exists ::env(POWER_SETUP_MARGIN)]} {
+  repair_timing -recover_power 100 -setup_margin $::env(POWER_SETUP_MARGIN) -skip_vt_swap
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

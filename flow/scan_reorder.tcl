@@ -33,7 +33,7 @@ proc reorder_leaf {inst} {
 # ----------------------------------------------------------------------------
 
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-set file [open $chain_file]
+set file [open $::env(RESULTS_DIR)/scan_chains_stitched.txt]
 set chains {}
 set headers {}
 while {[gets $file line] >= 0} {
@@ -47,7 +47,7 @@ while {[gets $file line] >= 0} {
     }
     dict lappend chains $index $inst
   } else {
-    utl::error FLW 993 "Unread line in $chain_file: $line"
+    utl::error FLW 993 "Unread line in the stitched chain list: $line"
   }
 }
 close $file

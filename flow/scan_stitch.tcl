@@ -342,4 +342,8 @@ dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $report
 
+# The tree stage reorders the chains and rewrites the list, so it reads
+# this copy and can be run again on its own.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_stitched.txt
+
 utl::info FLW 940 "Stitched $flop_count flops into $chain_count chains."

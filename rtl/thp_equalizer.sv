@@ -40,28 +40,12 @@ module thp_equalizer (
   always_ff @(posedge dsp_clk) begin
     if (!rst_n_q) begin
       wr_valid_q <= 1'b0;
-    end else begin
-      wr_valid_q <= wr_valid;
-    end
-  end
-
-  // The lanes read the bus copy only when wr_valid_q is set
-  logic wr_bus_clk;
-
-  thp_clock_gate u_wr_bus_gate (
-    .clk         (dsp_clk),
-    .enable      (wr_valid || !rst_n_q),
-    .test_enable (scan_en),
-    .gated_clk   (wr_bus_clk)
-  );
-
-  always_ff @(posedge wr_bus_clk) begin
-    if (!rst_n_q) begin
       wr_lane_q  <= '0;
       wr_phase_q <= 1'b0;
       wr_tap_q   <= '0;
       wr_data_q  <= '0;
     end else begin
+      wr_valid_q <= wr_valid;
       wr_lane_q  <= wr_lane;
       wr_phase_q <= wr_phase;
       wr_tap_q   <= wr_tap;

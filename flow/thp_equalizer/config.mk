@@ -50,3 +50,17 @@ export SPARE_EXTRA = {u_lane0.scaled_sum_q* u_lane0.out_sample_q*} {u_lane1.scal
 # ----------------------------------------------------------------------------
 
 export SCAN_CHAIN_CLOCKS = dsp_clk dsp_clk dsp_clk dsp_clk
+
+# ----------------------------------------------------------------------------
+# Clock tree and power
+# ----------------------------------------------------------------------------
+
+# A BUFx4 at the root of each tree, and of each gated branch, in place of
+# the BUFx12f of the other levels: its 64 gated branches then take no large
+# buffer each.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx4_ASAP7_75t_L -no_inverters -max_slew 70 -max_skew 20
+
+# Once setup and hold are repaired behind the tree, cells are downsized for
+# power wherever the slow corner keeps this setup slack, in ps.
+export POWER_SETUP_MARGIN = 5

@@ -51,3 +51,11 @@ export SPARE_EXTRA = {u_loop.y_loop_q*} {u_taps.round_bias_q*}
 # ----------------------------------------------------------------------------
 
 export SCAN_CHAIN_CLOCKS = dsp_clk dsp_clk dsp_clk
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Once setup and hold are repaired behind the tree, cells are downsized for
+# power wherever the slow corner keeps this setup slack, in ps.
+export POWER_SETUP_MARGIN = 5
