@@ -141,10 +141,10 @@ module thp_msg_handler (
 
   logic [3:0]  lane_select;
   logic        lane_pending;
-  logic        low_valid_q   [4];
-  logic [7:0]  low_address_q [4];
-  logic [15:0] low_data_q    [4];
-  logic        low_match;
+  logic [3:0]       low_valid_q;
+  logic [3:0][7:0]  low_address;
+  logic [3:0][15:0] low_data;
+  logic             low_match;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -153,7 +153,7 @@ module thp_msg_handler (
   end
 
   assign lane_pending = swap_pending[lane_q];
-  assign low_match    = low_valid_q[lane_q] && (low_address_q[lane_q] == table_address);
+  assign low_match    = low_valid_q[lane_q] && (low_address[lane_q] == table_address);
 
   logic accept_low;
   logic accept_high;
@@ -185,9 +185,7 @@ module thp_msg_handler (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        low_valid_q[p] <= 1'b0;
-      end
+      low_valid_q <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (accept_low && lane_select[p]) begin
@@ -201,7 +199,9 @@ module thp_msg_handler (
 
   // A lane's low half is clocked only when that lane takes one
   for (genvar p = 0; p < 4; p++) begin : g_low
-    logic low_clk;
+    logic        low_clk;
+    logic [7:0]  low_address_q;
+    logic [15:0] low_data_q;
 
     thp_clock_gate u_low_gate (
       .clk         (clk),
@@ -212,13 +212,16 @@ module thp_msg_handler (
 
     always_ff @(posedge low_clk) begin
       if (!rst_n) begin
-        low_address_q[p] <= '0;
-        low_data_q[p]    <= '0;
+        low_address_q <= '0;
+        low_data_q    <= '0;
       end else begin
-        low_address_q[p] <= table_address;
-        low_data_q[p]    <= payload;
+        low_address_q <= table_address;
+        low_data_q    <= payload;
       end
     end
+
+    assign low_address[p] = low_address_q;
+    assign low_data[p]    = low_data_q;
   end
 
   // --------------------------------------------------------------------------
@@ -259,7 +262,7 @@ module thp_msg_handler (
     end else if (accept_high) begin
       pre_table_q <= 1'b1;
       pre_addr_q  <= table_address;
-      pre_data_q  <= {payload, low_data_q[lane_q]};
+      pre_data_q  <= {payload, low_data[lane_q]};
     end else begin
       pre_table_q <= 1'b0;
       pre_addr_q  <= {3'b000, field_q[20:16]};

@@ -36,13 +36,15 @@ module thp_regfile (
   // --------------------------------------------------------------------------
 
   // Each counter is clocked only on its event and in reset
-  logic [15:0] swaps_q    [4];
-  logic [15:0] rejected_q [4];
-  logic [15:0] bad_opcode_q;
+  logic [3:0][15:0] swaps;
+  logic [3:0][15:0] rejected;
+  logic [15:0]      bad_opcode_q;
 
   for (genvar p = 0; p < 4; p++) begin : g_counter
-    logic swap_clk;
-    logic reject_clk;
+    logic        swap_clk;
+    logic        reject_clk;
+    logic [15:0] swaps_q;
+    logic [15:0] rejected_q;
 
     thp_clock_gate u_swap_gate (
       .clk         (clk),
@@ -60,19 +62,22 @@ module thp_regfile (
 
     always_ff @(posedge swap_clk) begin
       if (!rst_n) begin
-        swaps_q[p] <= '0;
+        swaps_q <= '0;
       end else begin
-        swaps_q[p] <= swaps_q[p] + 16'd1;
+        swaps_q <= swaps_q + 16'd1;
       end
     end
 
     always_ff @(posedge reject_clk) begin
       if (!rst_n) begin
-        rejected_q[p] <= '0;
+        rejected_q <= '0;
       end else begin
-        rejected_q[p] <= rejected_q[p] + 16'd1;
+        rejected_q <= rejected_q + 16'd1;
       end
     end
+
+    assign swaps[p]    = swaps_q;
+    assign rejected[p] = rejected_q;
   end
 
   logic bad_opcode_clk;
@@ -135,14 +140,14 @@ module thp_regfile (
       AddrSymbolCount:     value = symbol_count;
       AddrSwapPending:     value = {12'd0, swap_pending};
       AddrBadOpcode:       value = bad_opcode_q;
-      AddrSwaps + 8'd0:    value = swaps_q[0];
-      AddrSwaps + 8'd1:    value = swaps_q[1];
-      AddrSwaps + 8'd2:    value = swaps_q[2];
-      AddrSwaps + 8'd3:    value = swaps_q[3];
-      AddrRejected + 8'd0: value = rejected_q[0];
-      AddrRejected + 8'd1: value = rejected_q[1];
-      AddrRejected + 8'd2: value = rejected_q[2];
-      AddrRejected + 8'd3: value = rejected_q[3];
+      AddrSwaps + 8'd0:    value = swaps[0];
+      AddrSwaps + 8'd1:    value = swaps[1];
+      AddrSwaps + 8'd2:    value = swaps[2];
+      AddrSwaps + 8'd3:    value = swaps[3];
+      AddrRejected + 8'd0: value = rejected[0];
+      AddrRejected + 8'd1: value = rejected[1];
+      AddrRejected + 8'd2: value = rejected[2];
+      AddrRejected + 8'd3: value = rejected[3];
       default:             mapped = 1'b0;
     endcase
   end
