@@ -50,6 +50,7 @@ LAYOUT_THREADS := $(THREADS)
 include tools/tools.mk
 include tools/loop_proof.mk
 include tools/eq_lane_proof.mk
+include tools/power_proof.mk
 include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk

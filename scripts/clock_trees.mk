@@ -86,6 +86,8 @@ clock-trees:
 	if [ $$failed -eq 0 ]; then \
 	    CLOCK_TABLE=$(CLOCK_TREES)/clock_trees.rst CLOCK_COMMAND="make clock-trees" \
 	    CLOCK_RECORDS="$(foreach run,$(CLOCK_RUNS),$(CLOCK_TREES)/$(subst -,_,$(run)).record)" \
+	    CLOCK_POWER_REPORTS="$(foreach level,$(LEVELS),$(level) 1.0GHz $(BUILD)/signoff/$(level)/report.json \
+	        $(level) 0.833ns $(BUILD)/signoff/$(level)$(GRADE)/report.json)" \
 	    tclsh scripts/clock_trees.tcl >> $(CLOCK_TREES)/clock_trees.log 2>&1 || failed=1; \
 	else \
 	    echo "clock-trees: $$failed runs failed, so no table was written" >> $(CLOCK_TREES)/clock_trees.log; \

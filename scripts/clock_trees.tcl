@@ -222,6 +222,34 @@ $pin_table
         append text "\nThe top's runs that were left out have no rows here.\n"
     }
 
+    # Clock power from each level's sign-off report, both grades
+    package require json
+    set power_rows {}
+    foreach {level grade path} [setting CLOCK_POWER_REPORTS] {
+        readable $path "sign-off report"
+        set channel [open $path]
+        set report [::json::json2dict [read $channel]]
+        close $channel
+        foreach key {clock_power_mw power_mw} {
+            if {![dict exists $report figures $key]} { stop "$path gives no $key" }
+        }
+        set clock [dict get $report figures clock_power_mw]
+        set total [dict get $report figures power_mw]
+        lappend power_rows [list $level $grade [format %.3f $clock] [format %.3f $total] \
+            [format %.1f%% [expr {100.0 * $clock / $total}]]]
+    }
+    append text [subst {
+3. Clock power
+==============
+
+The following table gives the power of each level's clock network, its
+buffers, inverters and clock gates with the wires that they drive, as
+sign-off reports it on the workload at the typical corner, beside the
+level's whole power in milliwatts. The flops' own clock pins are not in
+it. The top's whole power holds its partitions' figures and the SRAMs.
+
+[table {Level Grade Clock Total Share} $power_rows]}]
+
     set channel [open [setting CLOCK_TABLE] w]
     puts -nonewline $channel $text
     close $channel
