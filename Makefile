@@ -208,9 +208,9 @@ unit-tests:
 
 .PHONY: ci
 ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv eq-lane-equiv-bad-input early \
-    check-floorplan-thp_precoder
+    check-floorplan-thp_precoder power-proofs power-proofs-bad-input
 	@cat $(BUILD)/synth/cell_counts.txt
-	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, equalizer lane proof, early sign-off of both grades and floorplan checks passed"
+	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, equalizer lane proof, early sign-off of both grades, floorplan checks and proofs of the clock-gated units passed"
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -222,7 +222,7 @@ ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv 
 # one has failed, so that one run lists all misses, and only SIGNOFF PASS
 # counts. Each step's wall time and peak memory go to a list of stages.
 SIGNOFF_STAGES := synth $(addprefix layout-,$(LEVELS)) $(addprefix signoff-grades-,$(LEVELS)) own-checks \
-                  clock-trees hold-buffers
+                  clock-trees hold-buffers power-breakdown power-breakdown-bad-input
 STAGE_TIMES    := $(BUILD)/signoff/stages.txt
 
 # $(call run_stages,STAGES,LIST) makes each stage in turn and appends its

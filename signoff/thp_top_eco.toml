@@ -117,3 +117,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow, and the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Extra bench
+# -----------------------------------------------------------------------------
+
+# Sends 33,000 unknown opcodes and reads BAD_OPCODE over the ring, so that a
+# carry lost into the counter's top bit shows.
+[[extra_bench]]
+top = "thp_counter_tb"
+files = ["tests/thp_counter_tb.sv"]
+plusargs = ["+seed=1"]
