@@ -57,6 +57,14 @@ proc spare_clock_port {iterm} {
 # Registers of the level
 # ----------------------------------------------------------------------------
 
+# At the top, global placement leaves some registers over the partitions,
+# and legalization moved one of them 26 um, out of its cluster's reach.
+# There the cells are legalized first, so that the grid sees where the
+# registers will stand.
+if {[info exists ::env(SPARE_LEGALIZE_FIRST)]} {
+  detailed_placement
+}
+
 set registers {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { continue }

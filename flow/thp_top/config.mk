@@ -81,7 +81,12 @@ export MAX_ROUTING_LAYER = M7
 # Spare cells
 # ----------------------------------------------------------------------------
 
-export SPARE_EXTRA = {u_msg_handler.*} {*u_swap_control.*} {u_regfile.*} {u_ring_node.*} {u_dac_output.sample_q*}
+export SPARE_EXTRA          = {u_msg_handler.*} {*u_swap_control.*} {u_regfile.*} {u_ring_node.*} {u_dac_output.sample_q*}
+export SPARE_LEGALIZE_FIRST = 1
+
+# Setup repair after the tree still moves some registers of the channels by
+# a few microns, so the grid keeps 4 um of the 20 um reach in hand here.
+export SPARE_GRID_REACH = 16
 
 # ----------------------------------------------------------------------------
 # Scan
