@@ -68,9 +68,9 @@ DAC register 0.29 and 0.30 mW. Every other unit is below 0.08 mW.
 Data change rates of the register groups on the workload are listed per
 level and grade in ``runs/power_release_1_3/*_groups.tsv``, which ``make
 power-breakdown`` wrote from run 22 with the classes and summary beside
-them (mean and
-largest change rate of a group's bits per cycle; any bit of a group
-changes in at least the largest of them). The following groups are
+them. Each row gives the mean and the largest change rate of a group's
+bits per cycle, and some bit of the group changes on at least the largest
+of them. The following groups are
 clocked every cycle and change on few cycles, or load a value that only
 some cycles read. They are the gating candidates.
 
@@ -122,3 +122,115 @@ By level, at 1.0 GHz: each precoder from 4.040 to at most 3.622 mW
 from 4.356 to 4.146 mW (-0.01 gating, -0.10 tree, -0.10 sizing), the
 top's own cells from 2.409 to 1.998 mW (-0.28 gating, -0.08 tree, -0.05
 sizing). At 0.833 ns each figure scales by 1.205.
+
+3. Fixes
+========
+
+Each fix was laid out on its own in the working build and measured by
+sign-off's power check alone (``signoff run CONFIG --only power``) at
+every level it touched, in both grades; these measurements make run 24.
+The following table gives each fix with its level's cell power at 1.0 GHz
+and at 0.833 ns, before and after, with the layout's cell area, the flops
+that it adds, and the layout flow's worst setup slack at the slow corner
+(the flow times the 0.833 ns grade) and worst hold slack at the fast
+corner. A row's "before" is the row above it at the same level.
+
+=============================  ==========  =================  =================  ===========  =====  =========  ========
+Fix                            Level       1.0 GHz (mW)       0.833 ns (mW)      Area (um2)   Flops  Setup SS   Hold FF
+=============================  ==========  =================  =================  ===========  =====  =========  ========
+Release 1.3 (run 22)           precoder    4.040              4.823              1,841        1,128  +26.5      +7.7
+Clock gates, change flags      precoder    4.040 to 3.647     4.823 to 4.360     1,838        +5     +24.6      +9.8
+Downsizing after the tree      precoder    3.647 to 3.650     4.360 to 4.363     1,839        0      +26.1      +9.7
+Release 1.3 (run 22)           equalizer   4.356              5.435              1,221        1,105  +25.1      +8.9
+Write bus gate (taken back)    equalizer   4.356 to 4.294     5.435 to 5.356     1,217        0      +22.2      +10.1
+Tree rooted on BUFx4           equalizer   4.294 to 4.231     not measured       1,212        0      +18.9      +9.2
+Downsizing after the tree      equalizer   4.231 to 4.219     5.356 to 5.266     1,207        0      +21.1      +8.0
+Without the write bus gate     equalizer   4.219 to 4.207     5.266 to 5.255     1,213        0      +18.5      +9.8
+Release 1.3 (run 22)           top         2.409              2.890              18,046       880    +42.8      +9.1
+Clock gates                    top         2.409 to 1.891     2.890 to 2.273     18,028       0      +83.7      +6.6
+New partitions beside it       top         1.891 to 1.937     2.273 to 2.329     18,041       0      +67.7      +10.9
+=============================  ==========  =================  =================  ===========  =====  =========  ========
+
+The design's cells then take 20.745 mW at 1.0 GHz and 25.036 mW at
+0.833 ns in run 24, 9.5% and 9.4% less than release 1.3, against the
+target of 10%.
+
+Clock gates. The write bus copy of each precoder (41 flops) is clocked
+only with ``wr_valid``, and each SRAM wrapper's write data (32 flops) only
+for a write to its bank: the bus carries every lane's writes, and the
+copy is read only on its own lane's. Tap 2's register and the leading
+tap's (10 and 30 flops), which change only at a swap, a bypass or after a
+write, are clocked on change flags: five new flops hold the last cycle's
+write strobe and each stage's bank and bypass flag, and the gate opens
+when one of them differs. At the top the nine event counters, the four
+pending low halves, both write buses, the four swap indices, the four
+training generators and the register access words have gates of their
+own (444 flops). Every gate is the project's wrapper, with ``scan_en`` as
+test enable and the reset through the enable. Training and bypass clears
+are unchanged, and the bias register and the spare flops stay on free
+clocks. A precoder's clock pins fell from 0.586 to 0.442 mW, its tree
+from 0.420 to 0.374 mW and its data side from 0.667 to 0.538 mW; the
+top's clock pins from 0.752 to 0.296 mW and its tree from 0.583 to
+0.453 mW.
+
+The first form of these gates (commit 6d6532c) also gated the 24 copies
+of the precoder's bank flag, which change only with a swap, and clocked
+tap 2 and the leading tap when a 30-bit compare of the new and the held
+value differed. Synthesis then placed the gate's delay in the launch of
+the precoder's critical path (bank copies to the group sums) and built
+1,681.2 um2 against 1,648.1 um2; the layout took 1,892 um2, over release
+1.3's 53.5%. The copies went back to the free clock and the compare
+became the change flags (commit f2361cf). A second try at the copies with
+the final RTL gave the same (synthesis 1,673.9 against 1,643.0 um2).
+
+Clock tree. Each gated branch of the tree gets the root buffer of the
+tree, BUFx12f. At the equalizer, with 64 gated branches, a BUFx4 root
+took 0.062 mW off its tree. At the precoder the same setting made the
+leaves BUFx12f and cost 0.037 mW, and a buffer list without BUFx12f cost
+0.028 mW, so the precoder and the top keep release 1.3's tree. The trunk
+stays on M4 and M5. By the pin capacitance that a tree drives, its wires
+hold roughly a third of its switching capacitance, so moving them to M3,
+10 to 20% lower per um, could gain a few microwatts a level; this was not
+tried.
+
+Data path. The filter's combinational cells are 2.07 mW of a precoder's
+4.04 mW. Three forms of the 24 products were synthesized alone at 833 ps
+and run on zero-delay activity with the workload's coefficient ranges
+(taps 2 to 5 within +-16, taps 6 to 26 within +-4), wires not counted:
+radix-4 selection of static multiples 0, c, 2c and 3c took the unit's
+combinational power to 0.727 of release 1.3's for 3.7% more area, Booth
+selection on the sample's digits to 1.002, and selection of 0, +-y and
++-2y by the coefficient's static Booth digits to 0.498 for 12.5% more
+area. Within the whole precoder, the first form built 1,711.6 um2 against
+1,643.0 um2, since the 3c adder lies on the critical path from the bank
+copies, so no data-path change fits release 1.3's area and none landed.
+
+Sizing. ``repair_timing -recover_power`` after the tree's repair, keeping
+5 ps of setup at the slow corner, downsized 681 precoder cells for
+0.017 mW, and the equalizer's for 0.012 mW; with a 25 ps margin it changed
+nothing. At the top it cost 0.18 mW (its DAC paths took more hold
+buffers), so the top does not run it. The partitions run it (with hold
+repair behind it), since it costs them neither slack nor area.
+
+Other trials that did not land: synthesis weighted for power on the
+workload's activity (``-power 0.1``) estimated 7.8% less power for
+86.2 um2 more at the precoder; gating the SRAM wrappers' address registers
+drew the precoder's cells anew in synthesis for 12.7 um2 and 0.069 mW
+more; a placement density of 0.72 and 0.76 in place of 0.62 and 0.66
+cost 0.048 and 0.008 mW; and a setup repair at the top confined to the
+failing paths left 438 buffers to the repair after global routing, for the
+same power and 41 ps less slack. The equalizer's write bus gate saved
+0.012 mW, but its sequential proof found no relation between the
+registers in 605 s, so that RTL went back to release 1.3's.
+
+Each changed unit is proved equal to its release 1.3 RTL at its ports by
+``make power-proofs``: thirteen jobs, all equivalent in under 40 s each
+(thp_swap_control, thp_training_gen, thp_mapper, thp_msg_handler,
+thp_reg_access, thp_regfile, thp_sram_256x32, thp_pre_table and the top
+with the candidate from its first frame; thp_pre_coefficients and the
+precoder from reset, since the change flags follow the registers' loads
+only from reset on; and two jobs that show the table and the tap banks
+equal to themselves with their write ports masked, on which the
+precoder's job rests). ``make power-proofs-bad-input`` gives a swap
+control whose index gate lacks the accept term and fails as it should
+(exit 1). The loop is unchanged, so no loop revision was needed.
