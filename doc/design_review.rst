@@ -16,8 +16,9 @@ faults that could be shown with a failing case were kept. Rows R1 to R11
 come from the first review of the plan, rows R12 to R16 from a second one,
 rows R17 and R18 from the review of the compact outline of release 1.1,
 rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2,
-and rows E1 to E5 from the review of the spare cells and the metal-only
-rounding revision of release 1.3.
+rows E1 to E5 from the review of the spare cells and the metal-only
+rounding revision of release 1.3, and rows P1 to P6 from the review of the
+power recovery of release 1.4.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -284,6 +285,77 @@ The following table lists each finding with its failing case and fix.
        leaf and clock.
      - own spare check (every spare flop ungated); spare list in the
        hand-off; runs 22 and 23
+
+   * - P1
+     - The base counts the SRAMs as logic. The SRAM view charges 1.345 pJ
+       on every clock edge whatever the chip enable, plus 0.129 mW of
+       leakage, and sign-off adds the fixed 3.0 mW to each, so the eight
+       SRAMs take 46.6 of the 69.5 mW (55.7 of 83.3 mW at 0.833 ns). A 10%
+       target on the whole would ask for a fifth of the cells' power, and
+       the only lever of that size, gating the shadow SRAMs' clocks, would
+       save nothing real and use up the SRAM inputs' hold at FF.
+     - high
+     - The SRAMs are a frozen class: pins and clocks as in release 1.3, and
+       no gain counted from a macro. The target is 10% of the cells' power
+       of all levels, 22.925 to 20.632 mW at 1.0 GHz and 27.618 to
+       24.856 mW at 0.833 ns, fixed from the breakdown before any change.
+     - ``make power-breakdown`` on runs 22 and 26, every level and grade,
+       classes within 0.001% of sign-off's figure (bad input fails); the
+       SRAM class of release 1.4 moves only by the data pins' toggles, in
+       microwatts (runs record section 4)
+   * - P2
+     - The plan's data-path example, multiples of the new sample carried
+       down the history, adds about 230 flops to a precoder, past the 1,200
+       that three chains allow, and about 84 um2, past the 53.5% cap; a
+       transposed filter mixes the banks for 23 symbols after a swap.
+     - medium
+     - The example is dropped. A data-path change is admitted only within
+       72 more flops and release 1.3's area, with every tap term on the
+       bank of its symbol, and judged on zero-delay activity before its
+       RTL lands.
+     - three forms of the filter's products on zero-delay activity (run 24):
+       the best fit of area, radix-4 selection of static multiples, took
+       the filter's power to 0.727 of release 1.3's but the precoder to
+       1,711.6 um2 against 1,643.0 in synthesis, so none landed; the
+       precoder has 1,132 flops and 53.48% of its core (run 26)
+   * - P3
+     - Holding registers on training symbols breaks training and saves
+       nothing: the group sums, the table word and the tap-2 and b1
+       registers load the zero that passes a training symbol unprecoded.
+     - medium
+     - Training and bypass clears stay. Gates go on registers whose loaded
+       value no cycle reads or that hold on most cycles, such as the write
+       bus copies.
+     - ``+test=training`` and ``+test=workload`` of the locked testbench
+       (run 26); register groups' change rates before and after
+       (``runs/power_release_1_3``, ``runs/power_release_1_4``); the gated
+       units' proofs against release 1.3 (``make power-proofs``)
+   * - P4
+     - Every figure of the ten configurations moves with the new layouts,
+       so a release run would fail its record check against release 1.3's
+       record.
+     - minor
+     - All ten configurations are recorded again on the final layouts at
+       one commit before the release run.
+     - run 26 (``--record``) and run 27 (``--release``), both from clean
+       checkouts
+   * - P5
+     - A tree rebuilt for power can lose the SRAMs' early clock, on which
+       the SRAM inputs' hold without buffers rests, and the 210 SRAM-class
+       hold buffers of release 1.2 would return.
+     - minor
+     - The SRAM clock buffers stay fed from the tree's root, and the SRAM
+       class stays frozen; the precoder keeps release 1.3's tree settings.
+     - clock tree table of run 26 (SRAM arrival against the registers at
+       FF); hold-buffer table by class of run 26, SRAM class 0
+   * - P6
+     - A clock gate or hold condition on the bias register would leave the
+       rounding revision off after reset, since the patch changes only its
+       D input.
+     - minor
+     - The bias register stays on the free clock, outside every gate.
+     - ``u_taps.round_bias_q`` on a free clock in the register groups of run
+       26; the rounding revision's bench runs and proofs in runs 26 and 27
 
 3. Limits of the evidence
 =========================

@@ -90,10 +90,86 @@ written from the same file. The static IR drop inside the block is at most
 2.0% at the top level and 1.0% within each partition, so the chip grid may
 spend the rest of the 3% rail budget. With these bumps the top's drop is
 1.18% on VDD and 1.49% on VSS at 1.0 GHz, and 1.41% and 1.78% at 1.2 GHz
-(run 22; release 1.2: 1.20% and 1.52% at 1.0 GHz). Each of the eight SRAMs
-is taken at 3 mW at 1.0 GHz and at 3.6 mW at 1.2 GHz. The block takes
-69.5 mW at 1.0 GHz and 83.3 mW at 1.2 GHz in the workload run (estimates, on the
-SRAMs' typical-only view).
+(run 22; release 1.2: 1.20% and 1.52% at 1.0 GHz). Release 1.4 gives
+1.14% and 1.45% at 1.0 GHz and 1.37% and 1.73% at 1.2 GHz (run 26).
+
+6.1 Power by class
+------------------
+
+Power is sign-off's estimate on its workload run (the testbench's
+workload, 12,412 ns), at the typical
+corner (TT, 0.7 V, 25 C), from activity without cell delays, so glitches
+are not counted. Each SRAM is taken at its view's power (1.345 pJ on
+every clock edge and 0.129 mW of leakage) plus a fixed 3.0 mW at 1.0 GHz
+and 3.6 mW at 1.2 GHz, about 5.8 and 7.0 mW a macro. The block takes
+67.3 mW at 1.0 GHz and 80.7 mW at 1.2 GHz, of which the eight SRAMs take
+46.6 and 55.7 mW and the standard cells 20.7 and 25.0 mW (run 26). The
+following table gives the cells' power of each level by class in mW, at
+1.0 GHz and, after the slash, at 1.2 GHz. A precoder's figures are for
+one of the four.
+
+===========================  ===============  ===============  ===============
+Class                        Precoder         Equalizer        Top, own cells
+===========================  ===============  ===============  ===============
+Clock tree buffers           0.374 / 0.449    0.434 / 0.520    0.441 / 0.527
+Clock gates                  0.026 / 0.031    0.029 / 0.035    0.014 / 0.017
+Clock pins of free flops     0.442 / 0.530    0.607 / 0.728    0.298 / 0.354
+Clock pins of gated flops    0.013 / 0.017    0.003 / 0.004    0.035 / 0.042
+Flops' data side             0.538 / 0.651    0.648 / 0.821    0.303 / 0.365
+Combinational                2.243 / 2.668    2.470 / 3.131    0.771 / 0.933
+Leakage                      0.015 / 0.015    0.016 / 0.016    0.007 / 0.007
+Cells                        3.651 / 4.362    4.207 / 5.255    1.869 / 2.246
+SRAMs (two a precoder)       11.650 / 13.934  --               --
+===========================  ===============  ===============  ===============
+
+The precoder's feedback filter takes 2.047 mW of its combinational
+2.243 mW at 1.0 GHz. The power of every level is an estimate, since the
+SRAMs have only a typical view and a fixed figure.
+
+6.2 Clock gates
+---------------
+
+Every clock gate is the kit's ICGx1 in the wrapper ``thp_clock_gate``,
+with ``scan_en`` on its test enable, so that every gated flop shifts in
+scan mode. A gate whose registers have a synchronous reset also opens in
+reset. The following table lists the gates by level, with the registers
+behind each and the enable. Release 1.4 added the gates marked new.
+
+=========  ================================================  ===================================  ==========================================
+Level      Gate instance                                     Registers (flops)                    Enable (besides reset)
+=========  ================================================  ===================================  ==========================================
+precoder   ``u_coefficients.g_bank[b].g_tap[k].u_gate``      one tap's coefficient (10), tap 1's  a coefficient write to bank b, tap k
+                                                             multiples too (20); 52 gates
+precoder   ``u_wr_bus_gate`` (new)                           ``wr_table_q``, ``wr_addr_q``,       ``wr_valid``
+                                                             ``wr_data_q`` (41)
+precoder   ``u_table.g_bank[b].u_sram.u_data_gate`` (new)    the SRAM's ``write_data_q`` (32);    a write to bank b
+                                                             2 gates
+precoder   ``u_coefficients.u_tap2_gate`` (new)              ``tap2_coefficient_q`` (10)          a write in the last cycle, or tap 2's bank
+                                                                                                  or bypass flag changed
+precoder   ``u_coefficients.u_loop_gate`` (new)              ``b1_q``, ``b1_triple_q``,           a write in the last cycle, or the loop's
+                                                             ``b1_negative_q`` (30)               bank or bypass flag changed
+equalizer  ``u_laneN.u_bank.g_bank[b].g_phase[h].g_tap[j]``  one coefficient (8); 64 gates        a write to lane N, bank b, phase h, tap j
+           ``.u_clock_gate``
+top        ``u_regfile.u_scratch_gate``                      ``scratch_q`` (16)                   a write to SCRATCH
+top        ``u_regfile.g_counter[p].u_swap_gate``,           each lane's ``swaps_q`` and          the counter's event
+           ``u_regfile.g_counter[p].u_reject_gate``,         ``rejected_q``, and
+           ``u_regfile.u_bad_opcode_gate`` (new)             ``bad_opcode_q`` (16 each); 9 gates
+top        ``u_msg_handler.g_low[p].u_low_gate`` (new)       lane p's ``low_address_q``,          a low half accepted for lane p
+                                                             ``low_data_q`` (24); 4 gates
+top        ``u_msg_handler.u_pre_gate`` (new)                ``pre_table_q``, ``pre_addr_q``,     a precoder write (high half or tap)
+                                                             ``pre_data_q`` (41)
+top        ``u_msg_handler.u_eq_gate`` (new)                 ``eq_lane_q`` to ``eq_data_q`` (13)  an equalizer write
+top        ``lane[p].u_swap_control.u_index_gate`` (new)     ``index_q`` (16); 4 gates            a swap message accepted for lane p
+top        ``lane[p].u_mapper.u_training_gen.u_state_gate``  ``state_q`` (11); 4 gates            a training symbol
+           (new)
+top        ``u_reg_access.u_request_gate`` (new)             ``address_q``, ``write_q``,          a register access taken
+                                                             ``write_data_q`` (25)
+top        ``u_reg_access.u_response_gate`` (new)            ``response_data_q``,                 ``access_q`` (these registers have no
+                                                             ``response_error_q`` (17)            reset)
+=========  ================================================  ===================================  ==========================================
+
+The bias register of the rounding revision (``u_taps.round_bias_q``) and
+every spare flop stay on free clocks.
 
 7. Views
 ========

@@ -356,16 +356,22 @@ pitch that brings every register within 18 um (Manhattan) of a cluster's
 centre. The remaining 2 um of the 20 um reach is left for the spread of a
 cluster's cells and for legalization. Extra clusters stand beside the
 units where a late change is most likely. The following table gives the
-count that the grid gives at each level.
+count that the grid gives at each level, in release 1.3 and, after the
+slash, in release 1.4.
 
-=============  ======  =====  ==========================================
-Level          Grid    Extra  Extra clusters beside
-=============  ======  =====  ==========================================
-thp_precoder   7       2      loop register, bias register
-thp_equalizer  6       4      saturation and output registers, each lane
-thp_top        21      5      message handler, swap control, register
-                              file, ring node, DAC port register
-=============  ======  =====  ==========================================
+=============  =======  =====  ==========================================
+Level          Grid     Extra  Extra clusters beside
+=============  =======  =====  ==========================================
+thp_precoder   7 / 6    2      loop register, bias register
+thp_equalizer  6        4      saturation and output registers, each lane
+thp_top        21 / 19  5      message handler, swap control, register
+                               file, ring node, DAC port register
+=============  =======  =====  ==========================================
+
+From release 1.4 the top's grid is chosen on legalized register places
+and at a pitch of 16 um, since global placement left some registers over
+the partitions, where legalization moved one of them 26 um, and the
+repair after the tree moves some by a few microns.
 
 The top needs more clusters than the west strip and east rows alone would
 take, because some of its registers (lane mappers, part of the message

@@ -74,23 +74,22 @@ of them. The following groups are
 clocked every cycle and change on few cycles, or load a value that only
 some cycles read. They are the gating candidates.
 
-================================================  =====  ===========  ===============
-Register group (level)                            Flops  Change rate  Clock pins (mW)
-================================================  =====  ===========  ===============
-wr_data_q, wr_addr_q, wr_table_q (precoder)       41     0.24-0.26    0.042
-u_sram.write_data_q, two banks (precoder)         64     0.24-0.25    0.065
-stage3_tap_bank_q (precoder)                      24     0.0009       0.027
-b1_q, b1_triple_q, b1_negative_q (precoder)       30     0.0006-9     0.031
-tap2_coefficient_q (precoder)                     10     0.0006       0.010
-wr_data_q, wr_tap_q, wr_lane_q, wr_phase_q (eq.)  13     0.002-0.015  0.012
-u_regfile.swaps_q, rejected_q, bad_opcode_q       144    0.0001-0.01  0.147
-u_msg_handler.low_valid_q, low_address_q,         100    0.05-0.23    0.102
-low_data_q, four lanes
-u_msg_handler.pre_table_q, pre_addr_q, pre_data_q 41     0.24-0.26    0.042
-u_msg_handler.eq_lane_q to eq_data_q              13     0.002-0.015  0.013
-u_swap_control.index_q, four lanes                64     0.0002-8     0.065
-u_training_gen.state_q, four lanes                44     0.0001-15    0.045
-================================================  =====  ===========  ===============
+=================================================  =====  =============  ===============
+Register group (level)                             Flops  Change rate    Clock pins (mW)
+=================================================  =====  =============  ===============
+wr_data_q, wr_addr_q, wr_table_q (precoder)        41     0.24-0.26      0.042
+u_sram.write_data_q, two banks (precoder)          64     0.24-0.25      0.065
+stage3_tap_bank_q (precoder)                       24     0.0009         0.027
+b1_q, b1_triple_q, b1_negative_q (precoder)        30     0.0006-0.0009  0.031
+tap2_coefficient_q (precoder)                      10     0.0006         0.010
+wr_data_q, wr_tap_q, wr_lane_q, wr_phase_q (eq.)   13     0.002-0.015    0.012
+u_regfile.swaps_q, rejected_q, bad_opcode_q        144    0.0001-0.01    0.147
+u_msg_handler.low_address_q, low_data_q, 4 lanes   96     0.05-0.06      0.098
+u_msg_handler.pre_table_q, pre_addr_q, pre_data_q  41     0.24-0.26      0.042
+u_msg_handler.eq_lane_q to eq_data_q               13     0.002-0.015    0.013
+u_swap_control.index_q, four lanes                 64     0.0002-0.0008  0.065
+u_training_gen.state_q, four lanes                 44     0.0001-0.0015  0.045
+=================================================  =====  =============  ===============
 
 The write buses change on about a quarter of the cycles because the bus
 carries every lane's writes, while each register group is read only on its
@@ -234,3 +233,164 @@ equal to themselves with their write ports masked, on which the
 precoder's job rests). ``make power-proofs-bad-input`` gives a swap
 control whose index gate lacks the accept term and fails as it should
 (exit 1). The loop is unchanged, so no loop revision was needed.
+
+4. Breakdown of release 1.4
+===========================
+
+``make power-breakdown`` now ends ``make signoff``. The following table
+gives the design's classes in run 26 (clean checkout of d4b16b8,
+``--record``) against release 1.3's run 22, in mW.
+
+=============================  =========  =========  =========  =========
+Class                          1.3, 1.0   1.4, 1.0   1.3, .833  1.4, .833
+=============================  =========  =========  =========  =========
+Clock tree buffers             2.846      2.370      3.414      2.845
+Clock gates                    0.126      0.147      0.152      0.177
+Clock pins, free flops         3.702      2.673      4.436      3.203
+Clock pins, gated flops        0.016      0.090      0.022      0.115
+Flops' data side               3.652      3.104      4.431      3.791
+Combinational, filter          8.293      8.187      9.833      9.700
+Combinational, other           4.202      4.024      5.245      5.037
+Leakage, LVT and SLVT          0.087      0.083      0.087      0.083
+Cells                          22.925     20.678     27.618     24.950
+SRAMs with their leakage       46.598     46.599     55.731     55.734
+Top's sign-off power           69.522     67.277     83.349     80.685
+=============================  =========  =========  =========  =========
+
+By level at 1.0 GHz, a precoder's cells take 3.651 mW (4.040 in release
+1.3), the equalizer's 4.207 mW (4.356) and the top's own 1.869 mW
+(2.409); at 0.833 ns 4.362, 5.255 and 2.246 mW (4.823, 5.435 and 2.890).
+The design's cells fell by 2.247 mW (9.8%) at 1.0 GHz and by 2.668 mW
+(9.7%) at 0.833 ns, against the target of 2.293 and 2.762 mW. They miss
+the 90% targets of 20.632 and 24.856 mW by 0.046 and 0.094 mW.
+
+Against the class targets of section 2: the clock pins of free flops gave
+1.029 mW (target 0.80), the tree 0.476 mW (target 0.50), the filter
+0.106 mW (target 0.59, no data-path change landed) and the rest 0.636 mW
+(target 0.41), mostly the data side of the gated write buses and of the
+top's counters. The SRAM class moved by 0.0012 mW at 1.0 GHz and
+0.0032 mW at 0.833 ns, the toggles of the macros' data and address pins,
+and counts for nothing. The filter's combinational cells, 8.19 mW, are now
+40% of the design's cells. No form of its products that switches less
+fits release 1.3's area (section 3), and the only gateable registers left
+of any size, the 24 copies of the precoder's bank flag (0.13 mW), cost
+31 um2 in synthesis; what limits the recovery is therefore the precoder's
+area cap. The shortfall is listed open.
+
+5. The new base in sign-off (run 26)
+====================================
+
+The following table gives each level's figures in run 26 against run 22,
+at 1.0 GHz and at 0.833 ns where they differ.
+
+============================  ========================  ========================  ==================================
+Figure                        Release 1.3 (run 22)      Release 1.4 (run 26)      Cause
+============================  ========================  ========================  ==================================
+Setup, precoder               +99.2 / +32.5 ps          +98.9 / +31.8 ps          resynthesis with the gates
+Setup, equalizer              +139.3 / +31.2 ps         +150.5 / +24.7 ps         new tree and downsizing
+Setup, top                    +213.3 / +46.3 ps         +296.6 / +129.6 ps        a cfg_clk input to the ring node in both, placed anew
+Hold at FF                    +7.4 / +8.9 / +8.9 ps     +9.4 / +9.9 / +7.1 ps     new trees and repairs
+Flat timing, 1.0 GHz          +198.2 setup, +8.9 hold   +191.7 setup, +8.5 hold   new trees; hold at shift fast
+Flat timing, 0.833 ns         +31.2 setup, +8.9 hold    +24.7 setup, +8.8 hold    the equalizer's own +24.7 ps
+Utilization                   53.5% / 56.6%             53.48% / 56.22%           downsizing, fewer spare clusters
+SLVT share                    18.7 / 15.7 / 2.9%        16.9 / 15.5 / 2.6%        resynthesis, more LVT cells
+Placed cells                  40,616                    40,063 (4 x 6,885,        resynthesis
+                                                        7,847, 4,676)
+Wire length                   36.4 / 35.1 / 47.7 mm     36.9 / 34.8 / 47.4 mm     --
+Clock network power           0.446 / 0.608 / 0.584     0.400 / 0.463 / 0.455     fewer free sinks, BUFx4 roots
+(1.0 GHz, mW)
+IR drop, partitions           0.28 / 0.29% (1.0 GHz)    0.29 / 0.23% (1.0 GHz)    equalizer's power fell
+IR drop, top                  VDD 1.18%, VSS 1.49%;     VDD 1.14%, VSS 1.45%;     the top's own power fell
+                              1.41%, 1.78% at 0.833 ns  1.37%, 1.73% at 0.833 ns
+Spares                        9 / 10 / 26 clusters      8 / 10 / 24 clusters      new grids; top at 16 um reach
+Worst spare reach             18.1 / 19.5 / 19.0 um     18.7 / 18.8 / 18.4 um     --
+Chains                        3 x 376; 276-277;         377, 377, 378; 276-277;   fewer spare flops in the precoder
+                              369, 370, 141             369, 368, 141
+============================  ========================  ========================  ==================================
+
+Setup and hold are sign-off's worst slacks over every corner; the triple
+gives the precoder, the equalizer and the top. The SRAMs keep clocking
+ahead of their registers: at FF the precoder's SRAM clock pins see 43.5 to
+44.0 ps against 85.6 to 95.7 ps at its registers (release 1.3: 43.2 to
+43.6 against 84.8 to 91.3). Each level's clock network power is now in the
+clock tree table (``runs/clock_trees.rst``, section 3).
+
+The following table gives the hold buffers by class (``make
+hold-buffers``) in run 26 against run 22.
+
+=============  ==========  ===================  ===================
+Level          Class       Release 1.3          Release 1.4
+=============  ==========  ===================  ===================
+thp_precoder   port        102 (8.28 um2)       117 (11.18 um2)
+thp_precoder   SRAM        0                    0
+thp_precoder   scan        25 (1.82 um2)        24 (1.75 um2)
+thp_precoder   functional  15 (1.09 um2)        8 (0.58 um2)
+thp_precoder   total       142 (11.20 um2)      149 (13.52 um2)
+thp_equalizer  port        101 (9.32 um2)       106 (9.86 um2)
+thp_equalizer  scan        21 (1.53 um2)        24 (1.75 um2)
+thp_equalizer  functional  2 (0.15 um2)         2 (0.15 um2)
+thp_equalizer  total       124 (10.99 um2)      132 (11.75 um2)
+thp_top        port        146 (13.01 um2)      120 (10.91 um2)
+thp_top        scan        0                    11 (0.89 um2)
+thp_top        functional  65 (5.85 um2)        125 (9.70 um2)
+thp_top        total       211 (18.85 um2)      256 (21.49 um2)
+=============  ==========  ===================  ===================
+
+The precoder's port class and the top's functional class grew. The paths
+behind the new buffers were not traced one by one in this release; the
+gated write bus copy (whose port inputs now also reach a gate's enable)
+and the top's gated registers are the new paths in those classes. Both
+levels stayed within their areas, and no partition uses more of its core
+than in release 1.3.
+
+6. Rounding revision
+====================
+
+The metal-only patch of release 1.3 was taken again on the new base by
+the same stage (``eco/rounding_eco.tcl``): 0 cells added, removed, moved
+or resized; 4 nets rerouted (``_01099_``, the reset register's ``QN``;
+``net4``, the bias tie; ``spare_c02_low``, the cluster tie;
+``eco_round_bias_d``, new), on V1, M2, V2 and M3; the spare taken is
+``spare_c02_inv1`` again. The new base netlist gives these nets the same
+names, so the frozen comparison's exception list stands unchanged. ``make
+eco-masks`` finds 4 of 32 layers and purposes changed, all patch layers;
+its bad input (one M1 shape more) fails on M1 alone, and ``make
+eco-tie-stop`` stops the round. Sign-off of ``thp_precoder_eco`` and
+``thp_top_eco`` passes in both grades with the base layers frozen (run
+26). Flat timing of the rounding revision: at 1.0 GHz setup +191.7 ps,
+hold +8.8 ps (func fast) and +8.5 ps (shift fast); at 0.833 ns setup
++24.7 ps and hold +8.8 ps. The rewired pins of every precoder (the bias
+register's D and the spare inverter's pins) keep +30.9 ps of hold at FF
+and +67.4 ps at SS (release 1.3: +20.1 and +43.6 ps).
+
+7. Sign-off
+===========
+
+Run 26 (clean checkout of d4b16b8, ``--record``) gave SIGNOFF PASS on all
+ten configurations: thp_precoder and thp_precoder_1g2 28 checks passed,
+thp_equalizer and its grade 27, thp_top and its grade 29, thp_precoder_eco
+and its grade 29, thp_top_eco and its grade 30 (record not applicable
+under ``--record``). The own checks passed (17 of 17), and so did the
+power breakdown and its bad input. Times of run 26: ``make signoff``
+34.9 min (synthesis 10 s, layouts 54 to 58 s a level, sign-off of the
+partitions' two grades 5.9 and 5.6 min and of the top's 9.9 min, own
+checks 4.7 min, clock tree table 3.4 min, power breakdown 2.4 min), ``make
+signoff-eco`` 21.4 min, and ``make handoff`` with the worst-path tables
+1.3 min. The hand-off holds 177 files (269 MB).
+
+The loop is unchanged; its register keeps +223.0 ps at 1.0 GHz and
++56.0 ps at 0.833 ns at the slow corner in run 26 (release 1.3: +231.6 and
++64.6 ps), by the worst-path tables.
+
+8. Open
+=======
+
+- The design's cells fell 9.8% at 1.0 GHz and 9.7% at 0.833 ns, short of
+  the 10% target by 0.046 and 0.094 mW after three attempts (clock gates,
+  the filter's data path, the tree and sizing; sections 3 and 4). The
+  precoder's filter, now 40% of the cells' power, limits it: each form
+  that switches less needs area beyond release 1.3's cap.
+- The equalizer's write bus gate (0.012 mW) was taken back because its
+  sequential proof got no answer.
+- The hold buffers of the precoder's port class and the top's functional
+  class grew and were not traced one by one.

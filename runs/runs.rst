@@ -647,6 +647,81 @@ decided something are in the files named in the last column.
      - as run 22
      - --
      - release_1_3.rst
+   * - 24
+     - 6d6532c to 4886b3d with changes
+     - every level, both grades
+     - working build: clock gates, tree and sizing trials, measured by
+       sign-off's power check alone
+     - flow's slow corner +18.5 to +110.5
+     - 0
+     - flow's fast corner +6.4 to +11.1
+     - 0
+     - --
+     - --
+     - precoder 1,824 to 1,892
+     - release_1_4.rst
+   * - 25
+     - c01d5a5 with changes
+     - every level, both grades
+     - working build: whole sign-off; failed only record and levels (the
+       partitions failing record), and the top's spare reach
+     - as run 26
+     - 0
+     - as run 26
+     - 0
+     - 0
+     - as run 26
+     - --
+     - release_1_4.rst
+   * - 26
+     - d4b16b8
+     - thp_precoder, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +98.9 and +31.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 6,885
+     - 1,121.2 cells
+     - release_1_4.rst
+   * - 26
+     - d4b16b8
+     - thp_equalizer, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +150.5 and +24.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,847
+     - 1,189.7 cells
+     - release_1_4.rst
+   * - 26
+     - d4b16b8
+     - thp_top, 1.0 GHz and 0.833 ns
+     - sign-off from a clean checkout, --record
+     - +296.6 and +129.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 4,676
+     - 685.3 cells
+     - release_1_4.rst
+   * - 26
+     - d4b16b8
+     - rounding revision, precoder and top, both grades
+     - sign-off from a clean checkout, --record; metal-only patch on V1
+       to M3
+     - as base
+     - 0
+     - as base
+     - 0
+     - 0
+     - as base (0 cells added)
+     - as base
+     - release_1_4.rst
 
 2. Loop revisions
 =================
