@@ -288,7 +288,7 @@ Figure                        Release 1.3 (run 22)      Release 1.4 (run 26)    
 ============================  ========================  ========================  ==================================
 Setup, precoder               +99.2 / +32.5 ps          +98.9 / +31.8 ps          resynthesis with the gates
 Setup, equalizer              +139.3 / +31.2 ps         +150.5 / +24.7 ps         new tree and downsizing
-Setup, top                    +213.3 / +46.3 ps         +296.6 / +129.6 ps        a cfg_clk input to the ring node in both, placed anew
+Setup, top                    +213.3 / +46.3 ps         +296.6 / +129.6 ps        port budgets now limit (ring input, bc_data)
 Hold at FF                    +7.4 / +8.9 / +8.9 ps     +9.4 / +9.9 / +7.1 ps     new trees and repairs
 Flat timing, 1.0 GHz          +198.2 setup, +8.9 hold   +191.7 setup, +8.5 hold   new trees; hold at shift fast
 Flat timing, 0.833 ns         +31.2 setup, +8.9 hold    +24.7 setup, +8.8 hold    the equalizer's own +24.7 ps
@@ -377,6 +377,21 @@ partitions' two grades 5.9 and 5.6 min and of the top's 9.9 min, own
 checks 4.7 min, clock tree table 3.4 min, power breakdown 2.4 min), ``make
 signoff-eco`` 21.4 min, and ``make handoff`` with the worst-path tables
 1.3 min. The hand-off holds 177 files (269 MB).
+
+Run 27 (clean checkout of f88739b, ``--release``) repeated the steps.
+``make signoff`` gave SIGNOFF PASS on the six base configurations with
+the record check (thp_precoder and its grade 29 checks passed,
+thp_equalizer and its grade 28, thp_top and its grade 30) in 36.7 min.
+In ``make signoff-eco`` the ECO precoder passed in both grades (30 checks
+each), but the top's ECO sign-off stopped after 186 s when the machine's
+disk filled, and the flat timing behind it could not start. Once space
+was freed, ``make signoff-eco`` was run again in the same checkout, from
+its first stage, and in 20.2 min every stage passed: the ECO precoder
+and the ECO top in both grades (30 and 31 checks passed each, the record
+check among them) and the flat timing of the rounding revision at both
+periods. ``make handoff`` (177 files) and the worst-path tables followed.
+``make compare-rebuild`` of run 27 against run 26 finds 39 of 39 files
+equal.
 
 The loop is unchanged; its register keeps +223.0 ps at 1.0 GHz and
 +56.0 ps at 0.833 ns at the slow corner in run 26 (release 1.3: +231.6 and

@@ -722,6 +722,19 @@ decided something are in the files named in the last column.
      - as base (0 cells added)
      - as base
      - release_1_4.rst
+   * - 27
+     - f88739b
+     - every level, both revisions, both grades
+     - release sign-off from a clean checkout; make signoff-eco run again
+       in the same checkout after the disk filled; all ten PASS
+     - as run 26
+     - 0
+     - as run 26
+     - 0
+     - 0
+     - as run 26
+     - --
+     - release_1_4.rst
 
 2. Loop revisions
 =================
@@ -776,3 +789,12 @@ also that of the prepared-term register, and both at 1.0 GHz and 0.833 ns.
      - loop register +231.6 ps at 1.0 GHz and +64.6 ps at 0.833 ns;
        prepared-term register +201.9 ps and +34.9 ps (sign-off parasitics
        of run 22)
+   * - 1, release 1.4 layouts, both revisions
+     - d4b16b8
+     - the same loop files; the leading tap's registers that feed the loop
+       are clocked on change flags, outside the loop unit
+     - equal to the RTL and to the plain form again (``make loop_proof``
+       and ``make eco-loop-proof`` from empty folders, all equivalent, at
+       commit f88739b)
+     - loop register +223.0 ps at 1.0 GHz and +56.0 ps at 0.833 ns
+       (worst-path tables of run 26)

@@ -6,7 +6,7 @@
 Worst paths: limits and next steps
 =====================================
 
-Every group meets its check in both grades. The worst-path tables of run 22
+Every group meets its check in both grades. The worst-path tables of run 26
 are ``runs/worst_paths.rst`` (dsp_clk at 1.0 GHz) and
 ``runs/worst_paths_1g2.rst`` (0.833 ns), with the rounding revision's in
 ``runs/worst_paths_eco.rst`` and ``runs/worst_paths_eco_1g2.rst``. The two
@@ -14,8 +14,8 @@ grades time the same layouts, so their setup paths are the same paths, with
 167 ps more slack at 1.0 GHz, and their hold and shift-mode paths are the
 same figures. The following table gives, for each group at 0.833 ns, what
 sets its slack and what would be tried first if the group had to go faster.
-Cells named L and SL are LVT and SLVT. SLVT takes 18.7% of the precoder's
-cells, 15.7% of the equalizer's and 2.9% of the top's, against 25%.
+Cells named L and SL are LVT and SLVT. SLVT takes 16.9% of the precoder's
+cells, 15.5% of the equalizer's and 2.6% of the top's, against 25%.
 
 .. list-table::
    :header-rows: 1
@@ -23,41 +23,42 @@ cells, 15.7% of the equalizer's and 2.9% of the top's, against 25%.
    * - Group
      - What limits it
      - What would be tried next
-   * - Loop register, thp_precoder, func setup (+64.6 ps)
+   * - Loop register, thp_precoder, func setup (+56.0 ps)
      - The digit decode of y[n-1], the selection of a b1 multiple, three
        carry-save levels and the 14-bit adder, from ``u_loop.y_loop_q[3]``
        to ``y_loop_q[5]``; the largest step is an OA332 of 76 ps.
      - SLVT for the loop's cells and register, then a separate digit
        decode for each multiple, so that no select net drives many loads.
-   * - DAC outputs, thp_top, func setup (+130.0 ps)
+   * - DAC outputs, thp_top, func setup (+138.6 ps)
      - The 550 ps output budget; the path is the output register, an
        inverter and the port buffer.
      - Nothing at this period.
-   * - thp_precoder, func setup (+32.5 ps)
-     - The first cycle of the tap filter, ``u_taps.history_q`` into
-       ``u_taps.group_sum_q``: the history register's loads and the adder
-       tree of a group of four products, whose largest step is a full-adder
-       sum of 81 ps. ``u_taps.p_term_q`` (with tap 2) follows at +34.9 ps.
+   * - thp_precoder, func setup (+31.8 ps)
+     - The first cycle of the tap filter, from the bank flag's copies
+       (``stage3_tap_bank_q``) and ``u_taps.history_q`` into
+       ``u_taps.group_sum_q``: the coefficient select and the adder tree
+       of a group of four products. At 1.0 GHz the port budget of
+       ``in_swap`` into the SRAM enable register binds first (+98.9 ps).
      - SLVT for the group-sum adders (the 25% share allows about 550 more
-       cells in the precoder), then tap 2 by digit selection of b2 multiples made at
-       coefficient write, as the plan keeps in reserve.
-   * - thp_equalizer, func setup (+31.2 ps)
+       cells in the precoder). Gating the bank flag's copies for power
+       put their gate's delay into this path in synthesis (release 1.4).
+   * - thp_equalizer, func setup (+24.7 ps)
      - The product stage, from the lane's ``swap_q`` through the bank
        select into ``pair_high_q``: the select drives every coefficient
        multiplexer of a lane before the product tree.
      - A copy of the select for each phase, so that its loads split, then
        SLVT in the tree.
-   * - thp_top, func setup (+46.3 ps)
-     - The message handler, ``u_msg_handler.data_q`` into ``lead_q``,
-       through an adder of the handler's decode.
-     - Move part of that decode one stage earlier, if the stage before it
-       has the slack (not measured).
-   * - Hold, every level (+7.4 to +8.9 ps)
-     - Paths with no logic or a hold buffer: ``in_level`` into
-       ``stage3_level_q`` in the precoder, a scan stitch between leaves in
-       the equalizer and ``scan_in[2]`` into the ring node at the top. Their
-       margin is what remains of the repair's 10 ps hold target after
-       routing.
+   * - thp_top, func setup (+129.6 ps)
+     - Port budgets: ``bc_data`` into ``u_msg_handler.data_q``; the
+       handler's ``data_q`` into ``lead_q`` path of release 1.3 no longer
+       binds.
+     - Nothing at this period.
+   * - Hold, every level (+7.1 to +9.9 ps)
+     - Paths with no logic or a hold buffer: ``scan_in[1]`` into a
+       coefficient register in the precoder, a coefficient register's
+       scan stitch in the equalizer, and ``bc_data`` into the message
+       handler at the top. Their margin is what remains of the repair's
+       10 ps hold target after routing.
      - A larger hold margin in the repair. The chains are already
        regrouped by clock leaf (release 1.3).
    * - Shift setup, every level

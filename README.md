@@ -20,84 +20,88 @@ Every level carries spare cell clusters for such changes.
 
 ## Status
 
-**Release 1.3 is commit c1b059d: one base for both revisions.** Every
-level carries spare cell clusters, and the rounding revision is a
-metal-only change on V1 to M3 that connects a spare inverter, so both
-revisions share one set of base layers. At that commit, on a clean
-checkout (run 23), `make signoff` and `make signoff-eco` with `--release`
-and `make handoff` ran end to end, and all ten configurations give
-**SIGNOFF PASS** on one set of layouts: at 1.0 GHz `thp_precoder`,
-`thp_equalizer`, `thp_top`, `thp_precoder_eco` and `thp_top_eco`, and at
-1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`, `thp_equalizer_1g2`,
-`thp_top_1g2`, `thp_precoder_eco_1g2` and `thp_top_eco_1g2`. Every figure
-met the record of run 22 (commit 2d7ed06, the same steps with `--record`),
-whose `runs/signoff.csv` is committed, and every final file was rebuilt
-equal to run 22's (39 of 39). The rounding revision's sign-off
-keeps the base layers and holds every layer outside V1 to M3; it excepts by
-name the four patch nets whose V1 vias on cell pins it also counts on M1,
-and the project's mask comparison (`make eco-masks`) shows M1 and every
-other held layer unchanged. The project's own checks pass (17 of 17, the
-spare check among them), and `signoff/pending` is empty. The RTL is that
-of release 1.2 (frozen at commit 6ccd10c). The commits after the release
-change only documents.
+**Release 1.4 is commit f88739b: power recovery.** Clock gates on the
+register groups that hold or load values no cycle reads, a tree rooted on
+small buffers at the equalizer and cells downsized after the tree repair
+take the standard cells of the whole design from 22.925 to 20.678 mW at
+1.0 GHz (9.8% less) and from 27.618 to 24.950 mW at 0.833 ns (9.7% less),
+with the behavior, the SRAMs and every other target kept. That misses the
+10% target by 0.046 and 0.094 mW, which stays open (below). At the
+release commit, on a clean checkout (run 27), `make signoff` and `make
+signoff-eco` with `--release` and `make handoff` ran (`make signoff-eco`
+twice, since the disk filled during its first pass), and all ten
+configurations give **SIGNOFF PASS** on one set of layouts: at 1.0 GHz
+`thp_precoder`, `thp_equalizer`, `thp_top`, `thp_precoder_eco` and
+`thp_top_eco`, and at 1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`,
+`thp_equalizer_1g2`, `thp_top_1g2`, `thp_precoder_eco_1g2` and
+`thp_top_eco_1g2`. Every figure met the record of run 26 (commit
+d4b16b8, the same steps with `--record`), whose `runs/signoff.csv` is
+committed. Each changed RTL unit is proved equal to its release 1.3 RTL
+(`make power-proofs`, 13 jobs, in CI with its bad-input check), the
+locked testbench passes unchanged with 10 cycles of latency on every port,
+and the rounding revision stays a metal-only patch on V1 to M3 of the new
+base. The project's own checks pass (17 of 17), and `signoff/pending` is
+empty. The commits after the release change only documents.
 
-Release 1.2 (commit df99c3b, runs 13 to 20) is the last base without
-spares: its two revisions differ in the precoder's base layers. Release
-1.1 (commit 38d5d09) is the compact outline at 1.0 GHz, and release 1.0
-(commit 058e7d5) the first sign-off.
+Release 1.3 (commit c1b059d, runs 21 to 23) is the last base without
+clock gates beyond the coefficient banks. Release 1.2 (commit df99c3b) is
+the last base without spares, release 1.1 (commit 38d5d09) the compact
+outline at 1.0 GHz, and release 1.0 (commit 058e7d5) the first sign-off.
 
-| Release | Commit | Top die | Area | Records |
-|---|---|---|---|---|
-| 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | runs 8 and 9, `runs/closure_record.rst` |
-| 1.1 | 38d5d09 | 224.1 x 116.64 um | 26,139.0 um2 | runs 10 to 12, `runs/release_1_1.rst` |
-| 1.2 | df99c3b | 224.1 x 116.64 um | 26,139.0 um2 | runs 13 to 20, `runs/release_1_2.rst` |
-| 1.3 | c1b059d | 224.1 x 116.64 um | 26,139.0 um2 | runs 21 to 23, `runs/release_1_3.rst` |
+| Release | Commit | Top die | Area | Cells' power (1.0 GHz / 0.833 ns) | Records |
+|---|---|---|---|---|---|
+| 1.0 | 058e7d5 | 262.44 x 128.52 um | 33,728.8 um2 | -- | runs 8 and 9, `runs/closure_record.rst` |
+| 1.1 | 38d5d09 | 224.1 x 116.64 um | 26,139.0 um2 | -- | runs 10 to 12, `runs/release_1_1.rst` |
+| 1.2 | df99c3b | 224.1 x 116.64 um | 26,139.0 um2 | -- | runs 13 to 20, `runs/release_1_2.rst` |
+| 1.3 | c1b059d | 224.1 x 116.64 um | 26,139.0 um2 | 22.925 / 27.618 mW | runs 21 to 23, `runs/release_1_3.rst` |
+| 1.4 | f88739b | 224.1 x 116.64 um | 26,139.0 um2 | 20.678 / 24.950 mW | runs 24 to 27, `runs/release_1_4.rst` |
 
-To rebuild an earlier release (1.0, 1.1 or 1.2), check out its commit in a
+To rebuild an earlier release (1.0 to 1.3), check out its commit in a
 clone of its own, link its `build/` to an empty folder, and run `make
-signoff`, `make signoff-eco` and `make handoff` there. The sign-off `lock`
-check compares a project with the limits locked now: at release 1.0's
-commit it fails on the top's limits file (die goal at most 33,729 um2
-against today's 28,000), and at release 1.1's commit because the grade's
-three limits files, which the lock now lists, are missing (seen on a clone
-of 38d5d09), so no whole run at those commits can give SIGNOFF PASS
-against today's lock. Release 1.2's commit holds today's limits files.
-Whole runs of the earlier releases were not repeated for release 1.3.
+signoff`, `make signoff-eco` and `make handoff` there. Release 1.3's and
+1.2's commits hold today's limits files, and their whole runs compare
+against the `runs/signoff.csv` of their own commit. The sign-off `lock` check compares a project with the
+limits locked now: at release 1.0's commit it fails on the top's limits
+file (die goal at most 33,729 um2 against today's 28,000), and at release
+1.1's commit because the grade's three limits files, which the lock now
+lists, are missing (seen on a clone of 38d5d09), so no whole run at those
+commits can give SIGNOFF PASS against today's lock. Whole runs of the
+earlier releases were not repeated for release 1.4.
 
 ## Targets and results
 
-The following table gives each target against the figures of run 22
-(commit 2d7ed06, clean checkout, `--record`) for both grades; the release
-run 23 met every one of them. The rounding revision's figures equal the
+The following table gives each target against the figures of run 26
+(commit d4b16b8, clean checkout, `--record`) for both grades; the release
+run 27 met every one of them. The rounding revision's figures equal the
 base revision's wherever the table gives one figure. Setup is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at every corner
 with 8 ps.
 
 | Target | Limit | 1.0 GHz | 1.2 GHz (0.833 ns) | Source |
 |---|---|---|---|---|
-| dsp_clk setup | slack >= 0 | precoder +99.2 ps, equalizer +139.3 ps, top +213.3 ps | precoder +32.5 ps, equalizer +31.2 ps, top +46.3 ps | sign-off, slack |
-| Hold (FF) | slack >= 0 | precoder +7.4 ps, equalizer +8.9 ps, top +8.9 ps | the same layouts and figures | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +198.2 ps (func slow); hold +8.9 ps (func and shift fast) | setup +31.2 ps (func slow), hold +8.9 ps (func fast) | own check, flat timing, both revisions |
-| Rewired pins of the rounding revision | slack >= 0 | hold +20.1 ps at FF in every precoder | the same | flat timing of the rounding revision |
+| dsp_clk setup | slack >= 0 | precoder +98.9 ps, equalizer +150.5 ps, top +296.6 ps | precoder +31.8 ps, equalizer +24.7 ps, top +129.6 ps | sign-off, slack |
+| Hold (FF) | slack >= 0 | precoder +9.4 ps, equalizer +9.9 ps, top +7.1 ps | the same layouts and figures | sign-off, slack |
+| Flat timing across the hierarchy | slack >= 0 | setup +191.7 ps (func slow); hold +8.8 ps (func fast), +8.5 ps (shift fast) | setup +24.7 ps (func slow), hold +8.8 ps (func fast) | own check, flat timing, both revisions |
+| Rewired pins of the rounding revision | slack >= 0 | hold +30.9 ps at FF in every precoder | the same | flat timing of the rounding revision |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
 | Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | same RTL and bench | bench; own latency check |
 | Mean output error against the unrounded sample | -- | base -0.4958 LSB, rounding +0.0077 LSB | same | bench, case quantization |
 | ECO size | at most 150 cells added, 400 moved | 0 added, 0 removed, 0 moved, 0 resized; 4 nets rerouted; 1 spare used | same ECO database | sign-off, frozen |
 | Patch layers of the ECO | V1 to M3, every other layer held | V1, M2, V2, M3 changed; every other mask equal | same | sign-off, frozen (base layers); own mask comparison |
 | Frozen in the ECO | floorplan, clock tree, equalizer, top | pins, outline, clock tree, placement, base layers unchanged; top ports, netlist and clock tree unchanged | same | sign-off, frozen; layout comparison |
-| Spare cells | every register within about 20 um of each kind | precoder 9 clusters (126 cells, 14.6 um2, 18.1 um), equalizer 10 (140, 16.2 um2, 19.5 um), top 26 (364, 42.1 um2, 19.0 um) | same layouts | own spare check |
-| SLVT share | at most 25% | precoder 18.7%, equalizer 15.7%, top 2.9% | same layouts | own check on the final netlists |
-| Utilization | precoder 52%, equalizer 58% | 53.5%, 56.6% (after routing, spares included) | same | sign-off, placement; own check within 3 points |
+| Spare cells | every register within about 20 um of each kind | precoder 8 clusters (112 cells, 12.9 um2, 18.7 um), equalizer 10 (140, 16.2 um2, 18.8 um), top 24 (336, 38.8 um2, 18.4 um) | same layouts | own spare check |
+| SLVT share | at most 25% | precoder 16.9%, equalizer 15.5%, top 2.6% | same layouts | own check on the final netlists |
+| Utilization | precoder 52%, equalizer 58%; no more than release 1.3's 53.5% and 56.6% | 53.48%, 56.22% (after routing, spares included) | same | sign-off, placement; own check within 3 points |
 | Die area | precoder 3,703, equalizer 2,439, top 28,000 um2 | 3,702.2, 2,438.9, 26,139.0 um2 | same | sign-off, goals |
 | Outline | about 2:1, long axis west to east | 224.1 x 116.64 um (1.92:1) | same | own layout check, aspect 1.9 to 2.1 |
 | Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
-| Scan chains | at most 400 flops, one clock each | precoder 3 x 376, equalizer 276 to 277, top 369, 370 and 141, spare flops included | same | own scan shift simulation |
-| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.28%, equalizer 0.29%, top 1.49% (VSS; VDD 1.18%) | precoder 0.34%, equalizer 0.36%, top 1.78% (VSS; VDD 1.41%) | sign-off, ir (estimate: typical-only SRAM view, 3 mW and 3.6 mW an SRAM) |
+| Scan chains | at most 400 flops, one clock each | precoder 377, 377 and 378, equalizer 276 to 277, top 369, 368 and 141, spare flops included | same | own scan shift simulation |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.29%, equalizer 0.23%, top 1.45% (VSS; VDD 1.14%) | precoder 0.35%, equalizer 0.27%, top 1.73% (VSS; VDD 1.37%) | sign-off, ir (estimate: each SRAM taken at its typical-only view plus the fixed figure, about 5.8 mW a macro at 1.0 GHz and 7.0 mW at 0.833 ns, more than the specification's 3 mW) |
 | Bumps | -- | 15 VDD and 12 VSS on the top | same | bump array, `signoff/thp_top.bumps.toml` |
-| Power | -- | 69.5 mW in all | 83.3 mW in all | sign-off, power (estimate) |
-| Placed cells | about 110,000 | 40,616 (4 x 6,961, 7,855, 4,917) | same | sign-off, placement |
+| Power | cells at most 90% of release 1.3's (20.632 and 24.856 mW) | 67.3 mW in all: SRAMs 46.6 mW, cells 20.678 mW (9.8% below 22.925), short by 0.046 mW | 80.7 mW in all: SRAMs 55.7 mW, cells 24.950 mW (9.7% below 27.618), short by 0.094 mW | sign-off, power (estimate); `make power-breakdown` |
+| Placed cells | about 110,000 | 40,063 (4 x 6,885, 7,847, 4,676) | same | sign-off, placement |
 
-The design is about 37% of the requirement's cell estimate. The first
+The design is about 36% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
 the feedback filter was taken to the largest accepted size (26 taps), and no
 logic was added to reach a size (plan, section 7).
@@ -126,10 +130,31 @@ Closed:
   level with the own spare check, the rounding revision as a metal-only
   patch on V1 to M3 with its mask comparison, and all ten configurations
   signed off on the new base.
+- Power recovery (`runs/release_1_4.rst`): the breakdown of release 1.3
+  by class, unit and register group with the targets fixed from it, clock
+  gates on 17 register groups with every changed unit proved equal to
+  release 1.3 (`make power-proofs`), the equalizer's tree and the
+  partitions' downsizing, and all ten configurations signed off on the
+  new base; the breakdown of release 1.4 in `runs/power_release_1_4`.
+- A counter bench beside the locked one (`tests/thp_counter_tb.sv`) that
+  catches the new counter logic's surviving mutant.
 - Hand-off views of both revisions and both grades with their manifest and
   each level's spare list (`make handoff`).
 
 Open, and listed in the review table, section 3, or the runs record:
+
+- The design's cells are 9.8% (1.0 GHz) and 9.7% (0.833 ns) below release
+  1.3's, short of the 10% target by 0.046 and 0.094 mW, after three
+  attempts (clock gates, the filter's data path, tree and sizing). The
+  precoder's filter, now 40% of the cells' power, limits it: the forms of
+  its products that switch less, and a gate on the bank flag's copies, all
+  need area beyond release 1.3's cap (`runs/release_1_4.rst`, sections 3
+  and 4).
+- The equalizer's write bus gate saved 0.012 mW but its sequential proof
+  got no answer, so the equalizer keeps release 1.3's RTL.
+- The top's hold buffers grew from 211 to 256 and the precoder's from 142
+  to 149 (port and functional classes); their paths were not traced one
+  by one.
 
 - The equivalence checker gave no answer on the equalizer lane against
   release 1.1 (`make eq_lane_proof`, no relation found in 1,567 s); that
@@ -141,7 +166,8 @@ Open, and listed in the review table, section 3, or the runs record:
   final netlist equal to the synthesized one.
 - Two mutants of the top's draw survive: a precoder coefficient clock
   gate clocked on the inverted clock, and a lost reset of the equalizer's
-  sample history (lane 0). The testbench is locked; the review table (L3)
+  sample history (lane 0). The counter bench beside the locked one counts
+  in sign-off's mutant check except at a release. The testbench is locked; the review table (L3)
   gives the reasoning by which no pin shows either, which no run was made
   to confirm.
 - Tap 2 by digit selection of b2 multiples and a new loop revision were
@@ -162,12 +188,10 @@ Open, and listed in the review table, section 3, or the runs record:
   excepts the four patch nets by name; the own mask comparison shows that
   no held mask changed. The except list names nets of the base netlist and
   must follow it if the base is built again with other names.
-- The top needs 26 spare clusters against the plan's estimate of about 9,
+- The top needs 24 spare clusters against the plan's estimate of about 9,
   because some of its registers stand in the channels and the north and
-  south rows; the top's hold buffers grew from 151 to 211 (port paths and
-  paths from the equalizer), which its area allows. Port-class hold buffers
-  grew at every level and were not fixed, since they follow the
-  specification's port budgets.
+  south rows. Port-class hold buffers follow the specification's port
+  budgets and were not fixed.
 
 ## Building
 
@@ -176,12 +200,14 @@ link to a folder on a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check |
-| `make signoff` | synthesis, layout of every level with its spare clusters, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks, the clock tree table and the hold-buffer table, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
+| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check, the proofs of the clock-gated units and their bad-input check |
+| `make signoff` | synthesis, layout of every level with its spare clusters, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks, the clock tree table, the hold-buffer table and the power breakdown, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make signoff-eco` | the metal-only rounding ECO on the routed precoder, its mask comparison and their bad-input checks, the tie-contact stop, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
 | `make handoff` | the hand-off views of both revisions, the grade's constraints of each, the spare lists, and their manifest, in `build/handoff` |
 | `make check-spares`, `make check-spares-bad-input` | the own spare check of every level, and the same with one grid cluster taken out, which must fail |
 | `make hold-buffers` | hold buffers of every level by class (`HOLD_BUILD=DIR` for another build) |
+| `make power-breakdown`, `make power-breakdown-bad-input` | every level's power by class, unit and register group in both grades, from the sign-off folders (`POWER_BUILD=DIR` for another build), and the same with the SRAM rows taken out, which must fail |
+| `make power-proofs`, `make power-proofs-bad-input` | each clock-gated unit against its release 1.3 RTL, and a wrong unit, which must fail |
 | `make eco-masks`, `make eco-masks-bad-input`, `make eco-tie-stop` | the ECO's mask comparison, the same on a layout with one M1 shape more, and the ECO round keeping a tie branch, both of which must fail |
 | `make own-checks` | the project's own checks alone |
 | `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs at 1.0 GHz |
