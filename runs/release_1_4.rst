@@ -206,14 +206,17 @@ copies, so no data-path change fits release 1.3's area and none landed.
 
 Sizing. ``repair_timing -recover_power`` after the tree's repair, keeping
 5 ps of setup at the slow corner, downsized 681 precoder cells for
-0.017 mW, and the equalizer's for 0.012 mW; with a 25 ps margin it changed
-nothing. At the top it cost 0.18 mW (its DAC paths took more hold
-buffers), so the top does not run it. The partitions run it (with hold
-repair behind it), since it costs them neither slack nor area.
+0.017 mW (on the BUFx4-rooted tree; on release 1.3's tree the precoder
+came out within 0.003 mW), and the equalizer's for 0.012 mW; with a 25 ps
+margin it changed nothing. Tried at the top together with the BUFx4 root,
+it cost 0.18 mW (0.12 mW more in the cells before the DAC register and
+0.05 mW more in the tree), so the top runs neither. The partitions run
+it, with hold repair behind it, since it costs them neither slack nor
+area.
 
 Other trials that did not land: synthesis weighted for power on the
-workload's activity (``-power 0.1``) estimated 7.8% less power for
-86.2 um2 more at the precoder; gating the SRAM wrappers' address registers
+workload's activity, with power weighted at a tenth of area, estimated
+7.8% less power for 86.2 um2 more at the precoder; gating the SRAM wrappers' address registers
 drew the precoder's cells anew in synthesis for 12.7 um2 and 0.069 mW
 more; a placement density of 0.72 and 0.76 in place of 0.62 and 0.66
 cost 0.048 and 0.008 mW; and a setup repair at the top confined to the
