@@ -379,7 +379,7 @@ power breakdown and its bad input. Times of run 26: ``make signoff``
 partitions' two grades 5.9 and 5.6 min and of the top's 9.9 min, own
 checks 4.7 min, clock tree table 3.4 min, power breakdown 2.4 min), ``make
 signoff-eco`` 21.4 min, and ``make handoff`` with the worst-path tables
-1.3 min. The hand-off holds 177 files (269 MB).
+1.3 min. The hand-off holds 156 files with its manifest (269 MB).
 
 Run 27 (clean checkout of f88739b, ``--release``) repeated the steps.
 ``make signoff`` gave SIGNOFF PASS on the six base configurations with
@@ -392,7 +392,7 @@ was freed, ``make signoff-eco`` was run again in the same checkout, from
 its first stage, and in 20.2 min every stage passed: the ECO precoder
 and the ECO top in both grades (30 and 31 checks passed each, the record
 check among them) and the flat timing of the rounding revision at both
-periods. ``make handoff`` (177 files) and the worst-path tables followed.
+periods. ``make handoff`` (156 files) and the worst-path tables followed.
 ``make compare-rebuild`` of run 27 against run 26 finds 39 of 39 files
 equal.
 
