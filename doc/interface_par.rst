@@ -111,8 +111,8 @@ Detected, on the first checked read of the word:
 - a word written to the wrong address or read from the wrong address, when
   the two addresses differ in an odd number of bits (a single address bit
   always);
-- a word written to or read from the wrong bank, when the two addresses of
-  the mistake differ in an even number of bits (the same address always).
+- a word read from the wrong bank, when the two addresses of the mistake
+  differ in an even number of bits (the same address always).
 
 Not detected:
 
@@ -121,6 +121,9 @@ Not detected:
 - a wrong bank together with an address fault of an odd number of bits;
 - a lost write: the word at the address keeps its earlier contents, whose
   parity is good;
+- a write steered to the wrong bank: the SRAM wrapper that takes it folds in
+  its own index, so the word is good for the bank that holds it, and the
+  intended bank keeps its earlier word as after a lost write;
 - words that no symbol reads, reads while ``CHECK`` is 0, and reads of an
   unloaded bank;
 - faults after the check: the table word register, the correction select
