@@ -172,6 +172,33 @@ foreach class $classes {
     dict set area  $class 0.0
 }
 
+# Optional list of every buffer with the ends of its worst hold path and
+# whether the endpoint's register is clocked through a clock gate
+proc gated_register {endpoint} {
+    set divider [string last / $endpoint]
+    if {$divider <= 0} { return - }
+    set inst [[ord::get_db_block] findInst [string range $endpoint 0 [expr {$divider - 1}]]]
+    if {$inst eq "NULL"} { return - }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} { return - }
+    set net [$clock getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set output [driver $net]
+        if {$output eq ""} { return ungated }
+        set cell [[[$output getInst] getMaster] getName]
+        if {[string match ICG* $cell]} { return gated }
+        if {![is_repeater [$output getInst]]} { return ungated }
+        set net [[input_iterm [$output getInst]] getNet]
+    }
+    return ungated
+}
+
+set path_list ""
+if {$timed && [info exists ::env(HOLD_PATHS)] && $::env(HOLD_PATHS) ne ""} {
+    set path_list [open $::env(HOLD_PATHS) w]
+    puts $path_list "buffer\tclass\tstartpoint\tendpoint\tcapture\thold_slack"
+}
+
 foreach inst [$block getInsts] {
     if {![is_hold $inst]} { continue }
     set input  [input_iterm $inst]
@@ -195,6 +222,16 @@ foreach inst [$block getInsts] {
         set class functional
     }
 
+    if {$path_list ne ""} {
+        set path [lindex [find_timing_paths -path_delay min -through [get_pins [$inst getName]/A] \
+                              -group_path_count 1] 0]
+        set startpoint [get_full_name [get_property $path startpoint]]
+        set endpoint   [get_full_name [get_property $path endpoint]]
+        set slack      [get_property $path slack]
+        puts $path_list [format "%s\t%s\t%s\t%s\t%s\t%.1f" [$inst getName] $class $startpoint $endpoint \
+                             [gated_register $endpoint] $slack]
+    }
+
     set master [$inst getMaster]
     set size   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     dict incr count $class
@@ -213,3 +250,4 @@ foreach class $classes {
     set total_area [expr {$total_area + [dict get $area $class]}]
 }
 puts [format "HOLD  %-14s %-10s %5d %9.4f" $level total $total_count $total_area]
+if {$path_list ne ""} { close $path_list }
