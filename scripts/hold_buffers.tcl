@@ -91,7 +91,7 @@ proc has_port {net directions} {
 
 proc load_class {iterm} {
     set master [[$iterm getInst] getMaster]
-    if {[string match fakeram7_256x32* [$master getName]]} { return sram }
+    if {[string match fakeram7_256x3? [$master getName]]} { return sram }
     if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} { return scan }
     return functional
 }
@@ -153,7 +153,7 @@ proc path_classes {name} {
         set pin  [string range $endpoint [expr {$divider + 1}] end]
         if {$inst eq "NULL"} { stop "hold endpoint $endpoint is no cell's pin" }
         set cell [[$inst getMaster] getName]
-        if {[string match fakeram7_256x32* $cell]} {
+        if {[string match fakeram7_256x3? $cell]} {
             lappend found sram
         } elseif {[string match SDFH* $cell] && $pin eq "SI"} {
             lappend found scan
