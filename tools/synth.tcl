@@ -15,6 +15,8 @@ set top       [dict get $option top]
 set out       [dict get $option out]
 set blackboxes {}
 if {[dict exists $option blackboxes]} { set blackboxes [dict get $option blackboxes] }
+set rams fakeram7_256x32
+if {[dict exists $option rams]} { set rams [dict get $option rams] }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
@@ -37,14 +39,14 @@ foreach vt {LVT SLVT} {
 # The clock gate wrapper places the RVT gate, so the RVT flops and gates are
 # read too, and barred below from any other use.
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+foreach ram $rams { read_liberty $lib_dir/$ram.lib }
 
 read_lef \
     $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/fakeram7_256x32.lef
+    {*}[lmap ram $rams { string cat $platform/lef/$ram.lef }]
 flow_source $platform/setRC.tcl
 
 # -----------------------------------------------------------------------------

@@ -33,9 +33,17 @@ SYNTH_RESETS_thp_top           := dsp_rst_n cfg_rst_n
 SYNTH_RESETS_thp_precoder      := dsp_rst_n
 SYNTH_RESETS_thp_equalizer     := dsp_rst_n
 
-# One set of layouts serves both grades, so every level is synthesized
-# against the 1.2 GHz grade's functional constraints.
-synth_sdc = constraints/$(1)_1g2.func.sdc
+# Parity derivative, at 1.0 GHz alone
+SYNTH_BLACKBOXES_thp_top_par   := thp_precoder_par thp_equalizer
+SYNTH_RESETS_thp_top_par       := dsp_rst_n cfg_rst_n
+SYNTH_RESETS_thp_precoder_par  := dsp_rst_n
+SYNTH_RAMS_thp_precoder_par    := fakeram7_256x34
+SYNTH_SDC_thp_top_par          := constraints/thp_top_par.func.sdc
+SYNTH_SDC_thp_precoder_par     := constraints/thp_precoder_par.func.sdc
+
+# One set of layouts serves both grades of the base, so its levels are
+# synthesized against the 1.2 GHz grade's functional constraints.
+synth_sdc = $(or $(SYNTH_SDC_$(1)),constraints/$(1)_1g2.func.sdc)
 
 # A failed run leaves no netlist behind, so make starts it again next time.
 define SYNTH_LEVEL
@@ -45,13 +53,13 @@ $(BUILD)/$(1)/synth/$(1).v: $(call content,$(TOOLS_DIR)/synth.tcl $(call synth_s
 	@mkdir -p $$(@D)
 	gatesyn $(TOOLS_DIR)/synth.tcl top=$(1) sdc=$(call synth_sdc,$(1)) out=$$(@D) \
 	    threads=$(THREADS) "resets=$(SYNTH_RESETS_$(1))" "blackboxes=$(SYNTH_BLACKBOXES_$(1))" \
-	    "files=$(call rtl_files,$(1))" > $$(@D)/synth.log 2>&1 \
+	    $(if $(SYNTH_RAMS_$(1)),"rams=$(SYNTH_RAMS_$(1))") "files=$(call rtl_files,$(1))" > $$(@D)/synth.log 2>&1 \
 	    || { tail -n 20 $$(@D)/synth.log; rm -f $$@; exit 1; }
 	@grep FLOW-040 $$(@D)/synth.log || true
 	@cat $$(@D)/cell_counts.txt
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call SYNTH_LEVEL,$(level))))
+$(foreach level,$(LEVELS) $(PAR_LEVELS),$(eval $(call SYNTH_LEVEL,$(level))))
 
 # -----------------------------------------------------------------------------
 # Equivalence
