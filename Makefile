@@ -7,6 +7,9 @@ PARTITIONS := thp_precoder thp_equalizer
 BUILD      := build
 THREADS    := 4
 
+# Parity derivative, built beside the base on the base's equalizer
+PAR_LEVELS := thp_precoder_par thp_top_par
+
 # Suffix of the 1.2 GHz speed grade's configurations and constraints
 GRADE      := _1g2
 
@@ -42,8 +45,8 @@ rtl_files = $(filter-out rtl/models/%,$(shell python3 scripts/design_files.py de
 # The layout flow takes the synthesized netlists from where synthesis puts
 # them, under the same relative names, and builds beside them. It times the
 # functional mode with scan_en free, so shift paths are repaired as well.
-$(foreach level,$(LEVELS),$(eval $(level)_NETLIST := $(BUILD)/$(level)/synth/$(level).v))
-$(foreach level,$(LEVELS),$(eval $(level)_SDC := $(abspath constraints/$(level).flow.sdc)))
+$(foreach level,$(LEVELS) $(PAR_LEVELS),$(eval $(level)_NETLIST := $(BUILD)/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS) $(PAR_LEVELS),$(eval $(level)_SDC := $(abspath constraints/$(level).flow.sdc)))
 LAYOUT_BUILD   := $(abspath $(BUILD))
 LAYOUT_THREADS := $(THREADS)
 
@@ -63,8 +66,9 @@ include scripts/compare_layouts.mk
 # Synthesis
 # -----------------------------------------------------------------------------
 
-.PHONY: synth
+.PHONY: synth synth-par
 synth: $(BUILD)/synth/cell_counts.txt
+synth-par: $(foreach level,$(PAR_LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 
 $(BUILD)/synth/cell_counts.txt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
 	@mkdir -p $(@D)
@@ -186,9 +190,10 @@ BUMP_ARRAY   ?= flow/thp_top/bumps.tcl
 BUMP_SOURCES := signoff/thp_top.bumps.toml
 bump_sources  = python3 scripts/bump_sources.py --bumps $(BUMP_ARRAY) --config flow/thp_top/config.mk --out $(1)
 
-.PHONY: bumps check-bumps
+.PHONY: bumps check-bumps check-bumps-par
 bumps:
 	$(call bump_sources,$(BUMP_SOURCES))
+	$(bump_sources_par) --out $(BUMP_SOURCES_PAR)
 
 check-bumps:
 	@mkdir -p $(BUILD)/bumps
@@ -196,6 +201,18 @@ check-bumps:
 	@cmp -s $(BUILD)/bumps/thp_top.bumps.toml $(BUMP_SOURCES) \
 	    || { echo "$(BUMP_SOURCES) differs from what $(BUMP_ARRAY) gives: run make bumps"; exit 1; }
 	@echo "$(BUMP_SOURCES) matches $(BUMP_ARRAY)"
+
+# The parity top has a bump array of its own over its wider die.
+BUMP_SOURCES_PAR := signoff/thp_top_par.bumps.toml
+bump_sources_par := python3 scripts/bump_sources.py --bumps flow/thp_top_par/bumps.tcl \
+                    --config flow/thp_top_par/config.mk --level thp_top_par
+
+check-bumps-par:
+	@mkdir -p $(BUILD)/bumps
+	$(bump_sources_par) --out $(BUILD)/bumps/thp_top_par.bumps.toml
+	@cmp -s $(BUILD)/bumps/thp_top_par.bumps.toml $(BUMP_SOURCES_PAR) \
+	    || { echo "$(BUMP_SOURCES_PAR) differs from what flow/thp_top_par/bumps.tcl gives: run make bumps"; exit 1; }
+	@echo "$(BUMP_SOURCES_PAR) matches flow/thp_top_par/bumps.tcl"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -248,10 +265,22 @@ signoff:
 $(addprefix signoff-grades-,$(LEVELS)): signoff-grades-%:
 	@$(MAKE) --no-print-directory -j 2 signoff-$* signoff-$*$(GRADE)
 
-$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS) $(PAR_LEVELS)): signoff-%:
 	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF_WHOLE) signoff/$*.toml > $(BUILD)/signoff/$*.log 2>&1; tail -n 3 $(BUILD)/signoff/$*.log
 	@tail -n 1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF PASS'
+
+# The parity derivative at 1.0 GHz, its precoder before its top, whose run
+# reads the precoder's report. The top's run needs the base equalizer's
+# report of its last whole sign-off.
+.PHONY: signoff-par layout-par-levels
+signoff-par:
+	@$(MAKE) --no-print-directory signoff-thp_precoder_par; status=$$?; \
+	$(MAKE) --no-print-directory signoff-thp_top_par || status=1; exit $$status
+
+layout-par-levels: synth-par
+	$(MAKE) --no-print-directory layout-thp_precoder_par
+	$(MAKE) --no-print-directory layout-thp_top_par
 
 # -----------------------------------------------------------------------------
 # Project's own sign-off checks
@@ -277,7 +306,7 @@ OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) four-state \
               $(foreach corner,slow fast,flat-timing$(GRADE)-func-$(corner)) \
               $(addprefix layout-targets-,$(LEVELS)) latency check-vt check-spares check-spares-bad-input
 
-.PHONY: own-checks scan-shift flat-timing layout-targets $(OWN_CHECKS)
+.PHONY: own-checks scan-shift flat-timing layout-targets layout-targets-par $(OWN_CHECKS)
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -401,9 +430,16 @@ UTILIZATION_thp_equalizer := 58 3
 ASPECT_thp_top            := 1.9 2.1
 CHANNEL_LIMIT_thp_top     := 12
 
-layout-targets: $(addprefix layout-targets-,$(LEVELS))
+# The parity precoder's outline is set so that it comes out at 51.0 to
+# 52.0%, which keeps it at or under the 52% target.
+UTILIZATION_thp_precoder_par := 51.5 0.5
+ASPECT_thp_top_par           := 1.9 2.1
+CHANNEL_LIMIT_thp_top_par    := 12
 
-$(addprefix layout-targets-,$(LEVELS)): layout-targets-%:
+layout-targets: $(addprefix layout-targets-,$(LEVELS))
+layout-targets-par: $(addprefix layout-targets-,$(PAR_LEVELS))
+
+$(addprefix layout-targets-,$(LEVELS) $(PAR_LEVELS)): layout-targets-%:
 	@mkdir -p $(OWN)/layout
 	LEVEL=$* LAYOUT_DEF=$(call own_layout,$*,def) LAYOUT_SETTINGS=$($*_RESULTS)/settings.txt \
 	UTILIZATION="$(UTILIZATION_$*)" ASPECT="$(ASPECT_$*)" CHANNEL_LIMIT="$(CHANNEL_LIMIT_$*)" \

@@ -88,7 +88,7 @@ $(1)_RESULTS := $(LAYOUT_BUILD)/$(1)/results
 $(1)_REPORTS := $(LAYOUT_BUILD)/$(1)/reports
 $(1)_INPUTS  := $(LAYOUT_FLOW_DIR)/common.mk \
                 $(filter-out $(LAYOUT_LATE_SCRIPTS),$(wildcard $(LAYOUT_FLOW_DIR)/*.tcl)) \
-                $(wildcard $(LAYOUT_FLOW_DIR)/$(1)/*)
+                $(wildcard $(LAYOUT_FLOW_DIR)/$(1)/*) $($(1)_SHARED_INPUTS)
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) $$(call content,$$($(1)_SDC) $$($(1)_SDC_SOURCES) $$($(1)_INPUTS)) $(2)
 	$$(if $$(OPENROAD_EXE),,$$(error OPENROAD_EXE names no place-and-route executable))
@@ -231,6 +231,48 @@ LAYOUT_PARTITION_GDS := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/re
 $(eval $(call LAYOUT_LEVEL,thp_top,$(LAYOUT_ABSTRACTS),$(LAYOUT_PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------
+# Parity derivative
+# ----------------------------------------------------------------------------
+
+# Its levels build beside the base's at 1.0 GHz alone, with the base's macro
+# placement scripts. The top takes the base's equalizer as it was released:
+# its views and GDS are read where they stand and are never remade from
+# here, so a change to a script shared with the base cannot start the base's
+# layouts again.
+LAYOUT_PAR_PARTITIONS := thp_precoder_par
+LAYOUT_PAR_LEVELS     := $(LAYOUT_PAR_PARTITIONS) thp_top_par
+LAYOUT_REUSED         := $(LAYOUT_BUILD)/thp_equalizer/abstract/thp_equalizer.lef \
+                         $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_BUILD)/thp_equalizer/abstract/thp_equalizer_$(corner).lib) \
+                         $(LAYOUT_BUILD)/thp_equalizer/results/6_final.gds
+
+thp_precoder_par_SDC_SOURCES   := $(addprefix $(LAYOUT_ROOT)/constraints/thp_precoder_par,.func.sdc .func_body.sdc)
+thp_precoder_par_SHARED_INPUTS := $(LAYOUT_FLOW_DIR)/thp_precoder/macros.tcl
+thp_top_par_SDC_SOURCES        := $(addprefix $(LAYOUT_ROOT)/constraints/thp_top_par,.func.sdc .func_body.sdc)
+thp_top_par_SHARED_INPUTS      := $(LAYOUT_FLOW_DIR)/thp_top/macros.tcl
+
+$(eval $(call LAYOUT_LEVEL,thp_precoder_par,,))
+$(eval $(call LAYOUT_VIEWS,thp_precoder_par))
+$(eval $(call LAYOUT_LEVEL,thp_top_par,$(thp_precoder_par_VIEWS),$(LAYOUT_BUILD)/thp_precoder_par/results/6_final.gds))
+
+$(thp_top_par_RESULTS)/1_2_yosys.v: | reused-equalizer
+
+.PHONY: reused-equalizer
+reused-equalizer:
+	@for file in $(LAYOUT_REUSED); do \
+	  test -s $$file || { echo "The base's equalizer has no $$file: build it from the base first."; exit 1; }; \
+	done
+
+.PHONY: layout-thp_precoder_par layout-thp_top_par layout-par clean-layout-par
+layout-thp_precoder_par: gds-thp_precoder_par views-thp_precoder_par timing-thp_precoder_par vt-thp_precoder_par \
+                         routed-picture-thp_precoder_par congestion-picture-thp_precoder_par
+layout-thp_top_par: gds-thp_top_par timing-thp_top_par vt-thp_top_par routed-picture-thp_top_par \
+                    congestion-picture-thp_top_par
+layout-par: layout-thp_precoder_par layout-thp_top_par
+
+clean-layout-par:
+	rm -rf $(foreach level,$(LAYOUT_PAR_LEVELS),$(addprefix $(LAYOUT_BUILD)/$(level)/,results logs reports objects abstract pictures $(level)_placed.png))
+
+# ----------------------------------------------------------------------------
 # Routing congestion
 # ----------------------------------------------------------------------------
 
@@ -258,7 +300,7 @@ $(LAYOUT_ROOT)/runs/$(1)_congestion.png: $$($(1)_RESULTS)/5_1_grt.def $$($(1)_RE
 congestion-picture-$(1): $(LAYOUT_ROOT)/runs/$(1)_congestion.png
 endef
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_CONGESTION,$(level))))
+$(foreach level,$(LAYOUT_LEVELS) $(LAYOUT_PAR_LEVELS),$(eval $(call LAYOUT_CONGESTION,$(level))))
 
 .PHONY: congestion-picture
 congestion-picture: $(addprefix congestion-picture-,$(LAYOUT_LEVELS))

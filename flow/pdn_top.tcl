@@ -42,11 +42,16 @@ proc strap_centres {master net} {
   return [lsort -integer -unique [lmap box [supply_pins $master $net] {expr {([$box xMin] + [$box xMax]) / 2}}]]
 }
 
+set partition_masters {thp_precoder thp_equalizer}
+if {[info exists ::env(PARTITION_MASTERS)]} {
+  set partition_masters $::env(PARTITION_MASTERS)
+}
+
 set partitions {}
 set masters    {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] in {thp_precoder thp_equalizer}} {
+  if {[$master getName] in $partition_masters} {
     lappend partitions $inst
     if {$master ni $masters} {
       lappend masters $master

@@ -44,12 +44,43 @@ set targets {
       right {out_sample[0:15] out_sample[16:31] out_sample[32:47] out_sample[48:63]}
     }
   }
+  thp_precoder_par {
+    utilization  {51.5 0.5}
+    enable_depth 8
+    top_layer    M5
+    supply_pins  M5
+    chains       {dsp_clk dsp_clk dsp_clk}
+    edges {
+      left   {in_level* in_training in_swap}
+      right  {out_sample* out_swap}
+      top    {wr_* par_*}
+      bottom {dsp_clk dsp_rst_n scan_*}
+    }
+    ordered {}
+  }
   thp_top {
     utilization  {}
     enable_depth 14
     top_layer    M7
     supply_pins  M9
     chains       {dsp_clk dsp_clk cfg_clk}
+    edges {
+      left   {pcs_*}
+      right  {dac_*}
+      top:west    {bc_* ring_* cfg_clk cfg_rst_n}
+      bottom:west {dsp_clk dsp_rst_n scan_*}
+    }
+    ordered {
+      left  {pcs_symbol[0:3] pcs_symbol[4:7] pcs_symbol[8:11] pcs_symbol[12:15]}
+      right {dac_sample[0:15] dac_sample[16:31] dac_sample[32:47] dac_sample[48:63]}
+    }
+  }
+  thp_top_par {
+    utilization  {}
+    enable_depth 14
+    top_layer    M7
+    supply_pins  M9
+    chains       {dsp_clk dsp_clk cfg_clk dsp_clk}
     edges {
       left   {pcs_*}
       right  {dac_*}
@@ -241,7 +272,7 @@ proc macro_named {macros name} {
 proc center_x {inst} { set box [$inst getBBox]; return [expr {([$box xMin] + [$box xMax]) / 2}] }
 proc center_y {inst} { set box [$inst getBBox]; return [expr {([$box yMin] + [$box yMax]) / 2}] }
 
-if {$level eq "thp_precoder"} {
+if {$level in {thp_precoder thp_precoder_par}} {
   # Both SRAMs flush with a side edge, so that no row fits beside them, and
   # their pin columns facing the middle.
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -260,7 +291,7 @@ if {$level eq "thp_precoder"} {
   }
 }
 
-if {$level eq "thp_top"} {
+if {$level in {thp_top thp_top_par}} {
   set aspect [expr {double([$die dx]) / [$die dy]}]
   result [expr {$aspect >= 1.9 && $aspect <= 2.1}] die/aspect [format "%.3f:1, west to east, window 1.9 to 2.1" $aspect]
 

@@ -16,6 +16,13 @@ set units {
     {coefficient banks}  {u_coefficients.*}
     {input and writes}   {stage* wr_* started_q* rst_n_q*}
   }
+  thp_precoder_par {
+    {loop}               {u_loop.*}
+    {taps}               {u_taps.*}
+    {table banks}        {u_table.*}
+    {coefficient banks}  {u_coefficients.*}
+    {input and writes}   {stage* wr_* par_* started_q* rst_n_q*}
+  }
   thp_equalizer {
     {coefficient banks}  {u_lane*.u_bank.* wr_* rst_n_q*}
     {lane 0}             {u_lane0.*}
@@ -24,6 +31,12 @@ set units {
     {lane 3}             {u_lane3.*}
   }
   thp_top {
+    {ports and mappers}  {u_pcs_input.* lane*.u_mapper.* u_dac_output.*}
+    {swap control}       {lane*.u_swap_control.* u_symbol_counter.*}
+    {message handler}    {u_msg_handler.*}
+    {registers and ring} {u_regfile.* u_reg_access.* u_ring_node.* u_*_reset_sync.*}
+  }
+  thp_top_par {
     {ports and mappers}  {u_pcs_input.* lane*.u_mapper.* u_dac_output.*}
     {swap control}       {lane*.u_swap_control.* u_symbol_counter.*}
     {message handler}    {u_msg_handler.*}
