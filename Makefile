@@ -54,6 +54,7 @@ include tools/tools.mk
 include tools/loop_proof.mk
 include tools/eq_lane_proof.mk
 include tools/power_proof.mk
+include tools/par_proof.mk
 include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk
@@ -61,6 +62,7 @@ include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/power.mk
 include scripts/compare_layouts.mk
+include tests/par_fault.mk
 
 # -----------------------------------------------------------------------------
 # Synthesis
