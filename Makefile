@@ -58,6 +58,7 @@ include tools/par_proof.mk
 include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco_par.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/power.mk
