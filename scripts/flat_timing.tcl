@@ -93,7 +93,10 @@ set_propagated_clock [all_clocks]
 
 # The top's SDC sees the partitions as blocks. The SRAMs inside them have a
 # typical view only, so they take the wider derate of the precoder's SDC.
-set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeram7_256x32"]
+# The parity derivative names its own macro in FLAT_SRAM.
+set sram_master fakeram7_256x32
+if {[info exists ::env(FLAT_SRAM)]} { set sram_master $::env(FLAT_SRAM) }
+set srams [get_cells -hierarchical -quiet -filter "ref_name == $sram_master"]
 if {[llength $srams] > 0} {
     set_timing_derate -early 0.90 -cell_delay $srams
     set_timing_derate -late  1.10 -cell_delay $srams
