@@ -88,6 +88,21 @@ $(ECO_PAR_PRECODER)/results/6_final.def: $(ECO_PAR_BASE_PRECODER) $(call content
 	@cat $(ECO_PAR_PRECODER)/reports/eco_changes.txt
 	test -s $@ && test -s $(ECO_PAR_PRECODER)/results/6_final.spef
 
+# The frozen exceptions of the sign-off name the rerouted nets of one base
+# layout. A rebuilt derivative can rename its reset net, so the list is held
+# to the round's own record before the precoder's sign-off.
+ECO_PAR_PRECODER_CONFIG ?= signoff/thp_precoder_par_eco.toml
+
+.PHONY: eco-par-frozen-names
+eco-par-frozen-names: $(ECO_PAR_PRECODER)/results/6_final.def
+	@rerouted="$$(awk '$$1 == "nets_rerouted" { for (i = 3; i <= NF; i++) print $$i }' \
+	    $(ECO_PAR_PRECODER)/reports/eco_changes.txt | sort | xargs)"; \
+	listed="$$(sed -n 's/^except = \[\(.*\)\]$$/\1/p' $(ECO_PAR_PRECODER_CONFIG) | tr -d '",' | xargs -n 1 | sort | xargs)"; \
+	if [ -z "$$rerouted" ] || [ "$$rerouted" != "$$listed" ]; then \
+	  echo "eco-par-frozen-names: $(ECO_PAR_PRECODER_CONFIG) excepts '$$listed', the round rerouted '$$rerouted'"; exit 1; \
+	fi; \
+	echo "eco-par-frozen-names: the frozen exceptions are the rerouted nets ($$rerouted)"
+
 # A round that keeps the cluster tie's branch on the inverter's input must
 # be stopped by the contact check, and by nothing else.
 ECO_PAR_TIE_STOP := $(ECO_PAR_BUILD)/tie_stop
@@ -275,6 +290,8 @@ signoff-par-eco:
 	@$(call run_stages,$(ECO_PAR_STAGES),$(ECO_PAR_STAGE_TIMES))
 
 .PHONY: signoff-thp_precoder_par_eco signoff-thp_top_par_eco
+signoff-thp_precoder_par_eco: eco-par-frozen-names
+
 signoff-thp_precoder_par_eco signoff-thp_top_par_eco: signoff-%:
 	$(SIGNOFF_WHOLE) signoff/$*.toml --out $(ECO_PAR_BUILD)/$(ECO_PAR_RUN_$*) > $(ECO_PAR_BUILD)/$(ECO_PAR_RUN_$*).log 2>&1; \
 	    tail -n 3 $(ECO_PAR_BUILD)/$(ECO_PAR_RUN_$*).log
