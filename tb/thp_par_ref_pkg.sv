@@ -287,6 +287,7 @@ package thp_par_ref_pkg;
     parity_state_t par_cleared [LANES];
     parity_state_t par_prior   [LANES];
     logic [3:0]    prior_control [LANES];
+    longint        checked_reads [LANES];
     bit            prior_live;
     longint        prior_until;
     int            epoch;
@@ -324,6 +325,7 @@ package thp_par_ref_pkg;
       open_cases = 0;
       epoch      = 0;
       for (int p = 0; p < LANES; p++) begin
+        checked_reads[p] = 0;
         control_queue[p].delete();
         control_settle_edge[p] = -1;
         clear_frames[p]        = 0;
@@ -503,6 +505,8 @@ package thp_par_ref_pkg;
       bit possible;
       bit certain;
       if (symbol_epoch == epoch) begin
+        if (loaded && (control_range[p] & 4'b0101) == '0)
+          checked_reads[p]++;
         parity_fail(control_range[p], loaded, known, possible, certain);
         par_main[p] = parity_report(par_main[p], possible, certain, address);
         if (clear_open[p])

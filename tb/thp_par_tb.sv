@@ -1803,6 +1803,8 @@ module thp_par_tb;
     logic [15:0] h;
     logic [15:0] s;
     int          earlier;
+    int          status;
+    logic [15:0] value;
     start_run();
     training_permille = 0;
     max_data_run      = 1000;
@@ -1962,6 +1964,11 @@ module thp_par_tb;
     for (int p = 0; p < 4; p++)
       check_model(model.pending(p) && model.swap_index[p] < 16'h0100, "swap across the counter wrap");
     wait_no_swaps();
+
+    // Read in the upper half, where a carry into bit 15 shows
+    while (model.bad_opcode < 16'hC000)
+      @(dsp_tick);
+    ring_read(REG_BAD_OPCODE, status, value);
     while (flood_sent < 65536 + 200 - earlier)
       @(dsp_tick);
     flood_bad_opcode = 0;
@@ -2308,8 +2315,8 @@ module thp_par_tb;
     expect_reg(REG_ID, ID_VALUE);
     expect_reg(REG_SCRATCH, 16'h01FE);
 
-    // PAR_CTRL keeps bits 1:0 of the pattern; bit 15 of the pattern was 0 at
-    // every PAR_STATUS
+    // PAR_CTRL holds bits 1:0 of its pattern. No PAR_STATUS pattern has bit 15
+    // set, so nothing was cleared.
     for (int p = 0; p < 4; p++) begin
       expect_reg(REG_PAR_CTRL + 8'(p), {14'b0, ~2'(p)});
       expect_reg(REG_PAR_STATUS + 8'(p), 16'h0000);
@@ -2345,10 +2352,13 @@ module thp_par_tb;
     ring_idle();
     ring_read(REG_SCRATCH, status, value);
 
-    // Counters read while they change, across byte boundaries
+    // Counters read while they change, across byte boundaries. Lane 3
+    // takes a lead whose bit 13 alone lies above the minimum.
     swap_lane(0, 30000);
     swap_lane(1, 30000);
+    swap_lane(3, 8192 + 16);
     wait_sent();
+    check_model(model.pending(3), "lead 8208 accepted");
     ring_auto      = 1;
     ring_auto_kind = 1;
     for (int i = 0; i < 1400; i++) begin
@@ -2398,7 +2408,7 @@ module thp_par_tb;
     end
 
     // Parity registers in frames for other nodes, answered frames and
-    // operations 2 and 3 are left alone
+    // operations 2 and 3
     for (int i = 0; i < 12; i++) begin
       logic [7:0] addr;
       addr = REG_PAR_CTRL + 8'(i);
@@ -2429,18 +2439,20 @@ module thp_par_tb;
     logic [15:0] value;
     logic [15:0] there [4];
     logic [15:0] back  [4];
-    int          first  [4];
-    int          later  [4];
-    int          other  [4];
-    int          corner [4];
+    int          first   [4];
+    int          later   [4];
+    int          other   [4];
+    int          one_hot [4];
+    int          swaps_before   [4];
+    longint      checked_before [4];
     start_run();
     training_permille = 100;
     max_train_run     = 12;
     max_data_run      = 60;
-    first  = '{5, 10, 3, 12};
-    later  = '{15, 0, 9, 6};
-    other  = '{10, 5, 12, 3};
-    corner = '{1, 2, 4, 8};
+    first   = '{5, 10, 3, 12};
+    later   = '{15, 0, 9, 6};
+    other   = '{10, 5, 12, 3};
+    one_hot = '{1, 2, 4, 8};
 
     // Reset values, then CHECK and INVERT over unloaded banks
     expect_controls(16'h0000, "after reset");
@@ -2469,7 +2481,7 @@ module thp_par_tb;
                      model.par_main[p].count_low, there[p], model.par_main[p].address[0]));
     end
 
-    // Only bit 15 clears; PAR_COUNT is read-only; PAR_CTRL keeps bits 1:0
+    // Writes that change nothing, and clears
     write_reg(REG_PAR_STATUS + 8'd1, 16'h7FFF);
     write_reg(REG_PAR_STATUS + 8'd1, 16'h0000);
     expect_parity(1, "PAR_STATUS written with bit 15 low");
@@ -2490,14 +2502,13 @@ module thp_par_tb;
     check_model(model.par_main[1].count_low != 0 && model.par_main[3].count_low != 0,
                 "ports 1 and 3 keep their counts");
 
-    // A cfg reset alone, mid-traffic, keeps every parity register; the
-    // first frame after it reads them
+    // cfg reset alone, mid-traffic, read by the first frame after it
     cfg_reset_pulse(40.0);
     for (int p = 0; p < 4; p++)
       expect_parity(p, "after a cfg reset");
     expect_controls(16'h0003, "after a cfg reset");
 
-    // cfg reset at each step of a parity write: made or not, never twice
+    // cfg reset at each step of a parity write
     ring_idle();
     for (int step = 0; step < 8; step++) begin
       logic [15:0] tag;
@@ -2524,7 +2535,7 @@ module thp_par_tb;
     clear_status(1);
     expect_parity(1, "clear after the cfg resets");
 
-    // A dsp reset alone, mid-traffic, clears every parity register
+    // dsp reset alone, mid-traffic
     dsp_reset_pulse(40.0);
     ring_read(REG_PAR_STATUS + 8'd3, status, value);
     wait_dsp_live();
@@ -2559,7 +2570,11 @@ module thp_par_tb;
     expect_quiet("cleared after macro 0");
 
     // CHECK over full and partial sets, swaps, training and rejected
-    // messages: words written by the far end never fail
+    // messages. Words written by the far end never fail.
+    for (int p = 0; p < 4; p++) begin
+      swaps_before[p]   = model.swaps[p];
+      checked_before[p] = model.checked_reads[p];
+    end
     auto_enable    = 1;
     auto_permille  = 1000;
     noise_permille = 60;
@@ -2570,8 +2585,14 @@ module thp_par_tb;
     ring_auto_kind = 1;
     dsp_wait(7000);
     settle();
-    for (int p = 0; p < 4; p++)
-      check_model(model.swaps[p] >= 3, $sformatf("lane %0d swapped only %0d times under CHECK", p, model.swaps[p]));
+    for (int p = 0; p < 4; p++) begin
+      check_model(model.swaps[p] - swaps_before[p] >= 3,
+                  $sformatf("lane %0d swapped %0d times under CHECK", p, model.swaps[p] - swaps_before[p]));
+      check_model(model.checked_reads[p] - checked_before[p] >= 2000,
+                  $sformatf("lane %0d had %0d checked reads in service", p, model.checked_reads[p] - checked_before[p]));
+      note($sformatf("port %0d: %0d reads of loaded banks checked in service, %0d swaps", p,
+                     model.checked_reads[p] - checked_before[p], model.swaps[p] - swaps_before[p]));
+    end
     expect_quiet("CHECK in service");
 
     // INVERT without CHECK records nothing
@@ -2629,7 +2650,7 @@ module thp_par_tb;
 
     // Saturation at 0xFFFF, then a clear
     activate_loaded(0);
-    invert_window(corner, 65600);
+    invert_window(one_hot, 65600);
     for (int p = 0; p < 4; p++) begin
       check_model(model.par_main[p].count_low == 16'hFFFF, $sformatf("port %0d short of saturation", p));
       expect_parity(p, "saturated");
@@ -2643,7 +2664,7 @@ module thp_par_tb;
     dsp_wait(100);
     clear_status(2);
     dsp_wait(30);
-    expect_value(REG_PAR_STATUS + 8'd2, {7'b1000000, 1'(model.active[2]), 4'(corner[2]), 4'(corner[2])},
+    expect_value(REG_PAR_STATUS + 8'd2, {7'b1000000, 1'(model.active[2]), 4'(one_hot[2]), 4'(one_hot[2])},
                  "clear while reads fail");
     ring_read(REG_PAR_COUNT + 8'd2, status, value);
     set_control(2, 16'h0001);
