@@ -89,6 +89,21 @@ thp_precoder_eco_1g2,setup_slack_ns,0.031822
 thp_precoder_eco_1g2,synth_cells,6244
 thp_precoder_eco_1g2,timed_endpoints,4818
 thp_precoder_eco_1g2,wire_length_um,36921.6
+thp_precoder_par,bench_latency_cycles,10
+thp_precoder_par,bench_mean_error_lsb,-0.4958
+thp_precoder_par,bench_symbols_per_cycle,4
+thp_precoder_par,cell_area_um2,1124.92
+thp_precoder_par,core_area_um2,3669.49
+thp_precoder_par,die_area_um2,3943.6
+thp_precoder_par,excepted_endpoints,0
+thp_precoder_par,exceptions,2
+thp_precoder_par,hold_slack_ns,0.006982
+thp_precoder_par,period_ns,1
+thp_precoder_par,power_mw,15.2609
+thp_precoder_par,setup_slack_ns,0.036681
+thp_precoder_par,synth_cells,6353
+thp_precoder_par,timed_endpoints,4990
+thp_precoder_par,wire_length_um,37983.6
 thp_top,bench_latency_cycles,10
 thp_top,bench_mean_error_lsb,-0.4958
 thp_top,bench_symbols_per_cycle,4
@@ -157,3 +172,20 @@ thp_top_eco_1g2,setup_slack_ns,0.129647
 thp_top_eco_1g2,synth_cells,2535
 thp_top_eco_1g2,timed_endpoints,4228
 thp_top_eco_1g2,wire_length_um,47444.2
+thp_top_par,bench_latency_cycles,10
+thp_top_par,bench_mean_error_lsb,-0.4958
+thp_top_par,bench_symbols_per_cycle,4
+thp_top_par,cell_area_um2,809.248
+thp_top_par,core_area_um2,26520.4
+thp_top_par,die_area_um2,27272.8
+thp_top_par,excepted_endpoints,188
+thp_top_par,exceptions,14
+thp_top_par,hold_slack_ns,0.008208
+thp_top_par,latency_spread_cycles,0
+thp_top_par,max_delays_ns,6
+thp_top_par,period_ns,1
+thp_top_par,power_mw,67.3182
+thp_top_par,setup_slack_ns,0.179127
+thp_top_par,synth_cells,3062
+thp_top_par,timed_endpoints,4732
+thp_top_par,wire_length_um,60366.1
