@@ -361,6 +361,30 @@ $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $(OWN_CELLS)
 	@grep -h '^chain [0-9]\|^SCAN SHIFT' $(OWN)/scan/$*/simulation.log
 	@grep -q '^SCAN SHIFT PASS' $(OWN)/scan/$*/simulation.log
 
+# The parity derivative's levels, with its 256x34 SRAM model and the base's
+# equalizer in the top's chains 16 to 19
+PAR_TOP_PARTITIONS := u_precoder0=thp_precoder_par u_precoder1=thp_precoder_par u_precoder2=thp_precoder_par \
+                      u_precoder3=thp_precoder_par u_equalizer=thp_equalizer
+
+par_scan_netlists = $(call own_layout,$(1),v) \
+                    $(if $(filter thp_top_par,$(1)),$(foreach entry,$(PAR_TOP_PARTITIONS),$(call own_layout,$(call partition_level,$(entry)),v)))
+par_scan_chains   = $(if $(filter thp_top_par,$(1)),$(foreach entry,$(PAR_TOP_PARTITIONS), \
+                        $(call partition_instance,$(entry))=$($(call partition_level,$(entry))_RESULTS)/scan_chains.txt))
+
+.PHONY: scan-shift-par $(addprefix scan-shift-,$(PAR_LEVELS))
+scan-shift-par: $(addprefix scan-shift-,$(PAR_LEVELS))
+
+$(addprefix scan-shift-,$(PAR_LEVELS)): scan-shift-%: $(OWN_CELLS)
+	@mkdir -p $(OWN)/scan/$*
+	tclsh scripts/scan_shift_bench.tcl top=$* netlist=$(call own_layout,$*,v) \
+	    chains=$($*_RESULTS)/scan_chains.txt "partitions=$(strip $(call par_scan_chains,$*))" \
+	    out=$(OWN)/scan/$*/scan_shift_tb.sv
+	$(call simulate,scan_shift_tb,$(OWN_CELLS) scripts/cell_models.sv rtl/models/fakeram7_256x34.sv \
+	    $(sort $(call par_scan_netlists,$*)) $(OWN)/scan/$*/scan_shift_tb.sv,$(OWN)/scan/$*/simulation.log) \
+	    || { tail -n 20 $(OWN)/scan/$*/simulation.log; exit 1; }
+	@grep -h '^chain [0-9]\|^SCAN SHIFT' $(OWN)/scan/$*/simulation.log
+	@grep -q '^SCAN SHIFT PASS' $(OWN)/scan/$*/simulation.log
+
 # -----------------------------------------------------------------------------
 # Four-state simulation after reset
 # -----------------------------------------------------------------------------
@@ -400,6 +424,29 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call OWN_FLAT_RUN,$(mode),$(corner)))))
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call ECO_FLAT_RUN,$(mode),$(corner)))))
+
+# The parity derivative across its top, its precoders and the base's
+# equalizer, with the 256x34 SRAM's view and derate
+PAR_FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-par-$(mode)-$(corner)))
+
+.PHONY: flat-timing-par $(PAR_FLAT_RUNS)
+flat-timing-par: $(PAR_FLAT_RUNS)
+
+define PAR_FLAT_RUN
+flat-timing-par-$(1)-$(2):
+	@mkdir -p $(OWN)/flat_par
+	FLAT_TOP=thp_top_par FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(OWN)/flat_par FLAT_SRAM=fakeram7_256x34 \
+	FLAT_LIBS="$$(call own_libs,$(OWN_CORNER_$(2))) $(ASAP7_LIBS)/fakeram7_256x34.lib" \
+	FLAT_NETLISTS="$$(foreach level,$(PAR_LEVELS) thp_equalizer,$$(call own_layout,$$(level),v))" \
+	FLAT_PARASITICS="$$(strip thp_top_par=$$(call own_spef,thp_top_par,$(2)) $$(foreach entry,$(PAR_TOP_PARTITIONS), \
+	    $$(call partition_instance,$$(entry))=$$(call own_spef,$$(call partition_level,$$(entry)),$(2))))" \
+	FLAT_SDC=constraints/thp_top_par.$(1).sdc \
+	FLAT_LEVEL_SDC="$(foreach level,thp_precoder_par thp_equalizer thp_top_par,constraints/$(level).$(1).sdc)" \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat_par/$(1)_$(2).log 2>&1; \
+	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(OWN)/flat_par/$(1)_$(2).log; exit $$$$status
+endef
+
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call PAR_FLAT_RUN,$(mode),$(corner)))))
 
 # The 1.2 GHz grade differs in the functional mode alone: the same layouts,
 # netlists and parasitics under the grade's functional constraints.
