@@ -276,14 +276,10 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS) $(PAR_LEVELS)): signoff-%:
 # The parity derivative at 1.0 GHz, its precoder before its top, whose run
 # reads the precoder's report. The top's run needs the base equalizer's
 # report of its last whole sign-off.
-.PHONY: signoff-par layout-par-levels
+.PHONY: signoff-par
 signoff-par:
 	@$(MAKE) --no-print-directory signoff-thp_precoder_par; status=$$?; \
 	$(MAKE) --no-print-directory signoff-thp_top_par || status=1; exit $$status
-
-layout-par-levels: synth-par
-	$(MAKE) --no-print-directory layout-thp_precoder_par
-	$(MAKE) --no-print-directory layout-thp_top_par
 
 # -----------------------------------------------------------------------------
 # Project's own sign-off checks
