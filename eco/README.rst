@@ -78,6 +78,9 @@ rounding_eco.tcl       the ECO round on the routed base precoder
 patch_route.tcl        scratch routing of the patch nets, from the DEF
 net_shapes.tcl         reading, cutting and writing a net's wiring
 eco.mk                 make rules and targets of the ECO
+rounding_par.patch     the testbench change in the parity derivative's
+                       testbench (section 6)
+eco_par.mk             make rules and targets of the derivative's ECO
 =====================  =====================================================
 
 4. Build
@@ -149,3 +152,54 @@ The top's routed DEF is a copy of the base one, so its placement, pins and
 outline are the base's by construction. The sign-off command does not take
 a start that equals the final layout, so the top's freeze is held against
 the base top's routed netlist instead.
+
+6. Parity derivative
+====================
+
+The parity derivative's precoder (``thp_precoder_par``) holds the bias
+register, the reset register and the spare clusters under the base's
+names, so the same round runs unchanged on its routed database and takes
+``spare_c02_inv1`` there too. Its make rules are in ``eco_par.mk``, and it
+builds under ``build/eco_par``, apart from the base's ECO. The RTL change
+is that of ``rounding.patch``. ``rounding_par.patch`` then makes the
+base patch's testbench change in the derivative's testbench: ``ROUND_BIAS``
+set to 32 in ``thp_par_ref_pkg`` and the ``+cases=FOLDER`` option in
+``thp_par_tb``.
+
+The derivative's routed levels are only read here. Their final files are
+listed with their hashes under ``build/eco_par/base``, and the list is
+rewritten only when they change, so a rebuilt derivative reruns the ECO
+and no rule of the ECO can start the derivative's layout again. The top's
+routed DEF is copied as it is, and the top's GDS is merged again with the
+ECO precoder and the base's equalizer.
+
+The sign-off's frozen exceptions hold the four nets of the patch by their
+names in the derivative's netlist, and a rebuilt derivative can rename its
+reset net. ``make eco-par-frozen-names`` compares the list with the nets
+that the round rerouted (``eco_changes.txt``) and runs ahead of the
+precoder's sign-off.
+
+The following table gives the targets.
+
+=========================  ==================================================
+Target                     Content
+=========================  ==================================================
+eco-par                    patched sources and cases, synthesis, ECO round,
+                           GDS, slack and views of the precoder, and the
+                           top's GDS with the ECO precoder merged
+eco-par-masks              every mask layer against the derivative's base
+eco-par-masks-bad-input    one added M1 shape must fail on M1 alone
+eco-par-tie-stop           a kept tie branch must stop the round (ECO-0012)
+compare-eco-par-top        the two top GDS differ only below the precoder,
+                           and the top DEF is the same bytes
+flat-timing-par-eco        setup and hold across the derivative's top with
+                           the ECO precoder, func and shift at SS and FF
+signoff-par-eco            all of the above, and the sign-off of
+                           ``thp_precoder_par_eco`` and then of
+                           ``thp_top_par_eco`` (``SIGNOFF_FLAGS`` passed on)
+=========================  ==================================================
+
+Both configurations include the derivative's locked limits unchanged, at
+1.0 GHz only. The precoder's runs go to ``build/eco_par/so_precoder`` and
+the top's to ``build/eco_par/so_top``, whose check of its levels reads the
+precoder's ECO run and the base equalizer's run under ``build/signoff``.
