@@ -163,6 +163,7 @@ module thp_par_tb;
   int          train_left [4];
   int          forced_level [int];
   int          held_level   [4];
+  bit          held_training [4];
 
   // Message source
   localparam int DIR_RAW  = 0;
@@ -538,6 +539,8 @@ module thp_par_tb;
         training[p]       = 1'b0;
         symbols[4*p +: 4] = level_to_gray(4'(held_level[p]));
       end
+      if (held_training[p])
+        training[p] = 1'b1;
     end
   endfunction
 
@@ -2554,7 +2557,18 @@ module thp_par_tb;
     set_controls(16'h0003);
     dsp_wait(200);
     expect_quiet("INVERT on unloaded macro 1");
+
+    // Lanes 0 and 1 send training symbols, so their first failing reads are
+    // at {macro, 15 or 0, previous index}
+    held_training[0] = 1;
+    held_training[1] = 1;
     swap_there_and_back(there, back);
+    held_training[0] = 0;
+    held_training[1] = 0;
+    for (int p = 0; p < 2; p++)
+      check_model(model.par_main[p].address[0][7:4] == 4'd0 || model.par_main[p].address[0][7:4] == 4'd15,
+                  $sformatf("port %0d: first failing read at %h is not a training read", p,
+                            model.par_main[p].address[0]));
     for (int p = 0; p < 4; p++) begin
       check_model(model.par_main[p].count_low == back[p] - there[p],
                   $sformatf("port %0d counted %0d reads between symbols %0d and %0d", p,
@@ -2852,9 +2866,10 @@ module thp_par_tb;
     max_train_run   = 1;
     max_data_run    = 1;
     for (int p = 0; p < 4; p++) begin
-      train_now[p]  = 0;
-      train_left[p] = 0;
-      held_level[p] = -1;
+      train_now[p]     = 0;
+      train_left[p]    = 0;
+      held_level[p]    = -1;
+      held_training[p] = 0;
     end
     held_valid      = 0;
     held            = '0;
