@@ -735,6 +735,19 @@ decided something are in the files named in the last column.
      - as run 26
      - --
      - release_1_4.rst
+   * - 28
+     - d0ffb4b
+     - parity derivative, rounding revision, precoder and top, 1.0 GHz
+     - sign-off from an empty ECO folder, --record; metal-only patch on V1
+       to M3 of the derivative's routed precoder, both PASS
+     - +36.7 and +179.1
+     - 0
+     - +7.0 and +8.2
+     - 0
+     - 0
+     - as the derivative (0 cells added)
+     - as the derivative
+     - rounding_eco_par.rst
 
 2. Loop revisions
 =================

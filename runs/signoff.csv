@@ -104,6 +104,21 @@ thp_precoder_par,setup_slack_ns,0.036681
 thp_precoder_par,synth_cells,6353
 thp_precoder_par,timed_endpoints,4990
 thp_precoder_par,wire_length_um,37983.6
+thp_precoder_par_eco,bench_latency_cycles,10
+thp_precoder_par_eco,bench_mean_error_lsb,0.0077
+thp_precoder_par_eco,bench_symbols_per_cycle,4
+thp_precoder_par_eco,cell_area_um2,1124.92
+thp_precoder_par_eco,core_area_um2,3669.49
+thp_precoder_par_eco,die_area_um2,3943.6
+thp_precoder_par_eco,excepted_endpoints,0
+thp_precoder_par_eco,exceptions,2
+thp_precoder_par_eco,hold_slack_ns,0.006981
+thp_precoder_par_eco,period_ns,1
+thp_precoder_par_eco,power_mw,15.2606
+thp_precoder_par_eco,setup_slack_ns,0.036681
+thp_precoder_par_eco,synth_cells,6465
+thp_precoder_par_eco,timed_endpoints,4992
+thp_precoder_par_eco,wire_length_um,37986.2
 thp_top,bench_latency_cycles,10
 thp_top,bench_mean_error_lsb,-0.4958
 thp_top,bench_symbols_per_cycle,4
@@ -189,3 +204,20 @@ thp_top_par,setup_slack_ns,0.179127
 thp_top_par,synth_cells,3062
 thp_top_par,timed_endpoints,4732
 thp_top_par,wire_length_um,60366.1
+thp_top_par_eco,bench_latency_cycles,10
+thp_top_par_eco,bench_mean_error_lsb,0.0077
+thp_top_par_eco,bench_symbols_per_cycle,4
+thp_top_par_eco,cell_area_um2,809.248
+thp_top_par_eco,core_area_um2,26520.4
+thp_top_par_eco,die_area_um2,27272.8
+thp_top_par_eco,excepted_endpoints,188
+thp_top_par_eco,exceptions,14
+thp_top_par_eco,hold_slack_ns,0.008208
+thp_top_par_eco,latency_spread_cycles,0
+thp_top_par_eco,max_delays_ns,6
+thp_top_par_eco,period_ns,1
+thp_top_par_eco,power_mw,67.3169
+thp_top_par_eco,setup_slack_ns,0.179127
+thp_top_par_eco,synth_cells,3062
+thp_top_par_eco,timed_endpoints,4732
+thp_top_par_eco,wire_length_um,60366.1
