@@ -133,3 +133,11 @@ derivative limits it. A rebuilt derivative renames its nets freely, so the
 frozen exceptions are held to the round's record by
 ``make eco-par-frozen-names``, which failed as it should on a copy of the
 configuration without ``net4``.
+
+The derivative's testbench changed after run 28 (commit b43ce43). The
+patch still applies there, three lines further down, and the testbench
+with rounding passed again on the patched copy of that commit (``signoff
+run signoff/thp_top_par_eco.toml --only bench``, 16 of 16 items, mean
+output error +0.0077 LSB). The layouts and the other checks were not run
+again, and a whole ``make signoff-par-eco`` at that commit would
+resynthesize the patched precoder before the sign-off.
