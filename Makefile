@@ -130,7 +130,15 @@ SOURCE_CHECKS_thp_top       := lock,design,bench,coverage,mutants
 SOURCE_CHECKS_thp_precoder  := lock,design,bench
 SOURCE_CHECKS_thp_equalizer := lock,design,bench
 
-$(addprefix sources-,$(LEVELS)): sources-%:
+# The derivative's top carries its own bench's coverage and mutant draw
+SOURCE_CHECKS_thp_top_par      := lock,design,bench,coverage,mutants
+SOURCE_CHECKS_thp_precoder_par := lock,design,bench
+
+.PHONY: sources-par early-par $(addprefix sources-,$(PAR_LEVELS)) $(addprefix early-,$(PAR_LEVELS))
+sources-par: $(addprefix sources-,$(PAR_LEVELS))
+early-par: $(addprefix early-,$(PAR_LEVELS))
+
+$(addprefix sources-,$(LEVELS) $(PAR_LEVELS)): sources-%:
 	$(SIGNOFF) signoff/$*.toml --only $(SOURCE_CHECKS_$*) --out $(BUILD)/early/$*/sources
 
 # The precoder is placed in CI, so its constraints are judged on the placed
@@ -148,6 +156,7 @@ endef
 
 $(foreach level,thp_equalizer thp_top,$(eval $(call EARLY_LEVEL,$(level),$(level))))
 $(foreach level,thp_equalizer thp_top,$(eval $(call EARLY_LEVEL,$(level),$(level)$(GRADE))))
+$(foreach level,$(PAR_LEVELS),$(eval $(call EARLY_LEVEL,$(level),$(level))))
 
 # -----------------------------------------------------------------------------
 # Placed precoder
@@ -228,9 +237,11 @@ unit-tests:
 
 .PHONY: ci
 ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv eq-lane-equiv-bad-input early \
-    check-floorplan-thp_precoder power-proofs power-proofs-bad-input
+    check-floorplan-thp_precoder power-proofs power-proofs-bad-input \
+    check-bumps-par sources-par synth-par early-par par-proof par-proof-bad-input par-fault par-fault-bad-input
 	@cat $(BUILD)/synth/cell_counts.txt
 	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, equalizer lane proof, early sign-off of both grades, floorplan checks and proofs of the clock-gated units passed"
+	@echo "ci: the derivative's bump array, sources, synthesis, early sign-off, proof against the base precoder and parity fault test passed"
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -571,3 +582,5 @@ BENCH_LOGS     ?= $(BUILD)/signoff/thp_top/bench
 
 latency:
 	tclsh scripts/check_latency.tcl $(BENCH_LOGS) $(LATENCY_CYCLES) $(LATENCY_LIMIT)
+
+include scripts/par_checks.mk
