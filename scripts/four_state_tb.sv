@@ -4,6 +4,15 @@
 
 `timescale 1ns / 1ps
 
+// A derivative names its own top and scan width in a file read ahead of
+// this one.
+`ifndef FOUR_STATE_TOP
+`define FOUR_STATE_TOP thp_top
+`endif
+`ifndef FOUR_STATE_CHAINS
+`define FOUR_STATE_CHAINS 19
+`endif
+
 module four_state_tb;
 
   localparam real DSP_PERIOD = 1.0;
@@ -25,10 +34,10 @@ module four_state_tb;
   wire         ring_out_valid;
   wire  [7:0]  ring_out_data;
   logic        scan_en;
-  logic [18:0] scan_in;
-  wire  [18:0] scan_out;
+  logic [`FOUR_STATE_CHAINS-1:0] scan_in;
+  wire  [`FOUR_STATE_CHAINS-1:0] scan_out;
 
-  thp_top dut (
+  `FOUR_STATE_TOP dut (
     .dsp_clk        (dsp_clk),
     .dsp_rst_n      (dsp_rst_n),
     .cfg_clk        (cfg_clk),
