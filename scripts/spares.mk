@@ -4,9 +4,11 @@
 
 SPARE_SCRIPTS     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SPARE_REACH_UM    ?= 20
+SPARE_LEVELS      := $(LAYOUT_LEVELS)
 SPARE_BAD_LEVEL   := thp_precoder
 SPARE_BAD_CLUSTER ?= 03
 HOLD_BUILD        ?= $(LAYOUT_BUILD)
+HOLD_LEVELS       := $(LAYOUT_LEVELS)
 
 spare_run = LEVEL=$(1) STAGE_ODB=$(LAYOUT_BUILD)/$(1)/results/6_final.odb SPARE_REACH_UM=$(SPARE_REACH_UM) \
             $(OPENROAD_EXE) -exit -no_init $(SPARE_SCRIPTS)/check_spares.tcl
@@ -18,9 +20,9 @@ spare_run = LEVEL=$(1) STAGE_ODB=$(LAYOUT_BUILD)/$(1)/results/6_final.odb SPARE_
 # Every level is checked after one has failed, so that the reports list all
 # misses.
 .PHONY: check-spares
-check-spares: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/results/6_final.odb)
+check-spares: $(foreach level,$(SPARE_LEVELS),$(LAYOUT_BUILD)/$(level)/results/6_final.odb)
 	@failed=0; \
-	for level in $(LAYOUT_LEVELS); do \
+	for level in $(SPARE_LEVELS); do \
 	    reports=$(LAYOUT_BUILD)/$$level/reports; \
 	    mkdir -p $$reports; \
 	    rm -f $$reports/spares.txt $$reports/spare_list.tsv; \
@@ -53,11 +55,11 @@ check-spares-bad-input: $(LAYOUT_BUILD)/$(SPARE_BAD_LEVEL)/results/6_final.odb
 HOLD_TABLE = $(HOLD_BUILD)/hold_buffers.txt
 
 .PHONY: hold-buffers
-hold-buffers: $(foreach level,$(LAYOUT_LEVELS),$(HOLD_BUILD)/$(level)/results/6_final.odb)
-	@test -z "$$(for level in $(LAYOUT_LEVELS); do test -s $(HOLD_BUILD)/$$level/results/settings.txt || echo $$level; done)" \
+hold-buffers: $(foreach level,$(HOLD_LEVELS),$(HOLD_BUILD)/$(level)/results/6_final.odb)
+	@test -z "$$(for level in $(HOLD_LEVELS); do test -s $(HOLD_BUILD)/$$level/results/settings.txt || echo $$level; done)" \
 	    || { echo "hold-buffers: a level of $(HOLD_BUILD) has no settings list"; exit 1; }
 	@rm -f $(HOLD_TABLE) $(HOLD_TABLE).new
-	@for level in $(LAYOUT_LEVELS); do \
+	@for level in $(HOLD_LEVELS); do \
 	    results=$(HOLD_BUILD)/$$level/results; \
 	    LEVEL=$$level STAGE_ODB=$$results/6_final.odb HOLD_SPEF=$$results/6_final.spef \
 	    HOLD_SDC=$(SPARE_SCRIPTS)/../constraints/$$level.flow.sdc \
