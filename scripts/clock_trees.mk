@@ -5,7 +5,16 @@
 CLOCK_TREES   := $(OWN)/clock_trees
 CLOCK_MODES   := func shift
 CLOCK_CORNERS := SS TT FF
-CLOCK_RUNS    := $(foreach level,$(LEVELS),$(foreach mode,$(CLOCK_MODES), \
+
+# A derivative's table sets these on the command line of its own make call.
+CLOCK_LEVELS     := $(LEVELS)
+CLOCK_TOP        := thp_top
+CLOCK_PARTITIONS := $(PARTITIONS)
+CLOCK_SRAM       := fakeram7_256x32
+CLOCK_COMMAND    := make clock-trees
+CLOCK_TITLE      := Clock trees
+
+CLOCK_RUNS    := $(foreach level,$(CLOCK_LEVELS),$(foreach mode,$(CLOCK_MODES), \
                      $(foreach corner,$(CLOCK_CORNERS),$(level)-$(mode)-$(corner))))
 
 # Partition views by sign-off corner
@@ -15,7 +24,12 @@ CLOCK_VIEW_FF := fast
 
 # The top's sign-off run may leave out its typical parasitics. That run is
 # then listed as left out in the table instead of failing.
-CLOCK_OPTIONAL := thp_top-func-TT thp_top-shift-TT
+CLOCK_OPTIONAL := $(CLOCK_TOP)-func-TT $(CLOCK_TOP)-shift-TT
+
+# Grades of the clock power table, by the suffix of their sign-off runs
+CLOCK_POWER_GRADES         := 1.0GHz 0.833ns
+CLOCK_POWER_SUFFIX_1.0GHz  :=
+CLOCK_POWER_SUFFIX_0.833ns := $(GRADE)
 
 # -----------------------------------------------------------------------------
 # Libraries by corner
@@ -28,10 +42,10 @@ clock_libs = $(foreach vt,RVT LVT SLVT, \
                  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                  $(CLOCK_TREES)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
-             $(ASAP7_LIBS)/fakeram7_256x32.lib
+             $(ASAP7_LIBS)/$(CLOCK_SRAM).lib
 
-clock_blocks = $(if $(filter thp_top,$(1)), \
-                   $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_$(CLOCK_VIEW_$(2)).lib))
+clock_blocks = $(if $(filter $(CLOCK_TOP),$(1)), \
+                   $(foreach level,$(CLOCK_PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_$(CLOCK_VIEW_$(2)).lib))
 
 # The kit's clock gates put their clock arc under a when condition, and the
 # timer then passes no rising edge where the enable or scan enable is held
@@ -84,10 +98,11 @@ clock-trees:
 	        || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -eq 0 ]; then \
-	    CLOCK_TABLE=$(CLOCK_TREES)/clock_trees.rst CLOCK_COMMAND="make clock-trees" \
+	    CLOCK_TABLE=$(CLOCK_TREES)/clock_trees.rst CLOCK_COMMAND="$(CLOCK_COMMAND)" CLOCK_TITLE="$(CLOCK_TITLE)" \
+	    CLOCK_LEVELS="$(CLOCK_LEVELS)" CLOCK_TOP=$(CLOCK_TOP) \
 	    CLOCK_RECORDS="$(foreach run,$(CLOCK_RUNS),$(CLOCK_TREES)/$(subst -,_,$(run)).record)" \
-	    CLOCK_POWER_REPORTS="$(foreach level,$(LEVELS),$(level) 1.0GHz $(BUILD)/signoff/$(level)/report.json \
-	        $(level) 0.833ns $(BUILD)/signoff/$(level)$(GRADE)/report.json)" \
+	    CLOCK_POWER_REPORTS="$(foreach level,$(CLOCK_LEVELS),$(foreach grade,$(CLOCK_POWER_GRADES), \
+	        $(level) $(grade) $(BUILD)/signoff/$(level)$(CLOCK_POWER_SUFFIX_$(grade))/report.json))" \
 	    tclsh scripts/clock_trees.tcl >> $(CLOCK_TREES)/clock_trees.log 2>&1 || failed=1; \
 	else \
 	    echo "clock-trees: $$failed runs failed, so no table was written" >> $(CLOCK_TREES)/clock_trees.log; \
