@@ -2,9 +2,12 @@
 """Summary of make power-breakdown: each level's power, SRAMs and cells, and
 the whole design's classes, in both grades.
 
-usage: power_summary.py POWER_DIR   (writes POWER_DIR/summary.txt and prints it)
+usage: power_summary.py POWER_DIR [--levels PRECODER EQUALIZER TOP]
+                        [--grades GRADE ...] [--title LINE]
+       (writes POWER_DIR/summary.txt and prints it)
 """
 
+import argparse
 import os
 import sys
 
@@ -24,16 +27,27 @@ def read(path):
 
 
 def main():
-    base = sys.argv[1]
-    lines = []
+    parser = argparse.ArgumentParser(description="Summary of the power tables of every level")
+    parser.add_argument("base", metavar="POWER_DIR")
+    parser.add_argument("--levels", nargs=3, default=LEVELS, metavar=("PRECODER", "EQUALIZER", "TOP"))
+    parser.add_argument("--grades", nargs="+", default=[grade for grade, _ in GRADES],
+                        choices=[grade for grade, _ in GRADES])
+    parser.add_argument("--title", help="first line of the summary, naming what wrote it")
+    options = parser.parse_args()
+    base = options.base
+    top = options.levels[-1]
+
+    lines = [options.title] if options.title else []
     for grade, title in GRADES:
+        if grade not in options.grades:
+            continue
         lines.append(f"== {title} ==")
         lines.append(f"{'level':16s} {'power':>9s} {'SRAMs':>9s} {'cells':>9s}   (mW)")
-        for level in LEVELS:
+        for level in options.levels:
             rows = read(os.path.join(base, grade, level, "classes.tsv"))
             lines.append(f"{level:16s} {rows['sign-off']:9.4f} {rows['SRAMs with their leakage']:9.4f} "
                          f"{rows['cells (sign-off less SRAMs)']:9.4f}")
-        rows = read(os.path.join(base, grade, "thp_top", "classes.tsv"))
+        rows = read(os.path.join(base, grade, top, "classes.tsv"))
         cells = rows["cells (sign-off less SRAMs)"]
         lines.append(f"design cells {cells:.4f} mW; 90% of it {0.9 * cells:.4f} mW")
         lines.append("design classes (mW):")
