@@ -547,12 +547,18 @@ def write_text(output, command, signoff, run_verdicts, period, loop_registers, s
 # ----------------------------------------------------------------------------
 
 def main():
+    global LEVELS, LOOP_LEVEL, DAC_LEVEL
     parser = argparse.ArgumentParser(description="Worst setup and hold paths of a sign-off run as tables.")
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"), help="sign-off run folder")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText file to write")
     parser.add_argument("--work", type=Path, help="keep the timer runs in this folder")
+    parser.add_argument("--levels", nargs=3, default=LEVELS, metavar=("PRECODER", "EQUALIZER", "TOP"),
+                        help="levels of the run; the precoder holds the loop register and the top the DAC ports")
     arguments = parser.parse_args()
     command = " ".join(["python3", "scripts/worst_paths.py"] + sys.argv[1:])
+
+    LEVELS = tuple(arguments.levels)
+    LOOP_LEVEL, DAC_LEVEL = LEVELS[0], LEVELS[-1]
 
     with tempfile.TemporaryDirectory() as temporary:
         work = arguments.work or Path(temporary)
