@@ -10,6 +10,7 @@ HANDOFF_MODES     := func shift
 HANDOFF_CORNERS   := slow typical fast
 HANDOFF_PORTS     := 4
 HANDOFF_SCRIPT    := scripts/handoff_manifest.py
+HANDOFF_TOPS      := thp_top thp_top_par
 
 # Sign-off names its extractions after the process corners.
 HANDOFF_SPEF_slow    := SS
@@ -46,6 +47,39 @@ HANDOFF_RUN_eco_thp_precoder       := $(ECO_BUILD)/so_precoder
 HANDOFF_RUN_eco_thp_equalizer      := $(HANDOFF_RUN_base_thp_equalizer)
 HANDOFF_RUN_eco_thp_top            := $(ECO_BUILD)/so_top
 HANDOFF_BENCH_eco                  := $(ECO_BUILD)/so_top/bench
+HANDOFF_CHANGES_eco_thp_precoder   := $(ECO_PRECODER)/reports/eco_changes.txt
+
+# -----------------------------------------------------------------------------
+# Parity derivative
+# -----------------------------------------------------------------------------
+
+# The derivative is handed over at 1.0 GHz alone, in both revisions, each
+# with the base's equalizer that its top was judged with. Its rounding
+# revision is built by the ECO's own targets and runs, which are taken from
+# there as they stand.
+HANDOFF_PAR_REVISIONS := base_par eco_par
+HANDOFF_PAR_LEVELS    := thp_precoder_par thp_equalizer thp_top_par
+
+$(foreach level,$(HANDOFF_PAR_LEVELS),$(eval HANDOFF_GDS_base_par_$(level) := $($(level)_RESULTS)/6_final.gds))
+$(foreach level,$(HANDOFF_PAR_LEVELS),$(eval HANDOFF_ABSTRACT_base_par_$(level) := $(LAYOUT_BUILD)/$(level)/abstract))
+$(foreach level,$(HANDOFF_PAR_LEVELS),$(eval HANDOFF_RUN_base_par_$(level) := $(BUILD)/signoff/$(level)))
+HANDOFF_BENCH_base_par := $(BUILD)/signoff/thp_top_par/bench
+
+HANDOFF_GDS_eco_par_thp_precoder_par      := $(ECO_PAR_PRECODER)/results/6_final.gds
+HANDOFF_GDS_eco_par_thp_equalizer         := $(HANDOFF_GDS_base_thp_equalizer)
+HANDOFF_GDS_eco_par_thp_top_par           := $(ECO_PAR_TOP)/results/6_final.gds
+HANDOFF_ABSTRACT_eco_par_thp_precoder_par := $(ECO_PAR_PRECODER)/abstract
+HANDOFF_ABSTRACT_eco_par_thp_equalizer    := $(HANDOFF_ABSTRACT_base_thp_equalizer)
+HANDOFF_RUN_eco_par_thp_precoder_par      := $(ECO_PAR_BUILD)/$(ECO_PAR_RUN_thp_precoder_par_eco)
+HANDOFF_RUN_eco_par_thp_equalizer         := $(HANDOFF_RUN_base_thp_equalizer)
+HANDOFF_RUN_eco_par_thp_top_par           := $(ECO_PAR_BUILD)/$(ECO_PAR_RUN_thp_top_par_eco)
+HANDOFF_BENCH_eco_par                     := $(HANDOFF_RUN_eco_par_thp_top_par)/bench
+HANDOFF_CHANGES_eco_par_thp_precoder_par  := $(ECO_PAR_PRECODER)/reports/eco_changes.txt
+
+# Names that the derivative's ECO targets must set for the hand-off to find
+# its files
+HANDOFF_ECO_PAR_NAMES := ECO_PAR_BUILD ECO_PAR_PRECODER ECO_PAR_TOP \
+                         ECO_PAR_RUN_thp_precoder_par_eco ECO_PAR_RUN_thp_top_par_eco
 
 # -----------------------------------------------------------------------------
 # Files of one level
@@ -55,7 +89,7 @@ HANDOFF_BENCH_eco                  := $(ECO_BUILD)/so_top/bench
 # TARGET=SOURCE.
 handoff_pairs = \
     $(HANDOFF)/$(1)/$(2)/$(2).gds=$(HANDOFF_GDS_$(1)_$(2)) \
-    $(if $(filter thp_top,$(2)),, \
+    $(if $(filter $(HANDOFF_TOPS),$(2)),, \
         $(HANDOFF)/$(1)/$(2)/$(2).lef=$(HANDOFF_ABSTRACT_$(1)_$(2))/$(2).lef \
         $(foreach corner,$(HANDOFF_CORNERS), \
             $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib=$(HANDOFF_ABSTRACT_$(1)_$(2))/$(2)_$(corner).lib)) \
@@ -68,7 +102,7 @@ handoff_pairs = \
         $(HANDOFF)/$(1)/$(2)/$(2).$(mode)_$(corner).sdc=$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)) \
     $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt \
     $(HANDOFF)/$(1)/$(2)/spare_list.tsv=$(LAYOUT_BUILD)/$(2)/reports/spare_list.tsv \
-    $(if $(filter eco_thp_precoder,$(1)_$(2)),$(HANDOFF)/$(1)/$(2)/eco_changes.txt=$(ECO_PRECODER)/reports/eco_changes.txt)
+    $(if $(HANDOFF_CHANGES_$(1)_$(2)),$(HANDOFF)/$(1)/$(2)/eco_changes.txt=$(HANDOFF_CHANGES_$(1)_$(2)))
 
 # Extracted rather than copied
 handoff_extracts = \
@@ -105,6 +139,8 @@ $(HANDOFF)/$(1)/$(2)/loop_revisions.rst: runs/runs.rst $(HANDOFF_SCRIPT) $(HANDO
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+    $(eval $(call HANDOFF_LEVEL,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_PAR_REVISIONS),$(foreach level,$(HANDOFF_PAR_LEVELS), \
     $(eval $(call HANDOFF_LEVEL,$(revision),$(level)))))
 
 # -----------------------------------------------------------------------------
@@ -164,6 +200,43 @@ $(HANDOFF_SPARE_LISTS):
 	@echo "handoff: $@ is missing. It is written by make check-spares, which must be made first."
 	@exit 1
 
+# The derivative's own files of this kind, less the equalizer's, which are
+# the base's. The ECO round writes its change record, which the round's
+# target is made for.
+HANDOFF_PAR_RUN_FILES := $(filter-out $(HANDOFF_RUN_FILES), \
+                           $(sort $(foreach revision,$(HANDOFF_PAR_REVISIONS),$(HANDOFF_BENCH_$(revision)) \
+                               $(foreach level,$(HANDOFF_PAR_LEVELS), \
+                                   $(HANDOFF_RUN_$(revision)_$(level))/layout/final.v \
+                                   $(foreach corner,$(HANDOFF_CORNERS), \
+                                       $(HANDOFF_RUN_$(revision)_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef \
+                                       $(foreach mode,$(HANDOFF_MODES), \
+                                           $(HANDOFF_RUN_$(revision)_$(level))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc))))))
+HANDOFF_PAR_SPARE_LISTS := $(foreach level,$(PAR_LEVELS),$(LAYOUT_BUILD)/$(level)/reports/spare_list.tsv)
+
+$(HANDOFF_PAR_RUN_FILES):
+	@echo "handoff: $@ is missing. It is written by make signoff-par or make signoff-par-eco, which must be made first."
+	@exit 1
+
+$(HANDOFF_PAR_SPARE_LISTS):
+	@echo "handoff: $@ is missing. It is written by make check-spares-par, which must be made first."
+	@exit 1
+
+$(HANDOFF_CHANGES_eco_par_thp_precoder_par): $(ECO_PAR_PRECODER)/results/6_final.def
+	@test -s $@ || { echo "handoff: the ECO round wrote no $@"; exit 1; }
+
+# Every derivative file that no rule here makes is looked for at once, so
+# that one run lists all that is missing.
+.PHONY: handoff-par-sources
+handoff-par-sources:
+	@missing=0; \
+	for name in $(foreach name,$(HANDOFF_ECO_PAR_NAMES),$(if $($(name)),,$(name))); do \
+	    echo "handoff: $$name is not set, so the derivative's rounding revision has no files"; missing=1; \
+	done; \
+	for file in $(HANDOFF_PAR_RUN_FILES) $(HANDOFF_PAR_SPARE_LISTS); do \
+	    test -e $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; \
+	exit $$missing
+
 # -----------------------------------------------------------------------------
 # Commit and manifest
 # -----------------------------------------------------------------------------
@@ -171,7 +244,8 @@ $(HANDOFF_SPARE_LISTS):
 $(HANDOFF_COMMIT): FORCE
 	@python3 $(HANDOFF_SCRIPT) commit $@
 
-HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(HANDOFF_PAIRS_$(revision)))
+HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS), \
+                     $(HANDOFF_PAIRS_$(revision)))
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(call pair_target,$(pair)))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
@@ -179,17 +253,20 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
 	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) $(HANDOFF_COMMIT) $@ \
 	    $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
 	        --run $(revision)/$(level)=$(HANDOFF_RUN_$(revision)_$(level)))) \
+	    $(foreach revision,$(HANDOFF_PAR_REVISIONS),$(foreach level,$(HANDOFF_PAR_LEVELS), \
+	        --run $(revision)/$(level)=$(HANDOFF_RUN_$(revision)_$(level)))) \
 	    $(HANDOFF_PAIRS)
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS)) clean-handoff
-handoff: $(HANDOFF)/MANIFEST.txt
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS)) clean-handoff
+handoff: handoff-par-sources $(HANDOFF)/MANIFEST.txt
 
-$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(eval handoff-$(revision): \
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS),$(eval handoff-$(revision): \
     $(foreach pair,$(HANDOFF_PAIRS_$(revision)),$(call pair_target,$(pair)))))
+$(addprefix handoff-,$(HANDOFF_PAR_REVISIONS)): handoff-par-sources
 
 clean-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_COMMIT)
