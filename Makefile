@@ -583,3 +583,4 @@ BENCH_LOGS     ?= $(BUILD)/signoff/thp_top/bench
 latency:
 	tclsh scripts/check_latency.tcl $(BENCH_LOGS) $(LATENCY_CYCLES) $(LATENCY_LIMIT)
 
+include scripts/par_checks.mk
