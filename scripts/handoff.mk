@@ -201,8 +201,7 @@ $(HANDOFF_SPARE_LISTS):
 	@exit 1
 
 # The derivative's own files of this kind, less the equalizer's, which are
-# the base's. The ECO round writes its change record, which the round's
-# target is made for.
+# the base's
 HANDOFF_PAR_RUN_FILES := $(filter-out $(HANDOFF_RUN_FILES), \
                            $(sort $(foreach revision,$(HANDOFF_PAR_REVISIONS),$(HANDOFF_BENCH_$(revision)) \
                                $(foreach level,$(HANDOFF_PAR_LEVELS), \
@@ -221,8 +220,17 @@ $(HANDOFF_PAR_SPARE_LISTS):
 	@echo "handoff: $@ is missing. It is written by make check-spares-par, which must be made first."
 	@exit 1
 
+# The ECO round writes its change record, and the flow each level's scan
+# chains on its way to the final layout, so these wait for the layouts.
 $(HANDOFF_CHANGES_eco_par_thp_precoder_par): $(ECO_PAR_PRECODER)/results/6_final.def
 	@test -s $@ || { echo "handoff: the ECO round wrote no $@"; exit 1; }
+
+define HANDOFF_PAR_CHAINS
+$($(1)_RESULTS)/scan_chains.txt: $($(1)_RESULTS)/6_final.def
+	@test -s $$@ || { echo "handoff: the flow wrote no $$@"; exit 1; }
+endef
+
+$(foreach level,$(PAR_LEVELS),$(eval $(call HANDOFF_PAR_CHAINS,$(level))))
 
 # Every derivative file that no rule here makes is looked for at once, so
 # that one run lists all that is missing.
