@@ -17,8 +17,9 @@ come from the first review of the plan, rows R12 to R16 from a second one,
 rows R17 and R18 from the review of the compact outline of release 1.1,
 rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2,
 rows E1 to E5 from the review of the spare cells and the metal-only
-rounding revision of release 1.3, and rows P1 to P6 from the review of the
-power recovery of release 1.4.
+rounding revision of release 1.3, rows P1 to P6 from the review of the
+power recovery of release 1.4, and rows V1 to V4 from the review of the
+parity-protected derivative of release 1.5.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -356,6 +357,61 @@ The following table lists each finding with its failing case and fix.
      - The bias register stays on the free clock, outside every gate.
      - ``u_taps.round_bias_q`` on a free clock in the register groups of run
        26; the rounding revision's bench runs and proofs in runs 26 and 27
+
+   * - V1
+     - The locked testbench cannot pass on the derivative. Its ring run
+       reads every address and expects the base's map alone, so every
+       register that the derivative adds fails it, in the bench, the gate
+       simulation and the mutant runs of every derivative level. A parity
+       bench beside it as an extra bench would not count at a release.
+     - high
+     - The derivative has its own top-level testbench and reference
+       package, written from its interface specification apart from the
+       RTL. It keeps every data-path run and case of the locked bench and
+       adds the register map and the parity runs. It is the main bench of
+       the four derivative configurations. The locked bench stays the
+       base's.
+     - the derivative's bench (``parity``, ``power_up``, ``ring``) in the
+       bench, gate simulation, coverage and mutant checks of its four
+       configurations, runs 29 and 30; the locked bench on the base's ten
+   * - V2
+     - The top's two ``dsp_clk`` chains hold 369 and 368 flops of 400. The
+       register file's parity controls and status add 112 flops and the
+       wider write word two more, 851 against 800.
+     - medium
+     - The derivative's top has a third ``dsp_clk`` chain, with
+       ``scan_in`` and ``scan_out`` 20 bits wide on the south edge, and no
+       other new port.
+     - scan shift simulation and chain check of the derivative's top
+       (every chain at most 400 flops on one clock), runs 29 and 30
+   * - V3
+     - Parity over the data alone misses address faults. A flipped bit of
+       the precoder's write address copy writes a good word to the wrong
+       address, a flipped bit of a wrapper's read address returns a
+       neighbour's good word, and a wrong bank select is missed the same
+       way, so a wrong correction feeds every later sample unreported.
+     - medium
+     - The handler folds the table address into both parity bits, each
+       SRAM wrapper folds in its macro index as it writes, and the check
+       compares against the read address and macro index carried to
+       stage 5 in registers of the check's own.
+     - ``make par-fault`` (a read address bit, a read bank select and a
+       write address bit forced, flag, count and captured address read
+       over the ring) and ``make par-fault-bad-input`` (the fold taken out
+       fails it), in CI
+   * - V4
+     - Injection at the write side leaves bad words behind. Table words
+       come only from the far end, so a test needs a far-end update and a
+       swap while the control is set, and the bad words return to the
+       active bank at every second swap. One such word read by about one
+       symbol in 256 saturates the count in about 17 ms, and no clear was
+       stated.
+     - medium
+     - INVERT inverts the expected parity at the checker while it is set,
+       so no bad word is written. Writing 1 to the flag clears the flag,
+       the count and the captured address together.
+     - ``parity`` (injection, saturation at 0xFFFF, clear, captured
+       address, controls changed mid-traffic and around swaps)
 
 3. Limits of the evidence
 =========================

@@ -370,3 +370,71 @@ shape on M1 as well, since the via carries an M1 enclosure, so the nets
 whose vias on cell pins the patch adds or removes are excepted by name;
 the mask comparison of the base and ECO layouts (``make eco-masks``) shows
 M1 and every other held layer unchanged, shape by shape.
+
+8. The parity derivative
+========================
+
+Naranjilla-THP-P is delivered as the hard block ``thp_top_par``, with four
+``thp_precoder_par`` partitions and the base's ``thp_equalizer`` inside.
+Its behaviour at the pins is the base's with the additions of the
+*Naranjilla-THP-P interface specification*. Sections 1 to 7 hold for it
+except where this section says otherwise.
+
+8.1 Outline and pins
+--------------------
+
+The top is 233.82 x 116.64 um (27,273 um2, 2.00:1), 9.72 um wider than the
+base, since each of its two precoder columns is 4.86 um wider. The
+precoder partition is 79.38 x 49.68 um. The pins are placed by the base's
+edge and order rules on the wider die. The only new top pins are
+``scan_in[19]`` and ``scan_out[19]``, on the south edge with the other scan
+pins.
+
+8.2 Register map and software sequence
+--------------------------------------
+
+The derivative adds three registers per port, PAR_CTRL (0x18 to 0x1B),
+PAR_STATUS (0x1C to 0x1F) and PAR_COUNT (0x20 to 0x23), given with their
+access and reset values in the interface specification, section 4. Both
+control bits reset to 0, so the SRAMs' random contents at power-up are
+never checked. Software enables the check of a port (PAR_CTRL = 0x0001)
+once the far end has loaded and swapped in the port's tables, and may test
+the check and its reporting at any time by setting INVERT for about a
+microsecond (PAR_CTRL = 0x0003, then 0x0001), which makes every checked
+read fail without writing a bad word, and then clearing the status by
+writing 0x8000 to PAR_STATUS. In service software polls PAR_STATUS. The
+captured macro index and address name the word that the far end should
+rewrite, and PAR_COUNT, which saturates at 0xFFFF, tells a single upset
+from a failing SRAM. The samples never change because of the check.
+
+8.3 Detection and its limits
+----------------------------
+
+A single flipped bit of a word, its parity bits included, anywhere from the
+message handler's write bus to the check, is reported at the first
+checked read of the word, as is a word written to or read from an address
+one bit away, or read from the other bank at the same address. A lost
+write, two flipped bits in one half of a word, a write steered to the
+wrong bank before the SRAM wrapper, words that no symbol reads, and faults
+after the check (the table word register, the loop, the coefficient banks
+and the equalizer) are not detected. The interface specification,
+section 3.3, lists them.
+
+8.4 Scan
+--------
+
+The derivative has 20 scan chains. Chains 0, 1 and 3 are the top's own on
+``dsp_clk`` and chain 2 the top's own on ``cfg_clk``. Chain ``n`` of
+precoder ``p`` is chain ``4 + 3p + n`` of the top, and chain ``n`` of the
+equalizer is chain ``16 + n``. Every chain holds at most 400 flops.
+
+8.5 Power
+---------
+
+Sign-off's estimate on the workload at 1.0 GHz is 67.318 mW for the
+derivative, of which the eight SRAMs take 46.599 mW and the standard cells
+20.719 mW (run 29; the base 67.277, 46.599 and 20.678 mW). A precoder's
+cells take 3.611 mW, the equalizer's 4.207 mW and the top's own 2.067 mW.
+The breakdown by class is in ``runs/power_release_1_5``. The static IR drop
+is 1.32% on VDD and 1.40% on VSS at the top and 0.21% in a precoder, with
+each SRAM taken as in the base.

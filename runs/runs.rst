@@ -736,6 +736,19 @@ decided something are in the files named in the last column.
      - --
      - release_1_4.rst
    * - 28
+     - ac80361
+     - parity derivative, thp_precoder_par and thp_top_par, 1.0 GHz
+     - layout and sign-off in the working build, the base's equalizer
+       reused; outline set to 51.5% utilization; both PASS
+     - +36.7 and +179.1
+     - 0
+     - +7.0 and +8.2
+     - 0
+     - 0
+     - 6,947 and 5,761
+     - 3,943.6 and 27,272.8
+     - release_1_5.rst
+   * - 28
      - d0ffb4b
      - parity derivative, rounding revision, precoder and top, 1.0 GHz
      - sign-off from an empty ECO folder, --record; metal-only patch on V1
@@ -748,6 +761,20 @@ decided something are in the files named in the last column.
      - as the derivative (0 cells added)
      - as the derivative
      - rounding_eco_par.rst
+   * - 29
+     - 66b9e7e
+     - parity derivative, both revisions, 1.0 GHz
+     - record from a clean checkout: the base's equalizer built and signed
+       off, the derivative's layouts, then make signoff-par and make
+       signoff-par-eco with --record; all four PASS; layouts equal run 28's
+     - +36.7 and +179.1
+     - 0
+     - +7.0 and +8.2
+     - 0
+     - 0
+     - 6,947 and 5,761
+     - 3,943.6 and 27,272.8
+     - release_1_5.rst
 
 2. Loop revisions
 =================

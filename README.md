@@ -16,6 +16,12 @@ revision truncates the precoder's output to the DAC step, and the rounding
 revision, a metal-only change on the same base layers, rounds it half up.
 Every level carries spare cell clusters for such changes.
 
+A derivative, Naranjilla-THP-P, protects the pattern tables with two
+parity bits a word in 256x34 SRAMs, checked at every read, with controls
+and status per port (section below). It shares every module but the
+table, the message handler and the register file with the base, and
+reuses the base's equalizer partition.
+
 ![Top level, placed cells coloured by unit](doc/images/thp_top.png)
 
 ## Status
@@ -56,17 +62,21 @@ outline at 1.0 GHz, and release 1.0 (commit 058e7d5) the first sign-off.
 | 1.3 | c1b059d | 224.1 x 116.64 um | 26,139.0 um2 | 22.925 / 27.618 mW | runs 21 to 23, `runs/release_1_3.rst` |
 | 1.4 | f88739b | 224.1 x 116.64 um | 26,139.0 um2 | 20.678 / 24.950 mW | runs 24 to 27, `runs/release_1_4.rst` |
 
-To rebuild an earlier release (1.0 to 1.3), check out its commit in a
+To rebuild an earlier release (1.0 to 1.4), check out its commit in a
 clone of its own, link its `build/` to an empty folder, and run `make
-signoff`, `make signoff-eco` and `make handoff` there. Release 1.3's and
-1.2's commits hold today's limits files, and their whole runs compare
-against the `runs/signoff.csv` of their own commit. The sign-off `lock` check compares a project with the
-limits locked now: at release 1.0's commit it fails on the top's limits
-file (die goal at most 33,729 um2 against today's 28,000), and at release
-1.1's commit because the grade's three limits files, which the lock now
-lists, are missing (seen on a clone of 38d5d09), so no whole run at those
-commits can give SIGNOFF PASS against today's lock. Whole runs of the
-earlier releases were not repeated for release 1.4.
+signoff`, `make signoff-eco` and `make handoff` there. Their whole runs
+compare against the `runs/signoff.csv` of their own commit. The sign-off
+`lock` check compares a project with the limits locked now, and it fails
+at every earlier release's commit, so no whole run there can give SIGNOFF
+PASS against today's lock: at release 1.4's commit (f88739b) and at
+release 1.3's and 1.2's the derivative's two limits files
+(`signoff/thp_precoder_par.limits.toml`, `signoff/thp_top_par.limits.toml`)
+are missing (seen on a clone of f88739b), at release 1.1's commit the
+grade's three limits files are missing as well (seen on a clone of
+38d5d09), and at release 1.0's commit the top's limits file differs (die
+goal at most 33,729 um2 against today's 28,000). Release 1.4's base files
+rebuild equal at release 1.5's commit (`make compare-rebuild`, run 30).
+Whole runs of the earlier releases were not repeated for release 1.5.
 
 ## Targets and results
 
@@ -91,7 +101,7 @@ with 8 ps.
 | Frozen in the ECO | floorplan, clock tree, equalizer, top | pins, outline, clock tree, placement, base layers unchanged; top ports, netlist and clock tree unchanged | same | sign-off, frozen; layout comparison |
 | Spare cells | every register within about 20 um of each kind | precoder 8 clusters (112 cells, 12.9 um2, 18.7 um), equalizer 10 (140, 16.2 um2, 18.8 um), top 24 (336, 38.8 um2, 18.4 um) | same layouts | own spare check |
 | SLVT share | at most 25% | precoder 16.9%, equalizer 15.5%, top 2.6% | same layouts | own check on the final netlists |
-| Utilization | precoder 52%, equalizer 58%; no more than release 1.3's 53.5% and 56.6% | 53.48%, 56.22% (after routing, spares included) | same | sign-off, placement; own check within 3 points |
+| Utilization | precoder 52%, equalizer 58% (specification) | 53.48%, 56.22% (after routing, spares included); the precoder's 1.48 points above 52% (51 um2 of its 3,438.6 um2 core) are less than what its scan flops add over plain flops (1,132 flops at 0.073 um2 each, 82.5 um2), its spares (12.9 um2) and its port-class hold buffers (11.2 um2) take | same | sign-off, placement; own check within 3 points |
 | Die area | precoder 3,703, equalizer 2,439, top 28,000 um2 | 3,702.2, 2,438.9, 26,139.0 um2 | same | sign-off, goals |
 | Outline | about 2:1, long axis west to east | 224.1 x 116.64 um (1.92:1) | same | own layout check, aspect 1.9 to 2.1 |
 | Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
@@ -105,6 +115,45 @@ The design is about 36% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
 the feedback filter was taken to the largest accepted size (26 taps), and no
 logic was added to reach a size (plan, section 7).
+
+## Naranjilla-THP-P, the parity derivative
+
+![Derivative top level, placed cells coloured by unit](doc/images/thp_top_par.png)
+
+The derivative's top `thp_top_par` holds four `thp_precoder_par`
+partitions and the base's `thp_equalizer`, reused unchanged from the base
+build. Each table word carries two parity bits, made in the message
+handler over the word and its address and folded with the macro index by
+each SRAM wrapper, and the precoder checks every symbol's read at stage 5.
+Per port the register file holds CHECK and INVERT (PAR_CTRL), a sticky
+flag with the macro index and address of the first failing read
+(PAR_STATUS) and a saturating count (PAR_COUNT). The samples equal the
+base's for any table contents (`make par-proof`). The interface is given
+in `doc/interface_par.rst`, the integration notes in
+`doc/integration.rst` section 8, and the record in `runs/release_1_5.rst`.
+The derivative is signed off at 1.0 GHz in both revisions
+(`thp_precoder_par`, `thp_top_par`, `thp_precoder_par_eco`,
+`thp_top_par_eco`).
+
+The following table gives the derivative's targets against the figures of
+its record run 29 (commit 66b9e7e, clean checkout, `--record`); the
+rounding revision's figures equal these wherever the table gives one.
+
+| Target | Limit | Figure (run 29) | Source |
+|---|---|---|---|
+| dsp_clk setup (SS) | slack >= 0 | precoder +36.7 ps, top +179.1 ps | sign-off, slack |
+| Hold (FF) | slack >= 0 | precoder +7.0 ps, top +8.2 ps | sign-off, slack |
+| Flat timing | slack >= 0 | setup +36.7 ps (func slow); hold +5.1 ps (func fast), +5.2 ps (shift fast); rounding revision the same, rewired pins +30.6 ps at FF | own check, flat timing, both revisions |
+| Latency and throughput | 10 cycles, 4 symbols per cycle | 10 cycles on every port, 4.0 | derivative bench, 12 runs |
+| Coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30/30 precoder, 29/30 and 19/20 top | sign-off, derivative bench |
+| Precoder outline | 52.0% utilization or less and within one point, die at most 4,000 um2 | 79.38 x 49.68 um, 51.53%, 3,943.6 um2 | sign-off; own check 51.0 to 52.0% |
+| Top outline | at most 28,000 um2, 1.9 to 2.1:1, channels 10.8 um | 233.82 x 116.64 um, 27,272.8 um2, 2.005:1, 10.8 um | sign-off, goals; own layout check |
+| ECO size | at most 150 cells added, 400 moved | 0 added, 0 moved, 4 nets rerouted on V1 to M3 | sign-off, frozen; own mask comparison |
+| Scan chains | at most 400 flops, one clock each | precoder 390, 390, 389; top 283, 283, 142 (cfg_clk), 283 | own scan shift simulation |
+| Spare cells | every register within about 20 um of each kind | precoder 9 clusters, 19.4 um; top 23 clusters, 18.0 um | own spare check |
+| SLVT share | at most 25% | precoder 5.1%, top 1.0% | own check on the final netlists |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.21%, top 1.40% (VSS; VDD 1.32%) | sign-off, ir (SRAM estimate as in the base) |
+| Power at 1.0 GHz | -- | 67.318 mW: SRAMs 46.599, cells 20.719 (precoder 3.611, equalizer 4.207, top own 2.067) | sign-off, power (estimate); `make power-breakdown-par` |
 
 ## What is closed and what is open
 
@@ -152,9 +201,12 @@ Open, and listed in the review table, section 3, or the runs record:
   and 4).
 - The equalizer's write bus gate saved 0.012 mW but its sequential proof
   got no answer, so the equalizer keeps release 1.3's RTL.
-- The top's hold buffers grew from 211 to 256 and the precoder's from 142
-  to 149 (port and functional classes); their paths were not traced one
-  by one.
+- The top's hold buffers grew from 211 to 256 in release 1.4. The growth
+  was traced (`runs/release_1_5.rst`, section 6): every functional buffer
+  is on the equalizer's outputs to the DAC registers, placed by the hold
+  repair after global routing, and those paths hold +49.8 ps at FF after
+  routing. The buffers are surplus and stay, since the base is not changed.
+  The precoder's growth from 142 to 149 (port class) was not traced.
 
 - The equivalence checker gave no answer on the equalizer lane against
   release 1.1 (`make eq_lane_proof`, no relation found in 1,567 s); that
@@ -190,8 +242,9 @@ Open, and listed in the review table, section 3, or the runs record:
   must follow it if the base is built again with other names.
 - The top needs 24 spare clusters against the plan's estimate of about 9,
   because some of its registers stand in the channels and the north and
-  south rows. Port-class hold buffers follow the specification's port
-  budgets and were not fixed.
+  south rows. Port-class hold buffers follow from the partitions' minimum
+  port delay of 0 ps, which is the project's locked budget (the
+  specification gives maximum budgets only), and were not fixed.
 
 ## Building
 
@@ -200,10 +253,10 @@ link to a folder on a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check, the proofs of the clock-gated units and their bad-input check |
+| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check, the proofs of the clock-gated units and their bad-input check, and for the derivative its bump array, sources, bench, coverage and mutants, synthesis, early sign-off, the proof against the base precoder and the parity fault test with their bad inputs |
 | `make signoff` | synthesis, layout of every level with its spare clusters, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks, the clock tree table, the hold-buffer table and the power breakdown, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make signoff-eco` | the metal-only rounding ECO on the routed precoder, its mask comparison and their bad-input checks, the tie-contact stop, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
-| `make handoff` | the hand-off views of both revisions, the grade's constraints of each, the spare lists, and their manifest, in `build/handoff` |
+| `make handoff` | the hand-off views of both revisions of the base and of the derivative, the grade's constraints of each base revision, the spare lists, and their manifest, in `build/handoff`; it needs `make signoff`, `make signoff-eco`, `make signoff-par-all` and `make signoff-par-eco` first |
 | `make check-spares`, `make check-spares-bad-input` | the own spare check of every level, and the same with one grid cluster taken out, which must fail |
 | `make hold-buffers` | hold buffers of every level by class (`HOLD_BUILD=DIR` for another build) |
 | `make power-breakdown`, `make power-breakdown-bad-input` | every level's power by class, unit and register group in both grades, from the sign-off folders (`POWER_BUILD=DIR` for another build), and the same with the SRAM rows taken out, which must fail |
@@ -222,6 +275,11 @@ link to a folder on a larger disk.
 | `make floorplan-paths` | the top's write bus, back channel, ring, PCS and DAC paths on fresh global routes, slow and fast |
 | `make layout-targets-bad-input` | the outline check run on a widened die, which must fail |
 | `make bumps` | the top's supply points from its bump array |
+| `make signoff-par-all` | the derivative after the base's equalizer: synthesis and layout of `thp_precoder_par` and `thp_top_par`, their sign-off at 1.0 GHz, the own checks of the derivative, its clock tree, hold-buffer and power tables, with stage times in `build/signoff/stages_par.txt`; `SIGNOFF_FLAGS` as above |
+| `make signoff-par-eco` | the derivative's rounding revision: the ECO round, mask comparison, tie stop and their bad inputs, the frozen-name check, the sign-off of `thp_precoder_par_eco` and `thp_top_par_eco` and their flat timing |
+| `make par-proof`, `make par-proof-bad-input` | the derivative's precoder against the base's at its data outputs, and a wrong table, which must fail |
+| `make par-fault`, `make par-fault-bad-input` | forced address and bank faults at the parity check, and the same without the macro index fold, which must fail |
+| `make own-checks-par`, `make worst-paths-par` | the derivative's own checks alone, and its worst-path tables |
 
 The test command is `bash .ci/run`, which runs `make ci`.
 
@@ -233,9 +291,9 @@ signed off.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | synthesizable SystemVerilog, one module per file |
+| `rtl/` | synthesizable SystemVerilog, one module per file; the derivative's own modules in `rtl/par/` |
 | `proofs/` | the plain form of the loop and its proof wrapper; release 1.1's equalizer lane and the lane proof |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the derivative's (`thp_par_tb.sv`, `thp_par_ref_pkg.sv`) |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated test cases, and unit tests of the model and the layout comparison |
 | `designs/` | design descriptions for sign-off |
