@@ -249,6 +249,48 @@ derivative layouts              2.2 min
 ``make signoff-par-eco``        24.6 min
 ==============================  =========
 
+Run 30 is the release, on a clean checkout of the release commit 10bd52b,
+with 62 GB free before it started. ``make signoff``, ``make signoff-eco``,
+``make signoff-par-all`` and ``make signoff-par-eco`` ran with
+``--release``, then ``make handoff``, the worst-path tables and ``make
+compare-rebuild REFERENCE=`` release 1.4's run 27. All fourteen
+configurations gave SIGNOFF PASS, the base's ten against run 26's record
+and the derivative's four against run 29's: ``thp_precoder`` 29 checks
+passed, ``thp_equalizer`` 28, ``thp_top`` 30, ``thp_precoder_eco`` 30,
+``thp_top_eco`` 31 and the same for the five 1.2 GHz configurations,
+``thp_precoder_par`` 29, ``thp_top_par`` 30, ``thp_precoder_par_eco`` 30
+and ``thp_top_par_eco`` 31. The base's own checks passed 17 of 17 and the
+derivative's 13 of 13. The comparison gave::
+
+    eco/thp_top/results/6_final.def                     same bytes
+
+    39 of 39 files equal
+
+so every base file, the equalizer that the derivative reuses among them,
+rebuilt equal to release 1.4's. The hand-off holds 280 files (574.8 MB),
+the base's 155 and the derivative's 125. The tables that the run wrote
+equal the committed ones but for the commit in their headers, and
+``runs/hold_buffers_par.txt`` and ``runs/power_release_1_5/summary.txt``
+are committed from it. The whole run's build took 17 GB.
+
+The following table gives the stage times of run 30.
+
+==============================  =========
+Stage                           Wall time
+==============================  =========
+``make signoff``                36.3 min
+``make signoff-eco``            22.1 min
+``make signoff-par-all``        31.5 min
+``make signoff-par-eco``        25.2 min
+``make handoff``                12 s
+worst-path tables               1.5 min
+``make compare-rebuild``        8 s
+==============================  =========
+
+Within ``make signoff-par-all`` the two sign-off runs took 7.5 and
+11.8 minutes, the derivative's own checks 3.9 minutes and the clock tree
+table 4.5 minutes.
+
 8. Failed or unchecked
 ======================
 

@@ -775,6 +775,20 @@ decided something are in the files named in the last column.
      - 6,947 and 5,761
      - 3,943.6 and 27,272.8
      - release_1_5.rst
+   * - 30
+     - 10bd52b
+     - every level, both revisions, the base in both grades and the
+       derivative at 1.0 GHz
+     - release sign-off from a clean checkout, all fourteen PASS; base
+       files equal to release 1.4's (39 of 39)
+     - as runs 26 and 29
+     - 0
+     - as runs 26 and 29
+     - 0
+     - 0
+     - as runs 26 and 29
+     - --
+     - release_1_5.rst
 
 2. Loop revisions
 =================

@@ -26,28 +26,35 @@ reuses the base's equalizer partition.
 
 ## Status
 
-**Release 1.4 is commit f88739b: power recovery.** Clock gates on the
-register groups that hold or load values no cycle reads, a tree rooted on
-small buffers at the equalizer and cells downsized after the tree repair
-take the standard cells of the whole design from 22.925 to 20.678 mW at
-1.0 GHz (9.8% less) and from 27.618 to 24.950 mW at 0.833 ns (9.7% less),
-with the behavior, the SRAMs and every other target kept. That misses the
-10% target by 0.046 and 0.094 mW, which stays open (below). At the
-release commit, on a clean checkout (run 27), `make signoff` and `make
-signoff-eco` with `--release` and `make handoff` ran (`make signoff-eco`
-twice, since the disk filled during its first pass), and all ten
-configurations give **SIGNOFF PASS** on one set of layouts: at 1.0 GHz
-`thp_precoder`, `thp_equalizer`, `thp_top`, `thp_precoder_eco` and
-`thp_top_eco`, and at 1.2 GHz (dsp_clk at 0.833 ns) `thp_precoder_1g2`,
-`thp_equalizer_1g2`, `thp_top_1g2`, `thp_precoder_eco_1g2` and
-`thp_top_eco_1g2`. Every figure met the record of run 26 (commit
-d4b16b8, the same steps with `--record`), whose `runs/signoff.csv` is
-committed. Each changed RTL unit is proved equal to its release 1.3 RTL
-(`make power-proofs`, 13 jobs, in CI with its bad-input check), the
-locked testbench passes unchanged with 10 cycles of latency on every port,
-and the rounding revision stays a metal-only patch on V1 to M3 of the new
-base. The project's own checks pass (17 of 17), and `signoff/pending` is
-empty. The commits after the release change only documents.
+**Release 1.5 is commit 10bd52b: the parity derivative Naranjilla-THP-P.**
+The derivative keeps every function, port, stage and figure of the base,
+adds two parity bits to each pattern-table word in eight fakeram7_256x34
+SRAMs, checks every symbol's read at stage 5, and gives software two
+controls and three status registers per port. The base of release 1.4 is
+unchanged. At the release commit, on a clean checkout (run 30), `make
+signoff`, `make signoff-eco`, `make signoff-par-all` and `make
+signoff-par-eco` with `--release` and `make handoff` ran, and all fourteen
+configurations give **SIGNOFF PASS**: the base's ten against their
+unchanged record of run 26 (`thp_precoder` 29 checks passed,
+`thp_equalizer` 28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco` 31,
+and the same for the five `*_1g2` configurations at 0.833 ns), and the
+derivative's four against the record of run 29 (commit 66b9e7e, clean
+checkout, `--record`): `thp_precoder_par` 29, `thp_top_par` 30,
+`thp_precoder_par_eco` 30 and `thp_top_par_eco` 31. `make compare-rebuild`
+of run 30 against release 1.4's run 27 finds 39 of 39 base files equal,
+the equalizer that the derivative reuses among them. The derivative's
+precoder is at 51.53% utilization (79.38 x 49.68 um), its testbench passes
+in its four configurations with 10 cycles of latency on every port, the
+derivative's precoder is proved equal to the base's at its data outputs
+(`make par-proof`), and the fault test sees a forced read address, read
+bank and write address (`make par-fault`, both in CI with their bad
+inputs). The project's own checks pass (17 of 17 for the base, 13 of 13
+for the derivative), the hand-off holds both products (280 files), and
+`signoff/pending` is empty. The commits after the release change only
+documents and tables.
+
+Release 1.4 (commit f88739b, runs 24 to 27) is the power recovery of the
+base, whose figures this release keeps.
 
 Release 1.3 (commit c1b059d, runs 21 to 23) is the last base without
 clock gates beyond the coefficient banks. Release 1.2 (commit df99c3b) is
@@ -61,6 +68,7 @@ outline at 1.0 GHz, and release 1.0 (commit 058e7d5) the first sign-off.
 | 1.2 | df99c3b | 224.1 x 116.64 um | 26,139.0 um2 | -- | runs 13 to 20, `runs/release_1_2.rst` |
 | 1.3 | c1b059d | 224.1 x 116.64 um | 26,139.0 um2 | 22.925 / 27.618 mW | runs 21 to 23, `runs/release_1_3.rst` |
 | 1.4 | f88739b | 224.1 x 116.64 um | 26,139.0 um2 | 20.678 / 24.950 mW | runs 24 to 27, `runs/release_1_4.rst` |
+| 1.5 | 10bd52b | base 224.1 x 116.64 um, derivative 233.82 x 116.64 um | 26,139.0 and 27,272.8 um2 | base 20.678 / 24.950 mW, derivative 20.719 mW at 1.0 GHz | runs 28 to 30, `runs/release_1_5.rst` |
 
 To rebuild an earlier release (1.0 to 1.4), check out its commit in a
 clone of its own, link its `build/` to an empty folder, and run `make
@@ -82,7 +90,7 @@ Whole runs of the earlier releases were not repeated for release 1.5.
 
 The following table gives each target against the figures of run 26
 (commit d4b16b8, clean checkout, `--record`) for both grades; the release
-run 27 met every one of them. The rounding revision's figures equal the
+runs 27 (release 1.4) and 30 (release 1.5) met every one of them. The rounding revision's figures equal the
 base revision's wherever the table gives one figure. Setup is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at every corner
 with 8 ps.
@@ -189,6 +197,13 @@ Closed:
   catches the new counter logic's surviving mutant.
 - Hand-off views of both revisions and both grades with their manifest and
   each level's spare list (`make handoff`).
+- The parity derivative (`runs/release_1_5.rst`): its specification and
+  model, its RTL proved equal to the base precoder at the data outputs,
+  the fault test of the address and bank fold, its own testbench (12 runs,
+  100% line and branch coverage, mutants 30 of 30 at the precoder and 29
+  of 30 and 19 of 20 at the top), the outline at 51.53%, both revisions
+  signed off with their own checks, tables and hand-off, and the traced
+  growth of release 1.4's functional hold buffers.
 
 Open, and listed in the review table, section 3, or the runs record:
 
@@ -208,6 +223,17 @@ Open, and listed in the review table, section 3, or the runs record:
   routing. The buffers are surplus and stay, since the base is not changed.
   The precoder's growth from 142 to 149 (port class) was not traced.
 
+- The derivative's testbench checks the timing of a control change
+  (w + 2) and of a report's recording (t + 1) only as bounds over the
+  ring's window, and the order of a clear and a report at one edge only
+  loosely; it cannot inject word faults, for which INVERT and the fault
+  test stand in. A write steered to the wrong bank before the SRAM wrapper
+  is not detected by the check (interface specification of the derivative,
+  section 3.3). The derivative's top holds 217 functional hold buffers on
+  the DAC paths, surplus as in the base. No loop proof was run on the
+  derivative's patched copy, whose loop files are the base's. The
+  four-state simulation of the derivative reuses the base's bench without
+  a failing case of its own.
 - The equivalence checker gave no answer on the equalizer lane against
   release 1.1 (`make eq_lane_proof`, no relation found in 1,567 s); that
   target fails and stays listed. The open-tool proof (`make eq-lane-equiv`)
