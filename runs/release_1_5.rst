@@ -250,7 +250,7 @@ derivative layouts              2.2 min
 ==============================  =========
 
 Run 30 is the release, on a clean checkout of the release commit 10bd52b,
-with 62 GB free before it started. ``make signoff``, ``make signoff-eco``,
+with 79 GB free before it started and 62 GB after. ``make signoff``, ``make signoff-eco``,
 ``make signoff-par-all`` and ``make signoff-par-eco`` ran with
 ``--release``, then ``make handoff``, the worst-path tables and ``make
 compare-rebuild REFERENCE=`` release 1.4's run 27. All fourteen
