@@ -64,3 +64,45 @@ cells, 15.5% of the equalizer's and 2.6% of the top's, against 25%.
    * - Shift setup, every level
      - Port budgets of the 5 ns shift period.
      - Nothing.
+
+Parity derivative
+=================
+
+The derivative's worst-path tables are ``runs/worst_paths_par.rst``, from
+its sign-off runs in the working build (run 28), whose layouts equal those
+of the record run 29 and the release run 30. Its rounding revision keeps
+every cell and its sign-off figures equal these. The derivative is timed
+at 1.0 GHz only, and its levels are synthesized against 1.0 GHz rather than
+the base's 833 ps, so its slack is smaller than the base's at the same
+period and SLVT takes 5.1% of the precoder's cells and 1.0% of the top's.
+The following table gives what sets each group's slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - What limits it
+     - What would be tried next
+   * - thp_precoder_par, func setup (+36.7 ps)
+     - The filter's group sums, from ``u_taps.history_q`` and the stage-3
+       bank flag copies into ``u_taps.group_sum_q``, through the AO32
+       product select and a chain of full adders, as in the base.
+     - Synthesis against 833 ps as for the base levels, which gives the
+       base's +98.9 ps with the same floorplan rules.
+   * - Loop register, thp_precoder_par (+57.0 ps)
+     - The same digit decode, multiple select and 14-bit adder as in the
+       base, with fewer SLVT cells.
+     - As above.
+   * - thp_top_par, func setup (+179.1 ps)
+     - The message handler's lead subtraction into ``lead_q``, and the
+       write bus data into ``pre_data_q``, now 34 bits with the parity.
+     - Nothing at this period.
+   * - Hold, both levels (+7.0 and +8.2 ps)
+     - ``scan_in`` into a filter register's scan input in the precoder
+       and into ``u_precoder2``'s scan input at the top, each through a
+       hold or input buffer. Their margin is what remains of the repair's
+       10 ps hold target after routing.
+     - A larger hold margin in the repair.
+   * - DAC outputs, thp_top_par (+311.7 ps)
+     - Port budget of ``dac_sample`` from the DAC registers.
+     - Nothing.
