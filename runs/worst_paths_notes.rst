@@ -87,8 +87,8 @@ The following table gives what sets each group's slack.
      - The filter's group sums, from ``u_taps.history_q`` and the stage-3
        bank flag copies into ``u_taps.group_sum_q``, through the AO32
        product select and a chain of full adders, as in the base.
-     - Synthesis against 833 ps as for the base levels, which gives the
-       base's +98.9 ps with the same floorplan rules.
+     - Synthesis against 833 ps, as the base levels are synthesized (the
+       base precoder has +98.9 ps); not tried for the derivative.
    * - Loop register, thp_precoder_par (+57.0 ps)
      - The same digit decode, multiple select and 14-bit adder as in the
        base, with fewer SLVT cells.
