@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import random
 import sys
 from collections import Counter
@@ -33,6 +34,13 @@ TRUNCATION_MEAN   = -63 / 128
 ROUNDING_MEAN     = 1 / 128
 MEAN_SPREAD       = 0.01
 QUANTIZATION_ROWS = 4000
+
+# Committed case sets of the patched revisions, by folder under CASE_FOLDER
+REVISION_SETS = {
+    "rounding":    {"rounding": True,  "a1": False},
+    "a1":          {"rounding": False, "a1": True},
+    "a1_rounding": {"rounding": True,  "a1": True},
+}
 
 
 class CaseError(Exception):
@@ -667,11 +675,21 @@ def mean_error(stimulus, rounding):
 PARTS = ["table", "feedback", "emphasis"]
 
 
-def samples(stimulus, options):
-    model = thp.ThpModel(**options)
+def samples(stimulus, options, model=None):
+    model = model or thp.ThpModel(**options)
     for word in stimulus:
         yield model.step(thp.field(word, 55, 40), thp.field(word, 39, 36),
                          thp.field(word, 32, 32), thp.field(word, 31, 0))
+
+
+def revised(case, rounding=False, a1=False):
+    """The case as another revision sees it: its samples and registers."""
+    if not (rounding or a1):
+        return case
+    other = copy.copy(case)
+    other.model = thp.ThpModel(rounding=rounding, a1=a1)
+    other.expected = list(samples(case.stimulus, {}, other.model))
+    return other
 
 
 def departs(case, options, last_row=None):
@@ -717,17 +735,27 @@ def case_files(case):
     return files
 
 
-def build(rounding=False):
-    cases = []
-    for make in CASES:
-        case = make()
-        if rounding:
-            case.expected = list(samples(case.stimulus, {"rounding": True}))
-        cases.append(case)
+def build(rounding=False, a1=False):
+    cases = [make() for make in CASES]
     total = sum(case.row for case in cases)
     if total >= MAX_TOTAL:
         raise CaseError(f"{total} rows in all")
-    return cases
+    return [revised(case, rounding, a1) for case in cases]
+
+
+def set_files(cases):
+    files = {"manifest.txt": "".join(f"{case.name}\n" for case in cases)}
+    for case in cases:
+        files.update(case_files(case))
+    return files
+
+
+def stale_files(files, folder):
+    """Names that differ from the folder, or that the folder holds in excess."""
+    stale = [name for name, text in files.items()
+             if not (folder / name).is_file() or (folder / name).read_text() != text]
+    stale += [path.name for path in sorted(folder.glob("*.hex")) if path.name not in files]
+    return stale
 
 
 def main():
@@ -735,13 +763,12 @@ def main():
     parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="case folder")
     parser.add_argument("--check", action="store_true", help="compare with the folder, write nothing")
     parser.add_argument("--rounding", action="store_true", help="expect the rounding revision")
+    parser.add_argument("--a1", action="store_true", help="expect the derivative's metal revision A1")
     parser.add_argument("--mutants", action="store_true", help="replay each case on changed models")
     arguments = parser.parse_args()
 
-    cases = build(arguments.rounding)
-    files = {"manifest.txt": "".join(f"{case.name}\n" for case in cases)}
-    for case in cases:
-        files.update(case_files(case))
+    cases = build(arguments.rounding, arguments.a1)
+    files = set_files(cases)
 
     print(f"{'case':<22}{'rows':>6}  {'accepted':>8}{'rejected':>9}{'bad op':>7}")
     for case in cases:
@@ -765,9 +792,7 @@ def main():
             print("\n".join(mutant_report(case)))
 
     if arguments.check:
-        stale = [name for name, text in files.items()
-                 if not (arguments.out / name).is_file() or (arguments.out / name).read_text() != text]
-        stale += [path.name for path in sorted(arguments.out.glob("*.hex")) if path.name not in files]
+        stale = stale_files(files, arguments.out)
         for name in stale:
             print(f"differs: {arguments.out / name}")
         if stale:

@@ -14,6 +14,7 @@ SWAP_REACH   = 32767
 SWAP_CLOSED  = 12
 COUNTER_BITS = 16
 BLOCK_ID     = 0x7448
+BLOCK_ID_A1  = 0x7450
 
 OP_TABLE_LO  = 0x1
 OP_TABLE_HI  = 0x2
@@ -62,6 +63,11 @@ def field(word, high, low):
 
 def count_up(value):
     return wrap(value + 1, COUNTER_BITS)
+
+
+def count_held(value):
+    """An error counter of the derivative's revision A1, which holds at its top."""
+    return min(value + 1, (1 << COUNTER_BITS) - 1)
 
 
 # =============================================================================
@@ -305,10 +311,16 @@ class Lane:
 # =============================================================================
 
 class ThpModel:
+    """a1 selects the derivative's metal revision A1: its own ID and error
+    counters that hold at 0xFFFF."""
 
-    def __init__(self, rounding=False, skew=None, skew_at=None):
+    def __init__(self, rounding=False, skew=None, skew_at=None, a1=False):
         self.lanes = [Lane(port, rounding, skew, skew_at) for port in range(LANES)]
+        self.a1 = a1
         self.reset()
+
+    def count_error(self, value):
+        return count_held(value) if self.a1 else count_up(value)
 
     def reset(self):
         """dsp domain reset. Table contents survive, and bank 0 is active after it."""
@@ -326,12 +338,12 @@ class ThpModel:
     def handle(self, word):
         opcode = field(word, 31, 28)
         if opcode not in SPARE_BITS:
-            self.bad_opcode = count_up(self.bad_opcode)
+            self.bad_opcode = self.count_error(self.bad_opcode)
             return "bad_opcode"
 
         lane = self.lanes[field(word, 27, 26)]
         if lane.pending(self.cycle) or not lane.accept(opcode, word, self.cycle):
-            lane.rejected = count_up(lane.rejected)
+            lane.rejected = self.count_error(lane.rejected)
             return "rejected"
         return "accepted"
 
@@ -361,7 +373,7 @@ class ThpModel:
     def read_register(self, address):
         """Return the register value, or None for an unmapped address."""
         values = {
-            REG_ID:           BLOCK_ID,
+            REG_ID:           BLOCK_ID_A1 if self.a1 else BLOCK_ID,
             REG_SCRATCH:      self.scratch,
             REG_SYMBOL_COUNT: self.symbol_index,
             REG_SWAP_PENDING: sum(lane.pending(self.cycle) << p for p, lane in enumerate(self.lanes)),

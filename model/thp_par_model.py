@@ -120,8 +120,9 @@ class ParLane(Lane):
 
 class ThpParModel(ThpModel):
 
-    def __init__(self, rounding=False, skew=None, skew_at=None):
+    def __init__(self, rounding=False, skew=None, skew_at=None, a1=False):
         self.lanes = [ParLane(port, rounding, skew, skew_at) for port in range(LANES)]
+        self.a1 = a1
         self.reset()
 
     def read_register(self, address):

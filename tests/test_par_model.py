@@ -144,5 +144,77 @@ class Registers(unittest.TestCase):
             self.assertEqual(base.step(symbol, 0), derivative.step(symbol, 0))
 
 
+# =============================================================================
+# Metal revision A1
+# =============================================================================
+
+def send_each(model, words):
+    for word in words:
+        model.step(0, 0, 1, word)
+
+
+class RevisionA1(unittest.TestCase):
+
+    BAD_OPCODE = 0xF000_0000
+    BAD_TAP    = thp.pre_tap(2, 0, 5)
+
+    def test_identity(self):
+        for model_class in (thp.ThpModel, par.ThpParModel):
+            self.assertEqual(model_class().read_register(thp.REG_ID), 0x7448)
+            self.assertEqual(model_class(a1=True).read_register(thp.REG_ID), 0x7450)
+            self.assertEqual(model_class(rounding=True, a1=True).read_register(thp.REG_ID), 0x7450)
+
+    def test_error_counters_hold(self):
+        model = par.ThpParModel(a1=True)
+        model.step(0, 0)
+        model.bad_opcode = 0xFFFD
+        model.lanes[2].rejected = 0xFFFD
+        send_each(model, [self.BAD_OPCODE, self.BAD_TAP])
+        self.assertEqual(model.read_register(thp.REG_BAD_OPCODE), 0xFFFE)
+        self.assertEqual(model.read_register(thp.REG_REJECTED + 2), 0xFFFE)
+        send_each(model, [self.BAD_OPCODE, self.BAD_TAP] * 3)
+        self.assertEqual(model.read_register(thp.REG_BAD_OPCODE), 0xFFFF)
+        self.assertEqual(model.read_register(thp.REG_REJECTED + 2), 0xFFFF)
+
+    def test_base_and_a0_wrap(self):
+        model = par.ThpParModel()
+        model.step(0, 0)
+        model.bad_opcode = 0xFFFE
+        model.lanes[2].rejected = 0xFFFE
+        send_each(model, [self.BAD_OPCODE, self.BAD_TAP] * 3)
+        self.assertEqual(model.read_register(thp.REG_BAD_OPCODE), 0x0001)
+        self.assertEqual(model.read_register(thp.REG_REJECTED + 2), 0x0001)
+
+    def test_swap_counter_wraps(self):
+        model = par.ThpParModel(a1=True)
+        model.step(0, 0)
+        model.lanes[1].swaps = 0xFFFF
+        model.lanes[1].rejected = 0xFFFF
+        model.step(0, 0, 1, thp.swap(1, thp.wrap(model.cycle + 100, 16)))
+        self.assertEqual(model.read_register(thp.REG_SWAPS + 1), 0x0000)
+        self.assertEqual(model.read_register(thp.REG_SWAP_PENDING), 0x0002)
+
+    def test_dsp_reset_clears_held_counters(self):
+        model = par.ThpParModel(a1=True)
+        model.bad_opcode = 0xFFFF
+        for lane in model.lanes:
+            lane.rejected = 0xFFFF
+        model.reset()
+        for address in [thp.REG_BAD_OPCODE] + [thp.REG_REJECTED + p for p in range(4)]:
+            self.assertEqual(model.read_register(address), 0)
+
+    def test_samples_equal_a0(self):
+        generator = random.Random(11)
+        a0, a1 = par.ThpParModel(rounding=True), par.ThpParModel(rounding=True, a1=True)
+        words = [generator.getrandbits(32) for _ in range(256)]
+        for model in (a0, a1):
+            model.step(0, 0)
+            load_bank(model, 0, words)
+            swap_in(model, 0)
+        for _ in range(300):
+            symbol, word = generator.getrandbits(16), generator.getrandbits(32)
+            self.assertEqual(a0.step(symbol, 0, 1, word), a1.step(symbol, 0, 1, word))
+
+
 if __name__ == "__main__":
     unittest.main()
