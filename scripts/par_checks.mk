@@ -13,11 +13,12 @@ PAR_TABLE_LEVELS := $(PAR_PRECODER) thp_equalizer $(PAR_TOP)
 # -----------------------------------------------------------------------------
 
 # Every check runs after one has failed, so that one run lists all misses.
-PAR_OWN_CHECKS := $(addprefix scan-shift-,$(PAR_LEVELS)) four-state-par $(PAR_FLAT_RUNS) \
-                  $(addprefix layout-targets-,$(PAR_LEVELS)) latency-par check-vt-par \
+PAR_OWN_CHECKS := $(addprefix scan-shift-,$(PAR_LEVELS)) four-state-par four-state-par-bad-input \
+                  $(PAR_FLAT_RUNS) $(addprefix layout-targets-,$(PAR_LEVELS)) latency-par check-vt-par \
                   check-spares-par check-spares-par-bad-input
 
-.PHONY: own-checks-par four-state-par latency-par check-vt-par check-spares-par check-spares-par-bad-input
+.PHONY: own-checks-par four-state-par four-state-par-bad-input latency-par check-vt-par check-spares-par \
+        check-spares-par-bad-input
 own-checks-par:
 	@passed=0; failed=0; \
 	for check in $(PAR_OWN_CHECKS); do \
@@ -35,6 +36,33 @@ four-state-par:
 	    || { tail -n 20 $(OWN)/four_state_par/simulation.log; exit 1; }
 	@grep -h 'unknown$$\|^FOUR STATE' $(OWN)/four_state_par/simulation.log
 	@grep -q '^FOUR STATE PASS' $(OWN)/four_state_par/simulation.log
+
+# The same run on a copy of the RTL whose message handler resets its ready
+# register to an unknown value, which must fail on bc_ready and nothing else.
+# A reset line deleted from the copy is not enough. The synchronized reset is
+# unknown for its first cycles, in which the simulator takes the else branch
+# of the reset test, so such a register is known before the bench looks. The
+# bench also reads none of the parity registers.
+PAR_FOUR_STATE_COPY  := $(OWN)/four_state_par_bad_input
+PAR_FOUR_STATE_FAULT := rtl/par/thp_msg_handler_par.sv
+PAR_FOUR_STATE_LOG   := $(PAR_FOUR_STATE_COPY)/simulation.log
+
+four-state-par-bad-input:
+	@rm -rf $(PAR_FOUR_STATE_COPY)
+	@mkdir -p $(PAR_FOUR_STATE_COPY)
+	cp --parents $(call rtl_files,$(PAR_TOP)) $(PAR_FOUR_STATE_COPY)/
+	sed -i "s/^\(      ready_q *<= \)1'b0;$$/\11'bx;/" $(PAR_FOUR_STATE_COPY)/$(PAR_FOUR_STATE_FAULT)
+	@test "$$(diff $(PAR_FOUR_STATE_FAULT) $(PAR_FOUR_STATE_COPY)/$(PAR_FOUR_STATE_FAULT) | grep -c '^>')" = 1 \
+	    || { echo "four-state-par-bad-input: the ready register's reset was not found in $(PAR_FOUR_STATE_FAULT)"; exit 1; }
+
+	$(call simulate,four_state_tb,$(addprefix $(PAR_FOUR_STATE_COPY)/,$(call rtl_files,$(PAR_TOP))) \
+	    rtl/models/fakeram7_256x34.sv scripts/cell_models.sv scripts/four_state_par.sv scripts/four_state_tb.sv, \
+	    $(PAR_FOUR_STATE_LOG)) || true
+	@grep -h -m 1 ' is ' $(PAR_FOUR_STATE_LOG) || true
+	@grep -h 'unknown$$\|^FOUR STATE' $(PAR_FOUR_STATE_LOG) || { tail -n 20 $(PAR_FOUR_STATE_LOG); exit 1; }
+	@grep -q '^FOUR STATE FAIL' $(PAR_FOUR_STATE_LOG)
+	@grep -q 'ns: bc_ready is ' $(PAR_FOUR_STATE_LOG)
+	@! grep ' is ' $(PAR_FOUR_STATE_LOG) | grep -v 'ns: bc_ready is '
 
 # Latency from the testbench runs of the top's last sign-off run
 latency-par:
