@@ -16,3 +16,18 @@ $(ECO_PAR_SYNTH)/thp_precoder_par.v: $(call content,$(TOOLS_DIR)/synth.tcl $(cal
 	    "rams=$(SYNTH_RAMS_thp_precoder_par)" "files=$(call rtl_files,thp_precoder_par_eco)" > $(@D)/synth.log 2>&1 \
 	    || { tail -n 20 $(@D)/synth.log; rm -f $@; exit 1; }
 	@cat $(@D)/cell_counts.txt
+
+# -----------------------------------------------------------------------------
+# Loop proof of the derivative's rounding revision
+# -----------------------------------------------------------------------------
+
+# The derivative's patches leave the loop's files as they are. The proof is
+# run again on its patched copy, so that this revision has a proof of its own.
+ECO_PAR_LOOP_FILES := $(abspath $(ECO_PAR_SOURCES))/rtl/thp_loop.sv \
+                      $(abspath $(ECO_PAR_SOURCES))/rtl/thp_pre_multiples.sv \
+                      $(LOOP_ROOT)/proofs/thp_loop_candidate.sv
+
+.PHONY: eco-par-loop-proof
+eco-par-loop-proof: $(ECO_PAR_SOURCES)/patched
+	$(MAKE) --no-print-directory loop_proof LOOP_PROOF_DIR=$(abspath $(ECO_PAR_BUILD))/loop_proof \
+	    "LOOP_RTL_FILES=$(ECO_PAR_LOOP_FILES)"
