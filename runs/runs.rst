@@ -852,3 +852,15 @@ also that of the prepared-term register, and both at 1.0 GHz and 0.833 ns.
        commit f88739b)
      - loop register +223.0 ps at 1.0 GHz and +56.0 ps at 0.833 ns
        (worst-path tables of run 26)
+   * - 1, rounding revision of the parity derivative
+     - 46e6dac
+     - the same loop files, since the derivative's patches change only the
+       prepared term's bias register and the testbenches, and its patched
+       copy holds the loop files unchanged
+     - equal to the RTL and to the plain form again, on the derivative's
+       patched copy (``make eco-par-loop-proof`` from an empty
+       ``build/eco_par/loop_proof``, both equivalent with 24 of 24 outputs
+       compared, 15 s in all). The netlist is synthesized from the
+       repository's loop files, which equal the copy's.
+     - not measured in this revision, +57.0 ps at 1.0 GHz in the
+       derivative's own precoder (worst-path tables of the derivative)
