@@ -58,12 +58,12 @@
     ],
     "inc": [],
     "data": [
-      "build/eco_par/src/tests/cases"
+      "tests/cases/rounding"
     ],
     "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=cases +cases=build/eco_par/src/tests/cases",
+      "+test=cases +cases=tests/cases/rounding",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",

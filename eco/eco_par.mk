@@ -47,9 +47,10 @@ ECO_PAR_BASE_TOP      := $(ECO_PAR_BUILD)/base/thp_top_par.sha256
 # Patched sources and cases
 # -----------------------------------------------------------------------------
 
-# The base patch carries the RTL change, and a second one gives the
-# derivative's bench the same half step and the case folder option.
-ECO_PAR_PATCHES      := $(ECO_DIR)/rounding.patch $(ECO_DIR)/rounding_par.patch
+# The base patch carries the RTL change. The case folder option of the
+# derivative's bench has a patch of its own, applied ahead of the half step,
+# so that metal revision A1 can take the same option.
+ECO_PAR_PATCHES      := $(ECO_DIR)/rounding.patch $(ECO_DIR)/case_folder_par.patch $(ECO_DIR)/rounding_par.patch
 ECO_PAR_BASE_SOURCES := $(wildcard rtl/*.sv rtl/par/*.sv rtl/models/*.sv tb/*.sv)
 
 $(ECO_PAR_SOURCES)/patched: $(call content,$(ECO_PAR_PATCHES) $(ECO_PAR_BASE_SOURCES))
@@ -61,10 +62,16 @@ $(ECO_PAR_SOURCES)/patched: $(call content,$(ECO_PAR_PATCHES) $(ECO_PAR_BASE_SOU
 	done
 	touch $@
 
-$(ECO_PAR_SOURCES)/tests/cases/manifest.txt: $(ECO_PAR_SOURCES)/patched $(call content,model/gen_cases.py model/thp_model.py)
-	python3 model/gen_cases.py --rounding --out $(@D) > $(ECO_PAR_BUILD)/cases.log \
-	    || { cat $(ECO_PAR_BUILD)/cases.log; exit 1; }
-	@tail -n 2 $(ECO_PAR_BUILD)/cases.log
+# The rounding cases are committed (tests/cases/rounding) and the top's bench
+# reads them there. The precoder's bench reads a copy beside the patched
+# sources.
+ECO_PAR_CASES := tests/cases/rounding
+
+$(ECO_PAR_SOURCES)/tests/cases/manifest.txt: $(ECO_PAR_SOURCES)/patched \
+                                             $(call content,$(wildcard $(ECO_PAR_CASES)/*))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(ECO_PAR_CASES)/*.hex $(ECO_PAR_CASES)/manifest.txt $(@D)/
 
 include tools/eco_par_synth.mk
 
