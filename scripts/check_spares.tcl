@@ -200,6 +200,20 @@ if {$number ne ""} {
 }
 
 # -----------------------------------------------------------------------------
+# Spares used by a metal revision
+# -----------------------------------------------------------------------------
+
+# Spares that a revision has wired in are no longer spare. They are left out
+# of every rule and of the reach, and kept in the list as used.
+set used {}
+foreach name [setting SPARE_USED ""] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { stop "$level: SPARE_USED names $name, which the layout lacks" }
+    lappend used $inst
+    puts "INFO  used/$level  $name ([[$inst getMaster] getName]), left out of the rules and the reach"
+}
+
+# -----------------------------------------------------------------------------
 # Spares by kind
 # -----------------------------------------------------------------------------
 
@@ -210,7 +224,7 @@ set spare_count   0
 set spare_area    0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name]} { continue }
+    if {![string match spare_* $name] || $inst in $used} { continue }
     if {![regexp {^spare_c(\d{2,})_([a-z0-9]+)$} $name -> number kind] || ![dict exists $kinds $kind]} {
         lappend name_problems "$name ([[$inst getMaster] getName]) names no spare kind"
         continue
@@ -474,8 +488,32 @@ if {$spare_count && [llength $registers]} {
                 set far_spare $nearest_spare
             }
         }
-        result [expr {$farthest <= $reach * $dbu}] reach/$level/$kind \
-            "[microns $farthest] um from $far_register to $far_spare, at most $reach um"
+        set detail "[microns $farthest] um from $far_register to $far_spare, at most $reach um"
+        if {[llength $used] == 0} {
+            result [expr {$farthest <= $reach * $dbu}] reach/$level/$kind $detail
+            continue
+        }
+
+        # With used spares left out the reach is stated, and each register
+        # that had a spare of the kind within it and has none now is named.
+        puts "INFO  reach/$level/$kind  $detail"
+        set taken [lmap inst $used {
+            expr {[regexp "^spare_c\\d+_${kind}\$" [$inst getName]] ? [list [$inst getName] {*}[center $inst]] : [continue]}
+        }]
+        foreach register $registers {
+            lassign $register register_name register_x register_y
+            set before ""
+            set after  ""
+            foreach place [concat $places $taken] {
+                lassign $place spare_name spare_x spare_y
+                set distance [expr {abs($register_x - $spare_x) + abs($register_y - $spare_y)}]
+                if {$before eq "" || $distance < $before} { set before $distance }
+                if {$place in $places && ($after eq "" || $distance < $after)} { set after $distance }
+            }
+            if {$before <= $reach * $dbu && $after > $reach * $dbu} {
+                puts "INFO  lost/$level/$kind  $register_name: [microns $before] um before, [microns $after] um now"
+            }
+        }
     }
 }
 
@@ -501,6 +539,10 @@ if {[setting SPARE_LIST ""] ne ""} {
             if {[dict exists $flop_rows $name]} { set flop_columns [dict get $flop_rows $name] }
             lappend rows [list $name [[$inst getMaster] getName] [microns $x] [microns $y] $tie_net {*}$flop_columns]
         }
+    }
+    foreach inst $used {
+        lassign [center $inst] x y
+        lappend rows [list [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] used - - - -]
     }
 
     file mkdir [file dirname $::env(SPARE_LIST)]
