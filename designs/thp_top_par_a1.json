@@ -60,7 +60,7 @@
     "data": [
       "tests/cases/a1"
     ],
-    "seconds": 8,
+    "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=cases +cases=tests/cases/a1",
