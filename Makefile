@@ -59,6 +59,7 @@ include tools/simulation.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/eco_par.mk
+include eco/eco_a1.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/power.mk

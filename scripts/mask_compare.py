@@ -67,8 +67,10 @@ def compare(base_path, changed_path, properties, patch_layers):
     patch_changes = 0
     lines = []
     for number, datatype in sorted(keys):
+        # A layer that the kit's properties do not name (a macro's own
+        # layer) can never be a patch layer, so it is held like any other.
         if number not in names:
-            raise CannotCompare(f"GDS layer {number}/{datatype} has no name in {properties}")
+            names[number] = f"L{number}"
         regions = []
         for layout, top in ((base, base_top), (changed, changed_top)):
             index = layout.find_layer(number, datatype)
