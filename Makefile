@@ -239,10 +239,12 @@ unit-tests:
 .PHONY: ci
 ci: check-bumps unit-tests sources synth check-placed equivalence eq-lane-equiv eq-lane-equiv-bad-input early \
     check-floorplan-thp_precoder power-proofs power-proofs-bad-input \
-    check-bumps-par sources-par synth-par early-par par-proof par-proof-bad-input par-fault par-fault-bad-input
+    check-bumps-par sources-par synth-par early-par par-proof par-proof-bad-input par-fault par-fault-bad-input \
+    sources-a1 a1-bench-bad-input
 	@cat $(BUILD)/synth/cell_counts.txt
 	@echo "ci: bump array, unit tests, sources, synthesis, placed precoder, equivalence, equalizer lane proof, early sign-off of both grades, floorplan checks and proofs of the clock-gated units passed"
 	@echo "ci: the derivative's bump array, sources, synthesis, early sign-off, proof against the base precoder and parity fault test passed"
+	@echo "ci: the patched sources of the derivative's revision A1 passed lock, design and bench in both A1 configurations, and its bench failed on the A0 RTL as it should"
 
 # -----------------------------------------------------------------------------
 # Sign-off

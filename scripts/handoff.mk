@@ -82,6 +82,40 @@ HANDOFF_ECO_PAR_NAMES := ECO_PAR_BUILD ECO_PAR_PRECODER ECO_PAR_TOP \
                          ECO_PAR_RUN_thp_precoder_par_eco ECO_PAR_RUN_thp_top_par_eco
 
 # -----------------------------------------------------------------------------
+# Derivative's metal revision A1
+# -----------------------------------------------------------------------------
+
+# A1 changes the derivative's top alone, in both revisions of its precoders.
+# Its top keeps the released scan chains, and its spare list marks the
+# spares that A1 took.
+HANDOFF_A1_REVISIONS := a1_par a1_eco_par
+
+HANDOFF_GDS_a1_par_thp_precoder_par          := $(HANDOFF_GDS_base_par_thp_precoder_par)
+HANDOFF_GDS_a1_par_thp_equalizer             := $(HANDOFF_GDS_base_thp_equalizer)
+HANDOFF_GDS_a1_par_thp_top_par               := $(ECO_A1_TOP)/results/6_final.gds
+HANDOFF_ABSTRACT_a1_par_thp_precoder_par     := $(HANDOFF_ABSTRACT_base_par_thp_precoder_par)
+HANDOFF_ABSTRACT_a1_par_thp_equalizer        := $(HANDOFF_ABSTRACT_base_thp_equalizer)
+HANDOFF_RUN_a1_par_thp_precoder_par          := $(HANDOFF_RUN_base_par_thp_precoder_par)
+HANDOFF_RUN_a1_par_thp_equalizer             := $(HANDOFF_RUN_base_thp_equalizer)
+HANDOFF_RUN_a1_par_thp_top_par               := $(ECO_A1_BUILD)/$(ECO_A1_RUN_thp_top_par_a1)
+HANDOFF_BENCH_a1_par                         := $(HANDOFF_RUN_a1_par_thp_top_par)/bench
+HANDOFF_CHANGES_a1_par_thp_top_par           := $(ECO_A1_TOP)/reports/eco_changes.txt
+HANDOFF_SPARES_a1_par_thp_top_par            := $(ECO_A1_TOP)/reports/spare_list.tsv
+
+HANDOFF_GDS_a1_eco_par_thp_precoder_par      := $(HANDOFF_GDS_eco_par_thp_precoder_par)
+HANDOFF_GDS_a1_eco_par_thp_equalizer         := $(HANDOFF_GDS_base_thp_equalizer)
+HANDOFF_GDS_a1_eco_par_thp_top_par           := $(ECO_A1_ROUNDING)/results/6_final.gds
+HANDOFF_ABSTRACT_a1_eco_par_thp_precoder_par := $(HANDOFF_ABSTRACT_eco_par_thp_precoder_par)
+HANDOFF_ABSTRACT_a1_eco_par_thp_equalizer    := $(HANDOFF_ABSTRACT_base_thp_equalizer)
+HANDOFF_RUN_a1_eco_par_thp_precoder_par      := $(HANDOFF_RUN_eco_par_thp_precoder_par)
+HANDOFF_RUN_a1_eco_par_thp_equalizer         := $(HANDOFF_RUN_base_thp_equalizer)
+HANDOFF_RUN_a1_eco_par_thp_top_par           := $(ECO_A1_BUILD)/$(ECO_A1_RUN_thp_top_par_eco_a1)
+HANDOFF_BENCH_a1_eco_par                     := $(HANDOFF_RUN_a1_eco_par_thp_top_par)/bench
+HANDOFF_CHANGES_a1_eco_par_thp_precoder_par  := $(HANDOFF_CHANGES_eco_par_thp_precoder_par)
+HANDOFF_CHANGES_a1_eco_par_thp_top_par       := $(HANDOFF_CHANGES_a1_par_thp_top_par)
+HANDOFF_SPARES_a1_eco_par_thp_top_par        := $(HANDOFF_SPARES_a1_par_thp_top_par)
+
+# -----------------------------------------------------------------------------
 # Files of one level
 # -----------------------------------------------------------------------------
 
@@ -101,7 +135,7 @@ handoff_pairs = \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
         $(HANDOFF)/$(1)/$(2)/$(2).$(mode)_$(corner).sdc=$(HANDOFF_RUN_$(1)_$(2))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc)) \
     $(HANDOFF)/$(1)/$(2)/scan_chains.txt=$($(2)_RESULTS)/scan_chains.txt \
-    $(HANDOFF)/$(1)/$(2)/spare_list.tsv=$(LAYOUT_BUILD)/$(2)/reports/spare_list.tsv \
+    $(HANDOFF)/$(1)/$(2)/spare_list.tsv=$(or $(HANDOFF_SPARES_$(1)_$(2)),$(LAYOUT_BUILD)/$(2)/reports/spare_list.tsv) \
     $(if $(HANDOFF_CHANGES_$(1)_$(2)),$(HANDOFF)/$(1)/$(2)/eco_changes.txt=$(HANDOFF_CHANGES_$(1)_$(2)))
 
 # Extracted rather than copied
@@ -140,7 +174,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
     $(eval $(call HANDOFF_LEVEL,$(revision),$(level)))))
-$(foreach revision,$(HANDOFF_PAR_REVISIONS),$(foreach level,$(HANDOFF_PAR_LEVELS), \
+$(foreach revision,$(HANDOFF_PAR_REVISIONS) $(HANDOFF_A1_REVISIONS),$(foreach level,$(HANDOFF_PAR_LEVELS), \
     $(eval $(call HANDOFF_LEVEL,$(revision),$(level)))))
 
 # -----------------------------------------------------------------------------
@@ -220,6 +254,25 @@ $(HANDOFF_PAR_SPARE_LISTS):
 	@echo "handoff: $@ is missing. It is written by make check-spares-par, which must be made first."
 	@exit 1
 
+# A1's own files of this kind: its two top sign-off runs, and the spare
+# list that marks the spares it took
+HANDOFF_A1_RUN_FILES := $(filter-out $(HANDOFF_RUN_FILES) $(HANDOFF_PAR_RUN_FILES), \
+                          $(sort $(foreach revision,$(HANDOFF_A1_REVISIONS),$(HANDOFF_BENCH_$(revision)) \
+                              $(foreach level,$(HANDOFF_PAR_LEVELS), \
+                                  $(HANDOFF_RUN_$(revision)_$(level))/layout/final.v \
+                                  $(foreach corner,$(HANDOFF_CORNERS), \
+                                      $(HANDOFF_RUN_$(revision)_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef \
+                                      $(foreach mode,$(HANDOFF_MODES), \
+                                          $(HANDOFF_RUN_$(revision)_$(level))/timing/$(mode)/$(HANDOFF_SPEF_$(corner))/effective.sdc))))))
+
+$(HANDOFF_A1_RUN_FILES):
+	@echo "handoff: $@ is missing. It is written by make signoff-a1, which must be made first."
+	@exit 1
+
+$(HANDOFF_SPARES_a1_par_thp_top_par):
+	@echo "handoff: $@ is missing. It is written by make check-spares-a1, which must be made first."
+	@exit 1
+
 # The ECO round writes its change record, and the flow each level's scan
 # chains on its way to the final layout, so these wait for the layouts.
 $(HANDOFF_CHANGES_eco_par_thp_precoder_par): $(ECO_PAR_PRECODER)/results/6_final.def
@@ -240,7 +293,8 @@ handoff-par-sources:
 	for name in $(foreach name,$(HANDOFF_ECO_PAR_NAMES),$(if $($(name)),,$(name))); do \
 	    echo "handoff: $$name is not set, so the derivative's rounding revision has no files"; missing=1; \
 	done; \
-	for file in $(HANDOFF_PAR_RUN_FILES) $(HANDOFF_PAR_SPARE_LISTS); do \
+	for file in $(HANDOFF_PAR_RUN_FILES) $(HANDOFF_PAR_SPARE_LISTS) $(HANDOFF_A1_RUN_FILES) \
+	    $(HANDOFF_SPARES_a1_par_thp_top_par); do \
 	    test -e $$file || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; \
 	exit $$missing
@@ -252,7 +306,8 @@ handoff-par-sources:
 $(HANDOFF_COMMIT): FORCE
 	@python3 $(HANDOFF_SCRIPT) commit $@
 
-HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS), \
+HANDOFF_PAIRS := $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS) \
+                     $(HANDOFF_A1_REVISIONS), \
                      $(HANDOFF_PAIRS_$(revision)))
 HANDOFF_FILES := $(foreach pair,$(HANDOFF_PAIRS),$(call pair_target,$(pair)))
 
@@ -261,7 +316,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
 	python3 $(HANDOFF_SCRIPT) manifest $(HANDOFF) $(HANDOFF_COMMIT) $@ \
 	    $(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
 	        --run $(revision)/$(level)=$(HANDOFF_RUN_$(revision)_$(level)))) \
-	    $(foreach revision,$(HANDOFF_PAR_REVISIONS),$(foreach level,$(HANDOFF_PAR_LEVELS), \
+	    $(foreach revision,$(HANDOFF_PAR_REVISIONS) $(HANDOFF_A1_REVISIONS),$(foreach level,$(HANDOFF_PAR_LEVELS), \
 	        --run $(revision)/$(level)=$(HANDOFF_RUN_$(revision)_$(level)))) \
 	    $(HANDOFF_PAIRS)
 
@@ -269,12 +324,13 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SCRIPT)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS)) clean-handoff
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS) \
+                  $(HANDOFF_A1_REVISIONS)) clean-handoff
 handoff: handoff-par-sources $(HANDOFF)/MANIFEST.txt
 
-$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS),$(eval handoff-$(revision): \
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_GRADE_REVISIONS) $(HANDOFF_PAR_REVISIONS) $(HANDOFF_A1_REVISIONS),$(eval handoff-$(revision): \
     $(foreach pair,$(HANDOFF_PAIRS_$(revision)),$(call pair_target,$(pair)))))
-$(addprefix handoff-,$(HANDOFF_PAR_REVISIONS)): handoff-par-sources
+$(addprefix handoff-,$(HANDOFF_PAR_REVISIONS) $(HANDOFF_A1_REVISIONS)): handoff-par-sources
 
 clean-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_COMMIT)
