@@ -38,7 +38,8 @@ compare-eco-top:
 # Rebuild
 # -----------------------------------------------------------------------------
 
-# Final files of both revisions, by path below a build folder. A partition's
+# Final files of both revisions of the base and of the derivative, by path
+# below a build folder. A partition's
 # views are those that either build holds, and at least its LEF and one
 # Liberty file for each corner.
 compare_final    = $(foreach suffix,$(2),$(1)/results/6_final.$(suffix))
@@ -51,7 +52,12 @@ COMPARE_FILES = $(foreach level,$(LEVELS),$(call compare_final,$(level),gds def 
                 $(foreach level,$(PARTITIONS),$(call compare_abstract,$(level))) \
                 $(call compare_final,eco/$(COMPARE_ECO),gds def v spef) \
                 $(call compare_abstract,eco/$(COMPARE_ECO)) \
-                $(call compare_final,eco/thp_top,gds def)
+                $(call compare_final,eco/thp_top,gds def) \
+                $(foreach level,$(PAR_LEVELS),$(call compare_final,$(level),gds def v spef)) \
+                $(call compare_abstract,thp_precoder_par) \
+                $(call compare_final,eco_par/thp_precoder_par,gds def v spef) \
+                $(call compare_abstract,eco_par/thp_precoder_par) \
+                $(call compare_final,eco_par/thp_top_par,gds def)
 
 # A top built on a new floorplan keeps the partitions of the reference, so
 # only their files and the ECO precoder's are compared.
