@@ -24,6 +24,11 @@ controls: the latency stays 10 cycles on every port and the throughput one
 symbol per cycle on each of the four ports. Where this document is silent,
 the base's specification holds.
 
+The derivative is made in two revisions on one set of base layers. Revision
+A0 is the derivative as first released, and revision A1 differs from it
+only in the value of the ID register and in two error counters, which hold
+at 0xFFFF instead of wrapping (section 8). A0 reads the base's ID.
+
 The derivative's top is ``thp_top_par`` and its precoder partition
 ``thp_precoder_par``. The equalizer partition is the base's ``thp_equalizer``.
 
@@ -158,6 +163,23 @@ Address  Name            Access  Reset   Function
                                          saturating at 0xFFFF
 =======  ==============  ======  ======  ============================================
 
+Three registers of the base's map depend on the revision. The following
+table gives them, and section 8 states the rules for A1.
+
+=======  ==============  ======  ======================  ======================
+Address  Name            Access  A0                      A1
+=======  ==============  ======  ======================  ======================
+0x00     ID              RO      0x7448, the base's      0x7450
+                                 value
+0x04     BAD_OPCODE      RO      reset 0x0000, wraps     reset 0x0000, holds
+                                 at 2^16                 at 0xFFFF
+0x14+p   REJECTED_p      RO      reset 0x0000, wraps     reset 0x0000, holds
+                                 at 2^16                 at 0xFFFF
+=======  ==============  ======  ======================  ======================
+
+``SWAPS_p`` and every other register of the base's map behave as in the
+base in both revisions, so ``SWAPS_p`` wraps at 2^16 in A1 too.
+
 A write to ``PAR_STATUS_p`` with bit 15 at 0 changes nothing and ends with
 status 0x01, as does every write to ``PAR_CTRL_p``. A write to
 ``PAR_COUNT_p`` is a write to a read-only register: it has no effect and
@@ -252,3 +274,76 @@ register or goes to a register, as every partition port does.
 
 Scan is as in the base, with 20 top-level chains numbered as in section 6.1,
 each of at most 400 flops on one clock.
+
+8. Revisions
+============
+
+8.1 Revision table
+------------------
+
+The revisions of the derivative share one set of base layers. A1 changes
+only the top's wiring on the metal layers V1, M2, V2 and M3, where it
+connects spare cells of A0's layout. The following table lists the
+revisions and what each does at the pins and registers.
+
+========  =======  ==========================================================
+Revision  Release  Change
+========  =======  ==========================================================
+A0        1.5      First release. ``ID`` reads 0x7448, and ``BAD_OPCODE`` and
+                   ``REJECTED_p`` wrap at 2^16, as in the base.
+A1        1.6      ``ID`` reads 0x7450. ``BAD_OPCODE`` and ``REJECTED_p``
+                   hold at 0xFFFF (section 8.2).
+========  =======  ==========================================================
+
+A1 changes nothing else. Ports, messages, samples, latency, scan chains and
+the parity registers of section 4 are the same in both revisions.
+``PAR_COUNT_p`` saturates at 0xFFFF in both, and ``SWAPS_p``, which counts
+accepted swaps and is not an error counter, wraps in both. A dsp reset
+clears every counter in both revisions.
+
+8.2 Held error counters
+-----------------------
+
+In A1, ``BAD_OPCODE`` and each ``REJECTED_p`` count their events as in the
+base until they reach 0xFFFF. An event that finds its counter at 0xFFFF
+leaves it there, and the message is otherwise handled as in the base. A
+reading below 0xFFFF is the exact number of events since the last dsp
+reset.
+
+A reading of 0xFFFF is a latched alarm: 65,535 or more events since the
+last dsp reset. Software must report it as a fault (for ``REJECTED_p``, a
+fault of lane ``p``) and must not read it as a rate, because later events no
+longer change it.
+
+Only a dsp reset clears a held counter. The counters are read-only, so a
+ring write ends with status 0x04 and changes nothing, and a cfg reset does
+not reach them. The dsp reset has every effect given in section 3.2 of the
+base's specification: every coefficient returns to its reset value, both
+table banks are marked unloaded, and ``PAR_CTRL_p`` returns to 0. After it,
+the far end must load and swap in a complete set on every lane, and
+software enables the parity check again (section 5).
+
+8.3 Product and revision
+------------------------
+
+Software tells Naranjilla-THP and the revisions of Naranjilla-THP-P apart by
+reading ``ID`` and, when it reads 0x7448, ``PAR_CTRL_0`` (0x18), which the
+base leaves unmapped. Neither read changes any state. The following table
+gives the answers.
+
+=========  ============================  ==============================
+ID         Read of PAR_CTRL_0 ends with  Product
+=========  ============================  ==============================
+0x7450     status 0x01 (done)            Naranjilla-THP-P, revision A1
+0x7448     status 0x01 (done)            Naranjilla-THP-P, revision A0
+0x7448     status 0x04 (unmapped)        Naranjilla-THP
+=========  ============================  ==============================
+
+A read that ends with status 0x02 or 0x03 made no access and must be
+repeated before it is judged.
+
+Either revision can carry the precoder's rounding revision, which rounds
+the precoded sample half up instead of truncating it. That revision
+changes the precoder alone and leaves the top as it is, so ``ID`` and every
+other register read the same with either precoder, and software cannot
+tell the rounding revision from them.
