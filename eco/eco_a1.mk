@@ -270,6 +270,44 @@ $(ECO_A1_FLAT_RUNS): flat-timing-%:
 	status=$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_A1_FLAT)/$*.log; exit $$status
 
 # -----------------------------------------------------------------------------
+# Tables of A1
+# -----------------------------------------------------------------------------
+
+# The project's table targets read a build folder by level. A view folder
+# lends them the A1 top's database and sign-off run under the top's own
+# name, with the derivative's precoder and the base's equalizer as built.
+ECO_A1_VIEW   := $(abspath $(ECO_A1_BUILD))/view
+ECO_A1_TABLES := $(abspath $(ECO_A1_BUILD))/tables
+
+.PHONY: eco-a1-view clock-trees-a1 hold-buffers-a1 power-breakdown-a1
+eco-a1-view: $(ECO_A1_TOP)/results/6_final.def
+	rm -rf $(ECO_A1_VIEW)
+	mkdir -p $(ECO_A1_VIEW)/signoff $(ECO_A1_VIEW)/thp_top_par/results
+	ln -s $(abspath $(ECO_A1_TOP))/results/6_final.odb $(abspath $(ECO_A1_TOP))/results/6_final.spef \
+	    $(thp_top_par_RESULTS)/settings.txt $(ECO_A1_VIEW)/thp_top_par/results/
+	ln -s $(abspath $(ECO_A1_BUILD))/$(ECO_A1_RUN_thp_top_par_a1) $(ECO_A1_VIEW)/signoff/thp_top_par
+	for level in thp_precoder_par thp_equalizer; do \
+	  ln -s $(abspath $(BUILD))/signoff/$$level $(ECO_A1_VIEW)/signoff/$$level; \
+	  ln -s $(abspath $(BUILD))/$$level $(ECO_A1_VIEW)/$$level; \
+	done
+
+clock-trees-a1: eco-a1-view
+	@$(MAKE) --no-print-directory clock-trees BUILD=$(ECO_A1_VIEW) CLOCK_TREES=$(ECO_A1_TABLES)/clock_trees \
+	    CLOCK_LEVELS="$(PAR_TABLE_LEVELS)" CLOCK_TOP=$(PAR_TOP) CLOCK_PARTITIONS="$(PAR_PRECODER) thp_equalizer" \
+	    CLOCK_SRAM=fakeram7_256x34 CLOCK_POWER_GRADES=1.0GHz CLOCK_COMMAND="make clock-trees-a1" \
+	    CLOCK_TITLE="Clock trees of the derivative's revision A1"
+
+hold-buffers-a1: eco-a1-view
+	@mkdir -p $(ECO_A1_TABLES)
+	@$(MAKE) --no-print-directory hold-buffers HOLD_BUILD=$(ECO_A1_VIEW) HOLD_LEVELS=thp_top_par \
+	    HOLD_TABLE=$(ECO_A1_TABLES)/hold_buffers.txt
+
+power-breakdown-a1: eco-a1-view
+	@$(MAKE) --no-print-directory power-breakdown POWER_BUILD=$(ECO_A1_VIEW) POWER_OUT=$(ECO_A1_TABLES)/power \
+	    POWER_PRECODER=$(PAR_PRECODER) POWER_TOP=$(PAR_TOP) POWER_GRADES=1g0 \
+	    POWER_TITLE="Written by make power-breakdown-a1 (scripts/power_breakdown.tcl, power_breakdown.py and power_summary.py) from the sign-off run of the A1 top and those of its partitions at commit $$(git rev-parse --short HEAD)"
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
@@ -281,7 +319,8 @@ eco-a1: $(ECO_A1_BUILD)/src/patched $(ECO_A1_BUILD)/src_rounding/patched $(ECO_A
 # failure too. Only SIGNOFF PASS counts.
 ECO_A1_STAGES      := eco-a1-estimate eco-a1 eco-a1-masks eco-a1-masks-bad-input eco-a1-tie-stop eco-a1-netlist \
                       eco-a1-netlist-bad-input compare-eco-a1-top check-spares-a1 \
-                      signoff-thp_top_par_a1 signoff-thp_top_par_eco_a1 flat-timing-a1
+                      signoff-thp_top_par_a1 signoff-thp_top_par_eco_a1 flat-timing-a1 clock-trees-a1 \
+                      hold-buffers-a1 power-breakdown-a1
 ECO_A1_STAGE_TIMES := $(ECO_A1_BUILD)/stages.txt
 ECO_A1_RUN_thp_top_par_a1     := so_top
 ECO_A1_RUN_thp_top_par_eco_a1 := so_top_rounding
