@@ -438,3 +438,64 @@ cells take 3.611 mW, the equalizer's 4.207 mW and the top's own 2.067 mW.
 The breakdown by class is in ``runs/power_release_1_5``. The static IR drop
 is 1.32% on VDD and 1.40% on VSS at the top and 0.21% in a precoder, with
 each SRAM taken as in the base.
+
+8.6 Metal revision A1
+---------------------
+
+The derivative of release 1.5 is revision A0. Its first metal revision,
+A1 (release 1.6), is made on A0's routed top by the procedure of section
+7.8. It changes the ID register and two error counters, and nothing else
+at the pins or registers. The precoders, the equalizer and the base
+product are not changed. The revision table is in the *Naranjilla-THP-P
+interface specification*, section 8.
+
+Software that drives both products reads ``ID`` first. 0x7450 is the
+derivative A1. 0x7448 is the base or the derivative A0, and a read of
+``PAR_CTRL_0`` (0x18) then tells them apart, since it ends with status 0x01
+on A0 and 0x04 (unmapped) on the base. Whether a chip carries the rounding
+precoders cannot be read from ``ID`` or from any other register, because
+the rounding revision leaves the top frozen, so the chip's own records must
+carry it.
+
+In A1, ``BAD_OPCODE`` and ``REJECTED_p`` hold at 0xFFFF instead of wrapping,
+while ``SWAPS_p`` wraps at 2^16 as before. A reading of 0xFFFF is a latched
+alarm, 65,535 or more events since the last dsp reset, and is reported as a
+fault and not read as a rate. At one rejected message a cycle a lane's
+counter reaches it in about 65 us. Only a dsp reset clears it. That reset
+also returns every coefficient to its reset value, marks both table banks
+unloaded and turns the parity check off, so the link is brought up again
+after it (section 3).
+
+A1 is handed over in two more revision folders beside ``base_par`` and
+``eco_par``, each with the levels ``thp_precoder_par``, ``thp_equalizer``
+and ``thp_top_par`` and the files of section 7.1. Their tops are signed off
+as ``thp_top_par_a1`` and ``thp_top_par_eco_a1``, at 1.0 GHz with the
+derivative top's limits. The following table gives where each level comes
+from.
+
+==============  ========================  ==============  ==========================
+Folder          thp_precoder_par          thp_equalizer   thp_top_par
+==============  ========================  ==============  ==========================
+``a1_par``      as in ``base_par``        the base's      A1 top
+``a1_eco_par``  rounding revision, as in  the base's      A1 top, GDS merged with
+                ``eco_par``                               the rounding precoder
+==============  ========================  ==============  ==========================
+
+The top of both folders carries an ``eco_changes.txt`` of the A1 change:
+no cell added, removed, moved or resized, the 34 nets with new wiring, the
+layers V1, M2, V2 and M3, and the spares used. A1 takes 12 of the top's
+spares, in clusters 2, 3, 13 and 16: three ``inv1``, one ``inv2``, one
+``nand2``, two ``nor2``, three ``oai21`` and two ``or2``. The top's
+``spare_list.tsv`` marks each of them with ``used`` in the tie column, and
+a later metal revision chooses among the others. With these taken out, the
+reach of the spares that are left is checked by ``make check-spares-a1``,
+which names every register that has lost a kind within 20 um. Its result,
+and the timing and power of A1, are in the runs record of release 1.6.
+
+Two changes wait for the derivative's next base-layer revision, since
+neither can be made on the spares:
+
+- an ``ID`` held in metal-programmable cells, so that a later metal
+  revision changes one via per bit;
+- an in-service clear of the held counters, which needs a new term on each
+  counter's sixteen D inputs.
