@@ -18,8 +18,9 @@ rows R17 and R18 from the review of the compact outline of release 1.1,
 rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2,
 rows E1 to E5 from the review of the spare cells and the metal-only
 rounding revision of release 1.3, rows P1 to P6 from the review of the
-power recovery of release 1.4, and rows V1 to V4 from the review of the
-parity-protected derivative of release 1.5.
+power recovery of release 1.4, rows V1 to V4 from the review of the
+parity-protected derivative of release 1.5, and rows W1 to W4 from the
+review of the derivative's first metal revision A1 of release 1.6.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -412,6 +413,79 @@ The following table lists each finding with its failing case and fix.
        the count and the captured address together.
      - ``parity`` (injection, saturation at 0xFFFF, clear, captured
        address, controls changed mid-traffic and around swaps)
+
+   * - W1
+     - The bench patches of A1 and of the rounding revision do not
+       combine. Every committed case ends by reading ``ID``, so all eight
+       cases fail on A1, reading 0x7450 against 0x7448. Both patches
+       carried the same case folder option, so the second is refused on
+       the combined copy and its build stops. The combined configuration
+       also needs cases with both changes, and its top would be compared
+       with A0's top, which A1 changes.
+     - high
+     - The case folder option has a patch of its own
+       (``case_folder_par.patch``), applied first to every patched copy,
+       and ``rounding_par.patch`` keeps only the half step. The model and
+       the case generator have an A1 option that combines with rounding,
+       and three case sets are committed (``rounding``, ``a1`` and
+       ``a1_rounding``). The combined top is compared with the A1 top.
+     - ``make sources-a1``, in CI: lock, design and bench of
+       ``thp_top_par_a1`` (cases ``a1``) and ``thp_top_par_eco_a1``
+       (cases ``a1_rounding``) passed, 16 of 16 bench items each. The
+       unit tests hold the three case sets to the generator.
+       ``make compare-eco-a1-top``, and gate simulation, coverage and
+       mutants of both configurations in ``make signoff-a1`` (runs record
+       of release 1.6)
+   * - W2
+     - The patched bench cannot add a run. The derivative's bench has
+       twelve runs and the sign-off design check allows twelve at most,
+       so a thirteenth fails both A1 configurations.
+     - medium
+     - No run is added. ``swaps`` expects ``BAD_OPCODE`` held at 0xFFFF
+       and floods each ``REJECTED_p`` past it, ``ring`` expects the new
+       ``ID`` at every access type, and ``dsp_reset`` expects the counters
+       cleared.
+     - ``make sources-a1``: the design check counts 12 runs (at most 12)
+       in both configurations. ``swaps`` rejects 262,140 messages in
+       352 us of simulated time and passes, and the twelve runs take
+       14.2 s and 13.2 s of RTL simulation in all, 5.3 s at most for one.
+       ``make a1-bench-bad-input``, in CI: the A1 bench fails on the A0
+       RTL (``ID`` 0x7448 against 0x7450, ``BAD_OPCODE`` 0x00c7 against
+       0xffff) and on A1 RTL whose ``REJECTED_p`` wrap (``REJECTED_0``
+       0x0103 against 0xffff), and the A0 bench fails on the A1 RTL
+   * - W3
+     - ``SWAPS_p`` wrapping cannot be shown by a bench run. A lane accepts
+       at most one swap every 77 cycles, so the wrap takes about 5 ms,
+       eight times the watchdog, repeated by gate simulation and every
+       mutant.
+     - medium
+     - The wrap is held by the equivalence of the A1 netlist with the
+       synthesis of the patched RTL, whose swap counters are untouched,
+       and by the connection list of A0 against A1, which must show no
+       difference in the swap counters' logic. ``swaps`` reads
+       ``SWAPS_p`` below the wrap during the floods.
+     - ``make eco-a1-netlist`` (every difference planned, none in the 284
+       cells of the swap counters' logic) and
+       ``make eco-a1-netlist-bad-input`` (a rewired swap gate enable
+       fails), and equivalence in the sign-off of both configurations, in
+       ``make signoff-a1`` (runs record of release 1.6)
+   * - W4
+     - A held counter is cleared only by a dsp reset, which also returns
+       the coefficients to their reset values and marks the table banks
+       unloaded. At one rejected message a cycle, ``REJECTED_p`` reaches
+       0xFFFF in about 65 us and then never changes until that reset. An
+       in-service clear needs a new term on each counter's sixteen D
+       inputs, beyond the spares.
+     - medium
+     - 0xFFFF on ``BAD_OPCODE`` and ``REJECTED_p`` is specified as a
+       latched alarm (65,535 or more events since the last dsp reset),
+       reported as a fault and not read as a rate. An in-service clear
+       waits with a metal-programmable ``ID`` for the derivative's next
+       base-layer revision.
+     - derivative's interface specification, section 8, and integration
+       notes, section 8.6; ``swaps`` (each ``REJECTED_p`` read at 0xFFFE,
+       0xFFFF and after more events, then cleared by a dsp reset) and
+       ``dsp_reset`` of the patched bench, passed in ``make sources-a1``
 
 3. Limits of the evidence
 =========================
