@@ -26,8 +26,9 @@ the base's specification holds.
 
 The derivative is made in two revisions on one set of base layers. Revision
 A0 is the derivative as first released, and revision A1 differs from it
-only in the value of the ID register and in two error counters, which hold
-at 0xFFFF instead of wrapping (section 8). A0 reads the base's ID.
+only in the value of the ID register and in the error counters
+``BAD_OPCODE`` and ``REJECTED_p``, which hold at 0xFFFF instead of wrapping
+(section 8). A0 reads the base's ID.
 
 The derivative's top is ``thp_top_par`` and its precoder partition
 ``thp_precoder_par``. The equalizer partition is the base's ``thp_equalizer``.
