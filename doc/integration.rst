@@ -444,8 +444,8 @@ each SRAM taken as in the base.
 
 The derivative of release 1.5 is revision A0. Its first metal revision,
 A1 (release 1.6), is made on A0's routed top by the procedure of section
-7.8. It changes the ID register and two error counters, and nothing else
-at the pins or registers. The precoders, the equalizer and the base
+7.8. It changes the ID register and the error counters ``BAD_OPCODE`` and
+``REJECTED_p``, and nothing else at the pins or registers. The precoders, the equalizer and the base
 product are not changed. The revision table is in the *Naranjilla-THP-P
 interface specification*, section 8.
 
