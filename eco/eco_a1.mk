@@ -126,7 +126,7 @@ ECO_A1_MASKS := $(ECO_A1_TOP)/reports/masks.txt
 .PHONY: eco-a1-masks
 eco-a1-masks: $(ECO_A1_TOP)/results/6_final.gds $(ECO_A1_BASE)
 	python3 scripts/mask_compare.py $(thp_top_par_RESULTS)/6_final.gds $< \
-	    --properties $(LAYER_PROPERTIES) --patch $(ECO_PATCH_LAYERS) > $(ECO_A1_MASKS); \
+	    --properties $(LAYER_PROPERTIES) --patch $(ECO_PATCH_LAYERS) --jobs $(SIGNOFF_THREADS) > $(ECO_A1_MASKS); \
 	    status=$$?; grep -v '^SAME' $(ECO_A1_MASKS); exit $$status
 
 # A copy of the A1 top with one M1 shape more must fail on M1 alone.
@@ -140,7 +140,7 @@ eco-a1-masks-bad-input: $(ECO_A1_TOP)/results/6_final.gds $(ECO_A1_BASE)
 	    layout.top_cell().shapes(layout.layer(19, 0)).insert(db.DBox(5.0, 5.0, 5.018, 5.2)); layout.write(sys.argv[2])' \
 	    $< $(ECO_A1_MASKS_BAD)/6_final.gds
 	if python3 scripts/mask_compare.py $(thp_top_par_RESULTS)/6_final.gds $(ECO_A1_MASKS_BAD)/6_final.gds \
-	    --properties $(LAYER_PROPERTIES) --patch $(ECO_PATCH_LAYERS) > $(ECO_A1_MASKS_BAD)/masks.txt; then \
+	    --properties $(LAYER_PROPERTIES) --patch $(ECO_PATCH_LAYERS) --jobs $(SIGNOFF_THREADS) > $(ECO_A1_MASKS_BAD)/masks.txt; then \
 	  echo "eco-a1-masks-bad-input: an added M1 shape passed"; exit 1; \
 	fi
 	grep '^FAIL  M1 (19/0)' $(ECO_A1_MASKS_BAD)/masks.txt

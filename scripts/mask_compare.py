@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -46,7 +47,25 @@ def read_top(path):
 # Comparison
 # -----------------------------------------------------------------------------
 
-def compare(base_path, changed_path, properties, patch_layers):
+LAYOUTS = ()
+
+
+def compare_layer(key):
+    number, datatype = key
+    regions = []
+    for layout, top in LAYOUTS:
+        index = layout.find_layer(number, datatype)
+        region = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
+        region.merge()
+        regions.append(region)
+    added = regions[1] - regions[0]
+    removed = regions[0] - regions[1]
+    box = (added + removed).bbox()
+    return (added.count(), added.area(), removed.count(), removed.area(),
+            (box.left, box.bottom, box.right, box.top))
+
+
+def compare(base_path, changed_path, properties, patch_layers, jobs=1):
     names = layer_names(properties)
     unknown = [layer for layer in patch_layers if layer not in names.values()]
     if unknown:
@@ -63,37 +82,39 @@ def compare(base_path, changed_path, properties, patch_layers):
             info = layout.get_info(index)
             keys.add((info.layer, info.datatype))
 
+    # Layers are compared side by side in forked workers, which share the
+    # two layouts read here.
+    global LAYOUTS
+    LAYOUTS = ((base, base_top), (changed, changed_top))
+    order = sorted(keys)
+    if jobs > 1:
+        with multiprocessing.get_context("fork").Pool(jobs) as pool:
+            results = pool.map(compare_layer, order)
+    else:
+        results = [compare_layer(key) for key in order]
+
     held_changes = 0
     patch_changes = 0
     lines = []
-    for number, datatype in sorted(keys):
+    dbu = base.dbu
+    for (number, datatype), (added, added_area, removed, removed_area, box) in zip(order, results):
         # A layer that the kit's properties do not name (a macro's own
         # layer) can never be a patch layer, so it is held like any other.
         if number not in names:
             names[number] = f"L{number}"
-        regions = []
-        for layout, top in ((base, base_top), (changed, changed_top)):
-            index = layout.find_layer(number, datatype)
-            region = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
-            region.merge()
-            regions.append(region)
-        added = regions[1] - regions[0]
-        removed = regions[0] - regions[1]
         name = f"{names[number]} ({number}/{datatype})"
-        if added.is_empty() and removed.is_empty():
+        if added == 0 and removed == 0:
             lines.append(f"SAME  {name}")
             continue
-        dbu = base.dbu
-        detail = (f"{added.count()} polygons added ({added.area() * dbu * dbu:.5f} um2), "
-                  f"{removed.count()} removed ({removed.area() * dbu * dbu:.5f} um2)")
+        detail = (f"{added} polygons added ({added_area * dbu * dbu:.5f} um2), "
+                  f"{removed} removed ({removed_area * dbu * dbu:.5f} um2)")
         if names[number] in patch_layers:
             patch_changes += 1
             lines.append(f"PATCH {name}: {detail}")
         else:
             held_changes += 1
-            box = (added + removed).bbox()
-            lines.append(f"FAIL  {name}: {detail}, within {box.left * dbu:.3f} {box.bottom * dbu:.3f} "
-                         f"{box.right * dbu:.3f} {box.top * dbu:.3f}")
+            lines.append(f"FAIL  {name}: {detail}, within {box[0] * dbu:.3f} {box[1] * dbu:.3f} "
+                         f"{box[2] * dbu:.3f} {box[3] * dbu:.3f}")
     return lines, held_changes, patch_changes, len(keys)
 
 
@@ -103,10 +124,12 @@ def main():
     parser.add_argument("changed")
     parser.add_argument("--properties", required=True, help="the kit's KLayout layer properties")
     parser.add_argument("--patch", nargs="+", required=True, help="layers that the change may alter")
+    parser.add_argument("--jobs", type=int, default=1, help="layers compared side by side")
     options = parser.parse_args()
 
     try:
-        lines, held, patched, count = compare(options.base, options.changed, options.properties, options.patch)
+        lines, held, patched, count = compare(options.base, options.changed, options.properties, options.patch,
+                                              options.jobs)
     except CannotCompare as error:
         print(f"FAIL  masks: {error}")
         return 1
