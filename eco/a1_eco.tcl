@@ -655,6 +655,13 @@ foreach name $expected {
   }
 }
 
+# Opens, dead ends, rings and joints by metal alone, which the rule check
+# does not mark
+set wiring_faults [check_wiring]
+if {$wiring_faults != 0} {
+  utl::error ECO 133 "The patched layout has $wiring_faults faults of wiring."
+}
+
 drt::check_drc -output_file $reports/eco_drc.rpt
 if {![file exists $reports/eco_drc.rpt] || [file size $reports/eco_drc.rpt] > 0} {
   utl::error ECO 127 "The patched layout has violations, listed in $reports/eco_drc.rpt."
