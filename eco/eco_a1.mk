@@ -270,6 +270,22 @@ $(ECO_A1_FLAT_RUNS): flat-timing-%:
 	status=$$?; grep -h '^PASS\|^FAIL\|^INFO' $(ECO_A1_FLAT)/$*.log; exit $$status
 
 # -----------------------------------------------------------------------------
+# Picture of the patch
+# -----------------------------------------------------------------------------
+
+# The west strip of the A1 top with the rewired nets and the used spares
+# highlighted, committed as doc/images/thp_top_par_a1_patch.png
+.PHONY: eco-a1-picture
+eco-a1-picture: $(ECO_A1_TOP)/results/6_final.def
+	PATCH_NETS="$$(awk '$$1 == "nets_rerouted" { for (i = 3; i <= NF; i++) print $$i }' \
+	    $(ECO_A1_TOP)/reports/eco_changes.txt | grep -v '^spare_c' | xargs)" \
+	PATCH_CELLS="$$(awk '$$1 == "spares_used" { for (i = 3; i <= NF; i++) print $$i }' $(ECO_A1_TOP)/reports/eco_changes.txt | xargs)" \
+	PATCH_DEF=$(ECO_A1_TOP)/results/6_final.def PATCH_PNG=$(abspath $(ECO_A1_BUILD))/thp_top_par_a1_patch.png \
+	LAYOUT_SETTINGS=$(ECO_A1_SETTINGS) $(PICTURE_RUN) scripts/patch_picture.tcl > $(ECO_A1_BUILD)/picture.log 2>&1 \
+	    || { tail -n 5 $(ECO_A1_BUILD)/picture.log; exit 1; }
+	cp $(ECO_A1_BUILD)/thp_top_par_a1_patch.png doc/images/thp_top_par_a1_patch.png
+
+# -----------------------------------------------------------------------------
 # Tables of A1
 # -----------------------------------------------------------------------------
 
