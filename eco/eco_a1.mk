@@ -101,21 +101,26 @@ eco-a1-tie-stop: $(ECO_A1_PLAN)/plan.txt $(ECO_A1_BASE)
 	test ! -e $(ECO_A1_TIE_STOP)/results/6_final.def
 	@echo "eco-a1-tie-stop: the kept tie branch stopped the round, as it should"
 
-# The frozen exceptions of both A1 configurations are the nets that the
-# round rewired.
+# The frozen exceptions of both A1 configurations are the nets that gain or
+# lose a V1 via where no via of the other change stands: sign-off counts a
+# via as an M1 shape, and a via that passes from a spare's tie to a signal
+# at the same place changes no shape.
 ECO_A1_CONFIGS := signoff/thp_top_par_a1.toml signoff/thp_top_par_eco_a1.toml
 
 .PHONY: eco-a1-frozen-names
 eco-a1-frozen-names: $(ECO_A1_TOP)/results/6_final.def
-	@rerouted="$$(awk '$$1 == "nets_rerouted" { for (i = 3; i <= NF; i++) print $$i }' \
-	    $(ECO_A1_TOP)/reports/eco_changes.txt | sort | xargs)"; \
+	@changed="$$(awk '$$2 == "V1" { place = $$5 " " $$6 " " $$7; if ($$1 == "added") added[place] = added[place] " " $$3; \
+	    else removed[place] = removed[place] " " $$3 } \
+	    END { for (place in added) if (!(place in removed)) print added[place]; \
+	          for (place in removed) if (!(place in added)) print removed[place] }' \
+	    $(ECO_A1_TOP)/reports/eco_shapes.txt | xargs -n 1 | sort -u | xargs)"; \
 	for config in $(ECO_A1_CONFIGS); do \
 	  listed="$$(python3 -c 'import sys, tomllib; print(*sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]))' $$config)"; \
-	  if [ -z "$$rerouted" ] || [ "$$rerouted" != "$$listed" ]; then \
-	    echo "eco-a1-frozen-names: $$config excepts '$$listed', the round rewired '$$rerouted'"; exit 1; \
+	  if [ -z "$$changed" ] || [ "$$changed" != "$$listed" ]; then \
+	    echo "eco-a1-frozen-names: $$config excepts '$$listed', the round changed V1 on '$$changed'"; exit 1; \
 	  fi; \
 	done; \
-	echo "eco-a1-frozen-names: the frozen exceptions are the $$(echo $$rerouted | wc -w) rewired nets"
+	echo "eco-a1-frozen-names: the frozen exceptions are the $$(echo $$changed | wc -w) nets whose V1 vias changed"
 
 # -----------------------------------------------------------------------------
 # Masks and netlist of A0 and A1

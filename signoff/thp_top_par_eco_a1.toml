@@ -26,8 +26,8 @@ gds = "build/eco_a1/top_rounding/results/6_final.gds"
 start = "build/thp_top_par/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V0", "M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["_0080_", "_0112_", "_0160_", "_0208_", "_0256_", "_0765_", "_0766_", "_0767_", "_0768_",
-          "_0960_", "_1528_", "_1539_", "_1540_", "_1709_", "_1814_", "_1914_", "_2025_", "_2132_",
+except = ["_0080_", "_0160_", "_0208_", "_0256_", "_0765_", "_0766_", "_0767_", "_0768_", "_0960_",
+          "_1528_", "_1539_", "_1540_", "_1709_", "_1814_", "_1914_", "_2132_",
           "eco_a1_bad_opcode_count", "eco_a1_bad_opcode_hold", "eco_a1_id_bit4", "eco_a1_id_high",
           "eco_a1_rejected_0_count", "eco_a1_rejected_0_hold", "eco_a1_rejected_1_full",
           "eco_a1_rejected_1_hold", "eco_a1_rejected_2_count", "eco_a1_rejected_2_hold",
