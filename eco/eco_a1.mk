@@ -235,8 +235,10 @@ compare-eco-a1-top: $(ECO_A1_ROUNDING)/results/6_final.gds $(ECO_A1_TOP)/results
 
 # Each level's netlist and parasitics come from its sign-off run: the A1 top
 # with the derivative's precoders or with the rounding ones, and the base's
-# equalizer. Every rewired pin that carries a timed signal gets a line of
-# its own, and so does each error counter's gate enable.
+# equalizer. In the functional mode every rewired pin that carries a timed
+# signal gets a line of its own, and so does each error counter's gate
+# enable. Scan mode times none of them, since scan_en holds every gate open
+# and every flop on its scan input.
 ECO_A1_FLAT      := $(ECO_A1_BUILD)/flat
 ECO_A1_FLAT_RUNS := $(foreach config,a1 eco_a1,$(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(config)-$(mode)-$(corner))))
 ECO_A1_GATES     := u_regfile.g_counter\[0\].u_reject_gate.u_icg/ENA u_regfile.g_counter\[1\].u_reject_gate.u_icg/ENA \
@@ -259,8 +261,8 @@ flat-timing-a1: $(ECO_A1_FLAT_RUNS)
 
 $(ECO_A1_FLAT_RUNS): flat-timing-%:
 	@mkdir -p $(ECO_A1_FLAT)
-	pins="$(ECO_A1_GATES) $$(awk '$$1 == "connect" && $$4 !~ /_high}$$/ { gsub(/[{}]/, ""); print $$2 "/" $$3 }' \
-	    $(ECO_A1_PLAN)/plan.txt | sed 's/\[/\\[/g; s/\]/\\]/g' | xargs)"; \
+	pins="$(if $(filter func,$(call flat_a1_mode,$*)),$(ECO_A1_GATES) $$(awk '$$1 == "connect" && $$4 !~ /_high}$$/ { gsub(/[{}]/, ""); print $$2 "/" $$3 }' \
+	    $(ECO_A1_PLAN)/plan.txt | sed 's/\[/\\[/g; s/\]/\\]/g' | xargs))"; \
 	FLAT_TOP=thp_top_par FLAT_MODE=$(call flat_a1_mode,$*) FLAT_CORNER=$(call flat_a1_corner,$*) \
 	FLAT_REPORTS=$(ECO_A1_FLAT)/$(call flat_a1_config,$*) FLAT_SRAM=fakeram7_256x34 FLAT_PINS="$$pins" \
 	FLAT_LIBS="$(call own_libs,$(OWN_CORNER_$(call flat_a1_corner,$*))) $(ASAP7_LIBS)/fakeram7_256x34.lib" \
