@@ -319,16 +319,26 @@ clock-trees-a1: eco-a1-view
 	    CLOCK_LEVELS="$(PAR_TABLE_LEVELS)" CLOCK_TOP=$(PAR_TOP) CLOCK_PARTITIONS="$(PAR_PRECODER) thp_equalizer" \
 	    CLOCK_SRAM=fakeram7_256x34 CLOCK_POWER_GRADES=1.0GHz CLOCK_COMMAND="make clock-trees-a1" \
 	    CLOCK_TITLE="Clock trees of the derivative's revision A1"
+	cp $(ECO_A1_TABLES)/clock_trees/clock_trees.rst runs/clock_trees_a1.rst
 
 hold-buffers-a1: eco-a1-view
 	@mkdir -p $(ECO_A1_TABLES)
 	@$(MAKE) --no-print-directory hold-buffers HOLD_BUILD=$(ECO_A1_VIEW) HOLD_LEVELS=thp_top_par \
 	    HOLD_TABLE=$(ECO_A1_TABLES)/hold_buffers.txt
+	{ echo "# Written by make hold-buffers-a1 (scripts/hold_buffers.tcl) at commit $$(git rev-parse --short HEAD)"; \
+	  echo "# from the routed layout of the A1 top, timed with its own parasitics at the fast corner."; \
+	  echo "# Columns: level, class of the worst hold path through the buffer, buffers, area in um2"; \
+	  awk '{ printf "%-4s  %-16s  %-10s  %5d  %9s\n", $$1, $$2, $$3, $$4, $$5 }' $(ECO_A1_TABLES)/hold_buffers.txt; } \
+	    > runs/hold_buffers_a1.txt
 
 power-breakdown-a1: eco-a1-view
 	@$(MAKE) --no-print-directory power-breakdown POWER_BUILD=$(ECO_A1_VIEW) POWER_OUT=$(ECO_A1_TABLES)/power \
 	    POWER_PRECODER=$(PAR_PRECODER) POWER_TOP=$(PAR_TOP) POWER_GRADES=1g0 \
 	    POWER_TITLE="Written by make power-breakdown-a1 (scripts/power_breakdown.tcl, power_breakdown.py and power_summary.py) from the sign-off run of the A1 top and those of its partitions at commit $$(git rev-parse --short HEAD)"
+	@mkdir -p runs/power_release_1_6
+	cp $(ECO_A1_TABLES)/power/summary.txt runs/power_release_1_6/summary.txt
+	$(foreach level,$(PAR_TABLE_LEVELS),$(foreach table,classes groups, \
+	    cp $(ECO_A1_TABLES)/power/1g0/$(level)/$(table).tsv runs/power_release_1_6/$(level)_1g0_$(table).tsv;))
 
 # -----------------------------------------------------------------------------
 # Targets
