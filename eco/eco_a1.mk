@@ -189,7 +189,13 @@ check-spares-a1: $(ECO_A1_TOP)/results/6_final.def
 	SPARE_LIST=$(ECO_A1_TOP)/reports/spare_list.tsv LEVEL=thp_top_par STAGE_ODB=$(ECO_A1_TOP)/results/6_final.odb \
 	SPARE_REACH_UM=$(SPARE_REACH_UM) $(OPENROAD_EXE) -exit -no_init $(SPARE_SCRIPTS)/check_spares.tcl \
 	    > $(ECO_A1_TOP)/reports/spares.txt 2>&1; status=$$?; \
-	grep -h '^FAIL\|^INFO  used\|^INFO  lost\|^INFO  reach\|^check_spares' $(ECO_A1_TOP)/reports/spares.txt; exit $$status
+	{ echo "# Written by make check-spares-a1 (scripts/check_spares.tcl) at commit $$(git rev-parse --short HEAD)"; \
+	  echo "# from the routed A1 top with its used spares left out: the reach of each kind, and every register"; \
+	  echo "# that had a spare of a kind within $(SPARE_REACH_UM) um in the released top and has none now."; \
+	  grep -h '^INFO  used\|^INFO  reach\|^INFO  lost\|^check_spares' $(ECO_A1_TOP)/reports/spares.txt; } > runs/spares_a1.txt
+	grep -h '^FAIL\|^INFO  used\|^INFO  reach\|^check_spares' $(ECO_A1_TOP)/reports/spares.txt; \
+	echo "$$(grep -c '^INFO  lost' $(ECO_A1_TOP)/reports/spares.txt) registers and kinds lost within $(SPARE_REACH_UM) um, listed in runs/spares_a1.txt"; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Top with the rounding precoder
