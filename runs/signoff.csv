@@ -204,6 +204,23 @@ thp_top_par,setup_slack_ns,0.179127
 thp_top_par,synth_cells,3062
 thp_top_par,timed_endpoints,4732
 thp_top_par,wire_length_um,60366.1
+thp_top_par_a1,bench_latency_cycles,10
+thp_top_par_a1,bench_mean_error_lsb,-0.4958
+thp_top_par_a1,bench_symbols_per_cycle,4
+thp_top_par_a1,cell_area_um2,809.248
+thp_top_par_a1,core_area_um2,26520.4
+thp_top_par_a1,die_area_um2,27272.8
+thp_top_par_a1,excepted_endpoints,188
+thp_top_par_a1,exceptions,14
+thp_top_par_a1,hold_slack_ns,0.009193
+thp_top_par_a1,latency_spread_cycles,0
+thp_top_par_a1,max_delays_ns,6
+thp_top_par_a1,period_ns,1
+thp_top_par_a1,power_mw,67.3184
+thp_top_par_a1,setup_slack_ns,0.179116
+thp_top_par_a1,synth_cells,3080
+thp_top_par_a1,timed_endpoints,4732
+thp_top_par_a1,wire_length_um,60692.7
 thp_top_par_eco,bench_latency_cycles,10
 thp_top_par_eco,bench_mean_error_lsb,0.0077
 thp_top_par_eco,bench_symbols_per_cycle,4
@@ -221,3 +238,20 @@ thp_top_par_eco,setup_slack_ns,0.179127
 thp_top_par_eco,synth_cells,3062
 thp_top_par_eco,timed_endpoints,4732
 thp_top_par_eco,wire_length_um,60366.1
+thp_top_par_eco_a1,bench_latency_cycles,10
+thp_top_par_eco_a1,bench_mean_error_lsb,0.0077
+thp_top_par_eco_a1,bench_symbols_per_cycle,4
+thp_top_par_eco_a1,cell_area_um2,809.248
+thp_top_par_eco_a1,core_area_um2,26520.4
+thp_top_par_eco_a1,die_area_um2,27272.8
+thp_top_par_eco_a1,excepted_endpoints,188
+thp_top_par_eco_a1,exceptions,14
+thp_top_par_eco_a1,hold_slack_ns,0.009193
+thp_top_par_eco_a1,latency_spread_cycles,0
+thp_top_par_eco_a1,max_delays_ns,6
+thp_top_par_eco_a1,period_ns,1
+thp_top_par_eco_a1,power_mw,67.3171
+thp_top_par_eco_a1,setup_slack_ns,0.179116
+thp_top_par_eco_a1,synth_cells,3080
+thp_top_par_eco_a1,timed_endpoints,4732
+thp_top_par_eco_a1,wire_length_um,60692.7
