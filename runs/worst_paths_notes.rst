@@ -106,3 +106,38 @@ The following table gives what sets each group's slack.
    * - DAC outputs, thp_top_par (+311.7 ps)
      - Port budget of ``dac_sample`` from the DAC registers.
      - Nothing.
+
+Revision A1 of the derivative
+=============================
+
+Revision A1 keeps every cell and wire of the derivative's top outside
+V1 to M3, so its worst paths are those of ``runs/worst_paths_par.rst``:
+sign-off of ``thp_top_par_a1`` gives +179.1 ps of setup at SS and +9.2 ps
+of hold at FF (A0: +179.1 and +8.2 ps), and flat timing of both A1
+configurations gives func slow setup +36.7 ps, func fast hold +6.1 ps and
+shift fast hold +5.2 ps (``make flat-timing-a1``, runs record of release
+1.6, section 6). The new nets are far from these. The following table
+gives what sets the slack of the pins that A1 rewired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - What limits it
+     - What would be tried next
+   * - Error counters' gate enables, func setup (+253.5 to +351.5 ps)
+     - From the counter's own registers through its increment carry (the
+       NAND of bits 14 to 0), the spare NOR2 or OAI21 some 15 to 30 um
+       away, the hold term's OR and the enable NAND into the gate's
+       ``ENA``; REJECTED_1 is the least, with the longest run from its
+       increment logic in the south of the strip to its gate.
+     - Nothing at this period. A spare nearer the gate, if a later
+       revision needs the margin.
+   * - Gate enables, func hold (+79.3 to +100.4 ps)
+     - The count event register's ``QN`` through the spare inverter or OR2
+       and the enable NAND.
+     - Nothing.
+   * - ID bit 4, ``response_data_q[4]/D`` (+437.1 ps setup, +63.8 ps hold)
+     - The address register through the address-0 term and the spare
+       NAND2 that replaced bit 4's inverter.
+     - Nothing.
