@@ -129,8 +129,8 @@ gives what sets the slack of the pins that A1 rewired.
      - From the counter's own registers through its increment carry (the
        NAND of bits 14 to 0), the spare NOR2 or OAI21 some 15 to 30 um
        away, the hold term's OR and the enable NAND into the gate's
-       ``ENA``; REJECTED_1 is the least, with the longest run from its
-       increment logic in the south of the strip to its gate.
+       ``ENA``. REJECTED_1 has the least, and its setup path was not
+       read further.
      - Nothing at this period. A spare nearer the gate, if a later
        revision needs the margin.
    * - Gate enables, func hold (+79.3 to +100.4 ps)
