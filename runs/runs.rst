@@ -789,6 +789,36 @@ decided something are in the files named in the last column.
      - as runs 26 and 29
      - --
      - release_1_5.rst
+   * - 31
+     - 126ed11 to 872f535
+     - parity derivative top, revision A1, both configurations, working
+       build
+     - make signoff-a1 on release 1.5's routed top: round, masks, tie stop,
+       connection list, layout comparison and spares passed; both
+       sign-offs failed on the record (no row yet), and the A1 top's also
+       on two frozen exceptions that matched no change (fixed at 7780227)
+     - +179.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,761
+     - 27,272.8
+     - release_1_6.rst
+   * - 32
+     - 372e5cd (make signoff-a1 at da9e72e to 872f535)
+     - parity derivative top, revision A1, both configurations
+     - record from a clean checkout: the base's equalizer, the
+       derivative's layouts, precoder sign-off and rounding round, then
+       make signoff-a1 with --record; both A1 configurations PASS
+     - +179.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,761
+     - 27,272.8
+     - release_1_6.rst
 
 2. Loop revisions
 =================
