@@ -306,8 +306,9 @@ scratch session (``a1_route.tcl``), and spliced in at a node of that net's
 wiring. The round stops with ECO-0112 if a shape of a
 net still touches a pin that was taken off it, and fails if a cell is
 added, removed, moved or resized, if a shape outside V1 to M3 changes, if
-the nets with new wiring are not those that the plan gives, or if the
-router's check of the final database finds a violation.
+the nets with new wiring are not those that the plan gives, if the
+patched wiring has an open, a dead end or a joint by metal alone, or if
+the router's check of the final database finds a violation.
 
 7.4 Testbench and cases
 -----------------------
