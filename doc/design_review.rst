@@ -433,9 +433,11 @@ The following table lists each finding with its failing case and fix.
        ``thp_top_par_a1`` (cases ``a1``) and ``thp_top_par_eco_a1``
        (cases ``a1_rounding``) passed, 16 of 16 bench items each. The
        unit tests hold the three case sets to the generator.
-       ``make compare-eco-a1-top``, and gate simulation, coverage and
-       mutants of both configurations in ``make signoff-a1`` (runs record
-       of release 1.6)
+       ``make compare-eco-a1-top`` (DEF the same bytes, GDS different
+       below the precoder alone), and gate simulation, coverage (100% of
+       lines and branches) and mutants (29 of 30, 19 of 20) of both
+       configurations, passed in ``make signoff-a1`` of runs 32 and 33
+       (runs record of release 1.6)
    * - W2
      - The patched bench cannot add a run. The derivative's bench has
        twelve runs and the sign-off design check allows twelve at most,
@@ -464,11 +466,13 @@ The following table lists each finding with its failing case and fix.
        and by the connection list of A0 against A1, which must show no
        difference in the swap counters' logic. ``swaps`` reads
        ``SWAPS_p`` below the wrap during the floods.
-     - ``make eco-a1-netlist`` (every difference planned, none in the 284
-       cells of the swap counters' logic) and
+     - ``make eco-a1-netlist`` (41 connections, every one planned, none
+       in the 284 cells of the swap counters' logic) and
        ``make eco-a1-netlist-bad-input`` (a rewired swap gate enable
-       fails), and equivalence in the sign-off of both configurations, in
-       ``make signoff-a1`` (runs record of release 1.6)
+       fails), and sign-off's equiv and rtl checks of both configurations
+       (the A1 netlist proved equal to the synthesis of the patched RTL),
+       all passed in ``make signoff-a1`` of runs 32 and 33 (runs record
+       of release 1.6)
    * - W4
      - A held counter is cleared only by a dsp reset, which also returns
        the coefficients to their reset values and marks the table banks

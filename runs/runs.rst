@@ -819,6 +819,20 @@ decided something are in the files named in the last column.
      - 5,761
      - 27,272.8
      - release_1_6.rst
+   * - 33
+     - 303dec2
+     - every level, both revisions, the base in both grades, the
+       derivative's A0 and A1 at 1.0 GHz
+     - release sign-off from a clean checkout, all sixteen PASS; release
+       1.5's files equal (67 of 67); hand-off of 407 files
+     - as runs 26, 29 and 32
+     - 0
+     - as runs 26, 29 and 32
+     - 0
+     - 0
+     - as runs 26, 29 and 32
+     - --
+     - release_1_6.rst
 
 2. Loop revisions
 =================

@@ -20,38 +20,43 @@ A derivative, Naranjilla-THP-P, protects the pattern tables with two
 parity bits a word in 256x34 SRAMs, checked at every read, with controls
 and status per port (section below). It shares every module but the
 table, the message handler and the register file with the base, and
-reuses the base's equalizer partition.
+reuses the base's equalizer partition. Its first metal revision, A1, gives
+it its own ID (0x7450) and error counters that hold at 0xFFFF, on the
+spare cells of its routed top.
 
 ![Top level, placed cells coloured by unit](doc/images/thp_top.png)
 
 ## Status
 
-**Release 1.5 is commit 10bd52b: the parity derivative Naranjilla-THP-P.**
-The derivative keeps every function, port, stage and figure of the base,
-adds two parity bits to each pattern-table word in eight fakeram7_256x34
-SRAMs, checks every symbol's read at stage 5, and gives software two
-controls and three status registers per port. The base of release 1.4 is
-unchanged. At the release commit, on a clean checkout (run 30), `make
-signoff`, `make signoff-eco`, `make signoff-par-all` and `make
-signoff-par-eco` with `--release` and `make handoff` ran, and all fourteen
-configurations give **SIGNOFF PASS**: the base's ten against their
-unchanged record of run 26 (`thp_precoder` 29 checks passed,
-`thp_equalizer` 28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco` 31,
-and the same for the five `*_1g2` configurations at 0.833 ns), and the
-derivative's four against the record of run 29 (commit 66b9e7e, clean
-checkout, `--record`): `thp_precoder_par` 29, `thp_top_par` 30,
-`thp_precoder_par_eco` 30 and `thp_top_par_eco` 31. `make compare-rebuild`
-of run 30 against release 1.4's run 27 finds 39 of 39 base files equal,
-the equalizer that the derivative reuses among them. The derivative's
-precoder is at 51.53% utilization (79.38 x 49.68 um), its testbench passes
-in its four configurations with 10 cycles of latency on every port, the
-derivative's precoder is proved equal to the base's at its data outputs
-(`make par-proof`), and the fault test sees a forced read address, read
-bank and write address (`make par-fault`, both in CI with their bad
-inputs). The project's own checks pass (17 of 17 for the base, 13 of 13
-for the derivative), the hand-off holds both products (280 files), and
-`signoff/pending` is empty. The commits after the release change only
-documents and tables.
+**Release 1.6 is commit 303dec2: the derivative's first metal revision A1.**
+In A1 the derivative's ID reads 0x7450, so that software can tell it from
+the base (0x7448), and BAD_OPCODE and REJECTED_0 to REJECTED_3 hold at
+0xFFFF, a latched alarm that only a dsp reset clears, instead of wrapping
+to 0; SWAPS_p keeps wrapping. The change is made on 12 spare cells of the
+routed derivative top of release 1.5, on V1, M2, V2 and M3 alone: no cell
+added, removed, moved or resized, 41 connections and 34 nets changed, and
+every other mask layer equal to A0's (`make eco-a1-masks`). The base and
+A0 are unchanged. At the release commit, on a clean checkout (run 33),
+`make signoff`, `make signoff-eco`, `make signoff-par-all`, `make
+signoff-par-eco` and `make signoff-a1` with `--release` and `make handoff`
+ran, and all sixteen configurations give **SIGNOFF PASS**: the base's ten
+against run 26's record (`thp_precoder` 29 checks passed, `thp_equalizer`
+28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco` 31, and the same
+for the five `*_1g2` configurations), A0's four against run 29's
+(`thp_precoder_par` 29, `thp_top_par` 30, `thp_precoder_par_eco` 30,
+`thp_top_par_eco` 31), and A1's two, `thp_top_par_a1` and
+`thp_top_par_eco_a1` (31 each), against the record of run 32 (clean
+checkout, `--record`). `make compare-rebuild` against run 30's build of
+release 1.5 finds 67 of 67 files equal, the base's and the derivative's.
+A1's patched bench passes in both configurations with ID 0x7450, the
+error counters held at 0xFFFF and 10 cycles of latency on every port. The
+own checks pass (17 of 17 for the base, 14 of 14 for the derivative), the
+hand-off holds the base, A0 and A1 (407 files), and `signoff/pending` is
+empty. The commits after the release change only documents and tables.
+
+Release 1.5 (commit 10bd52b, runs 28 to 30) is the parity derivative's
+first release, A0, with its fourteen configurations and their records,
+which release 1.6 keeps.
 
 Release 1.4 (commit f88739b, runs 24 to 27) is the power recovery of the
 base, whose figures this release keeps.
@@ -69,22 +74,26 @@ outline at 1.0 GHz, and release 1.0 (commit 058e7d5) the first sign-off.
 | 1.3 | c1b059d | 224.1 x 116.64 um | 26,139.0 um2 | 22.925 / 27.618 mW | runs 21 to 23, `runs/release_1_3.rst` |
 | 1.4 | f88739b | 224.1 x 116.64 um | 26,139.0 um2 | 20.678 / 24.950 mW | runs 24 to 27, `runs/release_1_4.rst` |
 | 1.5 | 10bd52b | base 224.1 x 116.64 um, derivative 233.82 x 116.64 um | 26,139.0 and 27,272.8 um2 | base 20.678 / 24.950 mW, derivative 20.719 mW at 1.0 GHz | runs 28 to 30, `runs/release_1_5.rst` |
+| 1.6 | 303dec2 | as 1.5 | as 1.5 | base 20.678 / 24.950 mW, derivative A0 20.719 and A1 20.720 mW at 1.0 GHz | runs 31 to 33, `runs/release_1_6.rst` |
 
-To rebuild an earlier release (1.0 to 1.4), check out its commit in a
+To rebuild an earlier release (1.0 to 1.5), check out its commit in a
 clone of its own, link its `build/` to an empty folder, and run `make
 signoff`, `make signoff-eco` and `make handoff` there. Their whole runs
 compare against the `runs/signoff.csv` of their own commit. The sign-off
 `lock` check compares a project with the limits locked now, and it fails
-at every earlier release's commit, so no whole run there can give SIGNOFF
-PASS against today's lock: at release 1.4's commit (f88739b) and at
+at every release's commit before 1.5, so no whole run there can give
+SIGNOFF PASS against today's lock: at release 1.4's commit (f88739b) and at
 release 1.3's and 1.2's the derivative's two limits files
 (`signoff/thp_precoder_par.limits.toml`, `signoff/thp_top_par.limits.toml`)
 are missing (seen on a clone of f88739b), at release 1.1's commit the
 grade's three limits files are missing as well (seen on a clone of
 38d5d09), and at release 1.0's commit the top's limits file differs (die
-goal at most 33,729 um2 against today's 28,000). Release 1.4's base files
-rebuild equal at release 1.5's commit (`make compare-rebuild`, run 30).
-Whole runs of the earlier releases were not repeated for release 1.5.
+goal at most 33,729 um2 against today's 28,000). Release 1.5's commit
+(10bd52b) passes today's lock (seen on a clone), so its whole runs can be
+repeated there. Release 1.5's files, the base's and the derivative's,
+rebuild equal at release 1.6's commit (`make compare-rebuild` against run
+30, in run 33). Whole runs of the earlier releases were not repeated for
+release 1.6.
 
 ## Targets and results
 
@@ -163,6 +172,39 @@ rounding revision's figures equal these wherever the table gives one.
 | Static IR drop | 1.0% a partition, 2.0% top | precoder 0.21%, top 1.40% (VSS; VDD 1.32%) | sign-off, ir (SRAM estimate as in the base) |
 | Power at 1.0 GHz | -- | 67.318 mW: SRAMs 46.599, cells 20.719 (precoder 3.611, equalizer 4.207, top own 2.067) | sign-off, power (estimate); `make power-breakdown-par` |
 
+### Revision A1
+
+![Revision A1: the derivative top's west strip, rewired nets and used spares highlighted](doc/images/thp_top_par_a1_patch.png)
+
+Revision A1 (release 1.6) is a metal-only change of the derivative's top,
+in two configurations: `thp_top_par_a1` with the derivative's precoders
+and `thp_top_par_eco_a1` with the rounding precoders. Each error
+counter's gate enable drops the count event while the counter holds
+0xFFFF, through a spare NOR2 and OR2, or an inverter and an OAI21, on the
+increment logic's own carry net, and ID's read select moves its address-0
+term from bit 3 to bit 4 through a spare inverter held high and a spare
+NAND2. The specification is section 8 of `doc/interface_par.rst`, the
+integration notes section 8.6 of `doc/integration.rst`, the patch
+`eco/README.rst` section 7, and the record `runs/release_1_6.rst`. A1's
+bench is a patched copy of the locked derivative bench.
+
+The following table gives A1's targets against the figures of its record
+run 32 (clean checkout, `--record`), which the release run 33 met.
+
+| Target | Limit | Figure (run 32) | Source |
+|---|---|---|---|
+| ECO size | no cell added, removed, moved or resized | 0, 0, 0, 0; 12 spares used; 34 nets rewired | sign-off, goals and frozen |
+| Patch layers | V1 to M3, every other layer held | V1, M2, V2, M3 changed; the other 39 layers and purposes equal to A0's | sign-off, frozen; `make eco-a1-masks` |
+| Netlist | only the spares' connections; none in SWAPS_p logic | 41 connections, all planned, none in the swap counters' 284 cells | `make eco-a1-netlist`; sign-off, equiv against the patched RTL |
+| Function | ID 0x7450, counters held at 0xFFFF, 10 cycles on every port | patched bench, 12 runs, in both configurations: ID 0x7450 at every access type, BAD_OPCODE and each REJECTED_p held past 0xFFFF (262,140 rejected messages), latency 10 | sign-off, bench and gate simulation |
+| RTL simulation time | all twelve runs under 40 s | 11.2 s | sign-off, bench |
+| Coverage, mutants | 90% lines and branches | 100%, 100%; 29/30 and 19/20 | sign-off |
+| dsp_clk setup (SS), hold (FF) | slack >= 0 | top +179.1 ps, +9.2 ps | sign-off, slack |
+| New nets | slack >= 0 at SS and FF | gate enables +253.5 ps setup, +79.3 ps hold; ID bit 4 +437.1 and +63.8 ps | own check, flat timing |
+| Flat timing | slack >= 0 | func slow setup +36.7 ps, func fast hold +6.1 ps, shift fast hold +5.2 ps, both configurations | own check, flat timing |
+| Spares left | every register within about 20 um of each kind | 23 clusters; inv1, inv2, nand2 and oai21 reach 24.3 to 24.8 um, nor2 39.6 um, the other nine kinds at most 19.1 um; 217 registers of the west strip lose a kind (`runs/spares_a1.txt`) | own spare check with the used spares left out |
+| Power at 1.0 GHz | -- | 67.318 mW: SRAMs 46.599, cells 20.720 | sign-off, power (estimate); `make power-breakdown-a1` |
+
 ## What is closed and what is open
 
 Closed:
@@ -204,6 +246,15 @@ Closed:
   of 30 and 19 of 20 at the top), the outline at 51.53%, both revisions
   signed off with their own checks, tables and hand-off, and the traced
   growth of release 1.4's functional hold buffers.
+- The derivative's metal revision A1 (`runs/release_1_6.rst`): the spare
+  plan estimated before the patch, the metal-only round on V1 to M3 with
+  its mask comparison, tie stop and connection list (each with a bad
+  input), the combined configuration compared with the A1 top, the spare
+  check with the used spares left out, both A1 configurations signed off
+  with their flat timing and tables, the patched bench and case sets that
+  combine with the rounding revision's, and the A1 hand-off. The
+  derivative's four-state simulation has its own failing case, and the
+  loop proof ran on the derivative's patched copy.
 
 Open, and listed in the review table, section 3, or the runs record:
 
@@ -230,10 +281,17 @@ Open, and listed in the review table, section 3, or the runs record:
   test stand in. A write steered to the wrong bank before the SRAM wrapper
   is not detected by the check (interface specification of the derivative,
   section 3.3). The derivative's top holds 217 functional hold buffers on
-  the DAC paths, surplus as in the base. No loop proof was run on the
-  derivative's patched copy, whose loop files are the base's. The
-  four-state simulation of the derivative reuses the base's bench without
-  a failing case of its own.
+  the DAC paths, surplus as in the base. The derivative's four-state
+  simulation reuses the base's bench, which reads none of the parity
+  registers and cannot see a deleted reset, so its failing case is an
+  unknown reset value of the ready register.
+- Revision A1 takes five spare kinds out of reach of 217 registers of the
+  west strip (NOR2 now 39.6 um away at the worst), so a later metal
+  revision there must draw on cluster 17 or build its gates from the
+  spares left (`runs/spares_a1.txt`). A1's ID cannot tell the rounding
+  revision, whose top is frozen, and an ID in metal-programmable cells and
+  an in-service clear of the saturated counters wait for the derivative's
+  next base-layer revision (integration notes, section 8.6).
 - The equivalence checker gave no answer on the equalizer lane against
   release 1.1 (`make eq_lane_proof`, no relation found in 1,567 s); that
   target fails and stays listed. The open-tool proof (`make eq-lane-equiv`)
@@ -279,10 +337,10 @@ link to a folder on a larger disk.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check, the proofs of the clock-gated units and their bad-input check, and for the derivative its bump array, sources, bench, coverage and mutants, synthesis, early sign-off, the proof against the base precoder and the parity fault test with their bad inputs |
+| `make ci` | the CI checks: bump array, unit tests, sources, bench and mutants, synthesis, placed precoder, equivalence of the placed precoder and of the synthesized equalizer, the equalizer lane's proof against release 1.1 and its bad-input check, early sign-off of both grades, floorplan check, the proofs of the clock-gated units and their bad-input check, and for the derivative its bump array, sources, bench, coverage and mutants, synthesis, early sign-off, the proof against the base precoder and the parity fault test with their bad inputs, and lock, design and bench of both A1 configurations with the A1 bench's bad input |
 | `make signoff` | synthesis, layout of every level with its spare clusters, the sign-off command on each level in both grades (the two runs of a level side by side), the own checks, the clock tree table, the hold-buffer table and the power breakdown, with each stage's time in `build/signoff/stages.txt`; `SIGNOFF_FLAGS=--record` or `--release` |
 | `make signoff-eco` | the metal-only rounding ECO on the routed precoder, its mask comparison and their bad-input checks, the tie-contact stop, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
-| `make handoff` | the hand-off views of both revisions of the base and of the derivative, the grade's constraints of each base revision, the spare lists, and their manifest, in `build/handoff`; it needs `make signoff`, `make signoff-eco`, `make signoff-par-all` and `make signoff-par-eco` first |
+| `make handoff` | the hand-off views of both revisions of the base and of the derivative's A0 and A1, the grade's constraints of each base revision, the spare lists, and their manifest, in `build/handoff`; it needs `make signoff`, `make signoff-eco`, `make signoff-par-all`, `make signoff-par-eco` and `make signoff-a1` first |
 | `make check-spares`, `make check-spares-bad-input` | the own spare check of every level, and the same with one grid cluster taken out, which must fail |
 | `make hold-buffers` | hold buffers of every level by class (`HOLD_BUILD=DIR` for another build) |
 | `make power-breakdown`, `make power-breakdown-bad-input` | every level's power by class, unit and register group in both grades, from the sign-off folders (`POWER_BUILD=DIR` for another build), and the same with the SRAM rows taken out, which must fail |
@@ -306,6 +364,9 @@ link to a folder on a larger disk.
 | `make par-proof`, `make par-proof-bad-input` | the derivative's precoder against the base's at its data outputs, and a wrong table, which must fail |
 | `make par-fault`, `make par-fault-bad-input` | forced address and bank faults at the parity check, and the same without the macro index fold, which must fail |
 | `make own-checks-par`, `make worst-paths-par` | the derivative's own checks alone, and its worst-path tables |
+| `make signoff-a1` | the derivative's revision A1 after `make signoff-par-eco`: the spare plan (`make eco-a1-estimate`), the round, mask comparison, tie stop and connection list with their bad inputs, the combined top against the A1 top, the spares left, the sign-off of `thp_top_par_a1` and `thp_top_par_eco_a1`, their flat timing, and A1's clock tree, hold-buffer and power tables, with stage times in `build/eco_a1/stages.txt`; `SIGNOFF_FLAGS` as above |
+| `make sources-a1`, `make a1-bench-bad-input` | lock, design and bench of both A1 configurations on their patched copies, and the A1 bench on the A0 RTL, which must fail (both in CI) |
+| `make four-state-par-bad-input`, `make eco-par-loop-proof` | the derivative's four-state simulation on a faulty copy, which must fail, and the loop proof on the derivative's patched copy |
 
 The test command is `bash .ci/run`, which runs `make ci`.
 
@@ -325,7 +386,7 @@ signed off.
 | `designs/` | design descriptions for sign-off |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, macros, power grid and bumps, spare cells, scan, clock tree and routing scripts |
-| `eco/` | the rounding ECO: RTL and bench patch, and the metal-only ECO stage with its scratch routing |
+| `eco/` | the rounding ECO and the derivative's revision A1: RTL and bench patches, the spare plan, and the metal-only rounds with their scratch routing |
 | `signoff/` | sign-off configurations, locked limits, supply points, pending list |
 | `scripts/` | the project's own checks, pictures, tables and hand-off |
 | `tools/` | everything that names the installed design tools |
