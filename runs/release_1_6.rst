@@ -44,17 +44,17 @@ spares. The read select of ID has one net that is low at address 0 alone
 (``_1528_``), on an input of bit 3's AND5 and of the AND5 of every other
 bit that reads 1 in 0x7448. The following table gives the plan.
 
-============  ===================  ==========  ==========  ==============  ==================================  ========
-Counter       Carry net            Bit 15      Event       Gate enable     Spares                              Wire um
-============  ===================  ==========  ==========  ==============  ==================================  ========
-BAD_OPCODE    ``_2025_``           ``_0160_``  ``_0960_``  ``_3368_/A``    ``spare_c03_inv1``, ``_oai21``      72.9
-REJECTED_0    ``_1914_``           ``_0256_``  ``_0765_``  ``_3383_/A``    ``spare_c02_inv1``, ``_oai21``      31.3
-REJECTED_1    ``_1709_``           ``_0080_``  ``_0766_``  ``_3358_/A``    ``spare_c03_nor2``, ``c02_or2``     56.3
-REJECTED_2    ``_1814_``           ``_0112_``  ``_0767_``  ``_3360_/A``    ``spare_c13_inv1``, ``_oai21``      75.1
-REJECTED_3    ``_2132_``           ``_0208_``  ``_0768_``  ``_3380_/A``    ``spare_c16_nor2``, ``c13_or2``     55.6
-ID bit 3      ``_1528_``           --          --          ``_3618_/E``    ``spare_c03_inv2`` (held high)      9.5
-ID bit 4      ``_1528_``, ``_1539_`` --        --          (``_3629_``)    ``spare_c03_nand2``                 29.8
-============  ===================  ==========  ==========  ==============  ==================================  ========
+==========  ======================  ==========  ==========  ============  ===============================  =======
+Counter     Carry net               Bit 15      Event       Gate enable   Spares                           Wire um
+==========  ======================  ==========  ==========  ============  ===============================  =======
+BAD_OPCODE  ``_2025_``              ``_0160_``  ``_0960_``  ``_3368_/A``  ``spare_c03_inv1``, ``_oai21``   72.9
+REJECTED_0  ``_1914_``              ``_0256_``  ``_0765_``  ``_3383_/A``  ``spare_c02_inv1``, ``_oai21``   31.3
+REJECTED_1  ``_1709_``              ``_0080_``  ``_0766_``  ``_3358_/A``  ``spare_c03_nor2``, ``c02_or2``  56.3
+REJECTED_2  ``_1814_``              ``_0112_``  ``_0767_``  ``_3360_/A``  ``spare_c13_inv1``, ``_oai21``   75.1
+REJECTED_3  ``_2132_``              ``_0208_``  ``_0768_``  ``_3380_/A``  ``spare_c16_nor2``, ``c13_or2``  55.6
+ID bit 3    ``_1528_``              --          --          ``_3618_/E``  ``spare_c03_inv2`` (held high)   9.5
+ID bit 4    ``_1528_``, ``_1539_``  --          --          (``_3629_``)  ``spare_c03_nand2``              29.8
+==========  ======================  ==========  ==========  ============  ===============================  =======
 
 The plan takes 12 spares (INVx1 3, INVx2 1, NAND2 1, NOR2 2, OAI21 3,
 OR2 2) in four clusters of the west strip, and about 331 um of new wire.
@@ -79,27 +79,35 @@ of wiring (opens, dead ends, joints by metal alone) and on any rule
 violation. The following table lists the 41 connections that differ from
 A0 (``make eco-a1-netlist``).
 
-=======================  ==================================  ====================================
-Counter or bit           Spare pins (A1 net)                 Load moved
-=======================  ==================================  ====================================
-REJECTED_0               inv1 A (``_0765_``), Y            ``_3383_/A``: ``_0765_`` to
-                         (``eco_a1_rejected_0_count``);      ``eco_a1_rejected_0_hold``
-                         oai21 A1 (``_1914_``), A2
-                         (``_0256_``), B (count), Y (hold)
-REJECTED_1               nor2 A (``_1709_``), B (``_0080_``),  ``_3358_/A``: ``_0766_`` to
-                         Y (full); or2 A (``_0766_``), B     ``eco_a1_rejected_1_hold``
-                         (full), Y (hold)
-REJECTED_2               inv1 and oai21 as REJECTED_0, on    ``_3360_/A``: ``_0767_`` to
-                         ``_0767_``, ``_1814_``, ``_0112_``  ``eco_a1_rejected_2_hold``
-REJECTED_3               nor2 and or2 as REJECTED_1, on      ``_3380_/A``: ``_0768_`` to
-                         ``_2132_``, ``_0208_``, ``_0768_``  ``eco_a1_rejected_3_hold``
-BAD_OPCODE               inv1 and oai21 as REJECTED_0, on    ``_3368_/A``: ``_0960_`` to
-                         ``_0960_``, ``_2025_``, ``_0160_``  ``eco_a1_bad_opcode_hold``
-ID bit 3                 inv2 Y (``eco_a1_id_high``),        ``_3618_/E``: ``_1528_`` to
-                         input left on its tie               ``eco_a1_id_high``
-ID bit 4                 nand2 A (``_1539_``), B             ``response_data_q[4]/D``: ``_1540_``
-                         (``_1528_``), Y (``eco_a1_id_bit4``)  to ``eco_a1_id_bit4``
-=======================  ==================================  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Counter or bit
+     - Spare pins (A1 net)
+     - Load moved
+   * - REJECTED_0
+     - inv1 A (``_0765_``), Y (``eco_a1_rejected_0_count``); oai21 A1
+       (``_1914_``), A2 (``_0256_``), B (count), Y (hold)
+     - ``_3383_/A``: ``_0765_`` to ``eco_a1_rejected_0_hold``
+   * - REJECTED_1
+     - nor2 A (``_1709_``), B (``_0080_``), Y (full); or2 A (``_0766_``),
+       B (full), Y (hold)
+     - ``_3358_/A``: ``_0766_`` to ``eco_a1_rejected_1_hold``
+   * - REJECTED_2
+     - inv1 and oai21 as REJECTED_0, on ``_0767_``, ``_1814_``, ``_0112_``
+     - ``_3360_/A``: ``_0767_`` to ``eco_a1_rejected_2_hold``
+   * - REJECTED_3
+     - nor2 and or2 as REJECTED_1, on ``_2132_``, ``_0208_``, ``_0768_``
+     - ``_3380_/A``: ``_0768_`` to ``eco_a1_rejected_3_hold``
+   * - BAD_OPCODE
+     - inv1 and oai21 as REJECTED_0, on ``_0960_``, ``_2025_``, ``_0160_``
+     - ``_3368_/A``: ``_0960_`` to ``eco_a1_bad_opcode_hold``
+   * - ID bit 3
+     - inv2 Y (``eco_a1_id_high``), its input left on its tie
+     - ``_3618_/E``: ``_1528_`` to ``eco_a1_id_high``
+   * - ID bit 4
+     - nand2 A (``_1539_``), B (``_1528_``), Y (``eco_a1_id_bit4``)
+     - ``response_data_q[4]/D``: ``_1540_`` to ``eco_a1_id_bit4``
 
 34 nets have new wiring: the 18 signal nets named above, the ties of
 clusters 02, 03, 13 and 16, and the 12 new ``eco_a1_*`` nets. The bit-4
