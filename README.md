@@ -99,7 +99,7 @@ release 1.6.
 
 The following table gives each target against the figures of run 26
 (commit d4b16b8, clean checkout, `--record`) for both grades; the release
-runs 27 (release 1.4) and 30 (release 1.5) met every one of them. The rounding revision's figures equal the
+runs 27 (release 1.4), 30 (release 1.5) and 33 (release 1.6) met every one of them. The rounding revision's figures equal the
 base revision's wherever the table gives one figure. Setup is at SS
 (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at every corner
 with 8 ps.
@@ -153,7 +153,7 @@ The derivative is signed off at 1.0 GHz in both revisions
 `thp_top_par_eco`).
 
 The following table gives the derivative's targets against the figures of
-its record run 29 (commit 66b9e7e, clean checkout, `--record`); the
+its record run 29 (commit 66b9e7e, clean checkout, `--record`), which the release runs 30 and 33 met; the
 rounding revision's figures equal these wherever the table gives one.
 
 | Target | Limit | Figure (run 29) | Source |
