@@ -25,7 +25,7 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at RTL freeze: 74.52 x 49.68 um, set by 52% utilization
+# Outline grown in width to 52% utilization with scan, spares and clock gates: about 77 x 49.68 um
 [[goal]]
 figure = "die_area_um2"
-max = 3703
+max = 3900
