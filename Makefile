@@ -64,6 +64,7 @@ include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/power.mk
 include scripts/compare_layouts.mk
+include scripts/dac_view.mk
 include tests/par_fault.mk
 
 # -----------------------------------------------------------------------------
@@ -482,10 +483,12 @@ $(foreach corner,slow fast,$(eval $(call ECO_GRADE_FLAT_RUN,$(corner))))
 # Utilization and channels
 # -----------------------------------------------------------------------------
 
-# Cells, taps and macros over the core of each partition, within the same
-# window as the floorplan check, and the top's outline, about 2:1, and the
-# channels between its partitions.
-UTILIZATION_thp_precoder  := 52 3
+# Cells, taps and macros over the core of each partition, and the top's
+# outline, about 2:1, and the channels between its partitions. Both
+# precoders are laid out to come out at 51.0 to 52.0%, at or under the 52%
+# target with room for a later repair; the equalizer keeps the floorplan
+# check's window.
+UTILIZATION_thp_precoder  := 51.5 0.5
 UTILIZATION_thp_equalizer := 58 3
 ASPECT_thp_top            := 1.9 2.1
 CHANNEL_LIMIT_thp_top     := 12

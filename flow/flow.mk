@@ -228,6 +228,10 @@ $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call LAYOUT_VIEWS,$(p))))
 LAYOUT_ABSTRACTS     := $(foreach p,$(LAYOUT_PARTITIONS),$($(p)_VIEWS))
 LAYOUT_PARTITION_GDS := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/results/6_final.gds)
 
+# The top's hold repair setting is kept with the tool notes, and the top
+# starts afresh when it changes.
+thp_top_SHARED_INPUTS := $(LAYOUT_ROOT)/tools/hold_repair_top.tcl
+
 $(eval $(call LAYOUT_LEVEL,thp_top,$(LAYOUT_ABSTRACTS),$(LAYOUT_PARTITION_GDS)))
 
 # ----------------------------------------------------------------------------

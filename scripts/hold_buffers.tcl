@@ -193,10 +193,18 @@ proc gated_register {endpoint} {
     return ungated
 }
 
+# A buffer is needed where its path's hold slack is under its own delay
+# plus this margin, the flow's hold margin, in ps: without it the path would
+# miss the margin.
+set needed_margin 10.0
+if {[info exists ::env(HOLD_NEEDED_MARGIN)] && $::env(HOLD_NEEDED_MARGIN) ne ""} {
+    set needed_margin $::env(HOLD_NEEDED_MARGIN)
+}
+
 set path_list ""
 if {$timed && [info exists ::env(HOLD_PATHS)] && $::env(HOLD_PATHS) ne ""} {
     set path_list [open $::env(HOLD_PATHS) w]
-    puts $path_list "buffer\tclass\tstartpoint\tendpoint\tcapture\thold_slack"
+    puts $path_list "buffer\tclass\tstartpoint\tendpoint\tcapture\thold_slack\tbuffer_delay\tneeded"
 }
 
 foreach inst [$block getInsts] {
@@ -228,8 +236,21 @@ foreach inst [$block getInsts] {
         set startpoint [get_full_name [get_property $path startpoint]]
         set endpoint   [get_full_name [get_property $path endpoint]]
         set slack      [get_property $path slack]
-        puts $path_list [format "%s\t%s\t%s\t%s\t%s\t%.1f" [$inst getName] $class $startpoint $endpoint \
-                             [gated_register $endpoint] $slack]
+        # The buffer's own delay on that path, from its input to its output
+        set delay ""
+        set input_arrival ""
+        foreach point [get_property $path points] {
+            set pin [get_full_name [get_property $point pin]]
+            if {$pin eq "[$inst getName]/A"} { set input_arrival [get_property $point arrival] }
+            if {$pin eq "[$inst getName]/Y" && $input_arrival ne ""} {
+                set delay [expr {[get_property $point arrival] - $input_arrival}]
+            }
+        }
+        if {$delay eq ""} { stop "$level: the worst hold path through [$inst getName] does not pass its A and Y pins" }
+        # Needed: without the buffer the path would be under the margin
+        set needed [expr {$slack < $delay + $needed_margin ? "yes" : "no"}]
+        puts $path_list [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%s" [$inst getName] $class $startpoint $endpoint \
+                             [gated_register $endpoint] $slack $delay $needed]
     }
 
     set master [$inst getMaster]

@@ -54,6 +54,11 @@ check-spares-bad-input: $(LAYOUT_BUILD)/$(SPARE_BAD_LEVEL)/results/6_final.odb
 
 HOLD_TABLE = $(HOLD_BUILD)/hold_buffers.txt
 
+# Beside the table, each level's buffers one a line (hold_buffers_LEVEL.tsv):
+# the ends of the worst hold path through the buffer, its hold slack and the
+# buffer's own delay at the fast corner, and whether it is needed, that is
+# whether the slack is under that delay plus the flow's 10 ps margin.
+
 .PHONY: hold-buffers
 hold-buffers: $(foreach level,$(HOLD_LEVELS),$(HOLD_BUILD)/$(level)/results/6_final.odb)
 	@test -z "$$(for level in $(HOLD_LEVELS); do test -s $(HOLD_BUILD)/$$level/results/settings.txt || echo $$level; done)" \
@@ -62,6 +67,7 @@ hold-buffers: $(foreach level,$(HOLD_LEVELS),$(HOLD_BUILD)/$(level)/results/6_fi
 	@for level in $(HOLD_LEVELS); do \
 	    results=$(HOLD_BUILD)/$$level/results; \
 	    LEVEL=$$level STAGE_ODB=$$results/6_final.odb HOLD_SPEF=$$results/6_final.spef \
+	    HOLD_PATHS=$(basename $(HOLD_TABLE))_$$level.tsv \
 	    HOLD_SDC=$(SPARE_SCRIPTS)/../constraints/$$level.flow.sdc \
 	    HOLD_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $$results/settings.txt)" \
 	    $(OPENROAD_EXE) -exit -no_init $(SPARE_SCRIPTS)/hold_buffers.tcl > $(HOLD_TABLE).log 2>&1 \

@@ -9,11 +9,13 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core is 1,340 sites by 176 rows. With 26 taps, scan and the placement
-# repairs the cells and the two SRAMs take 1,771 um2, which is 51.5% of it.
-# The height is set by the SRAMs, so the core grows in width alone.
-export DIE_AREA  = 0 0 74.52 49.68
-export CORE_AREA = 1.08 1.08 73.44 48.60
+# The height is set by the SRAMs, so the core grows in width alone. The
+# core is 1,392 sites by 176 rows (75.168 x 47.52 um). Release 1.4's layout
+# took 1,839.0 um2 for cells, taps and the two SRAMs after routing, 53.48% of
+# the 1,340-site core of the outline fixed at RTL freeze; on this core that
+# is 51.48%, which leaves about 18 um2 under 52% for a later repair.
+export DIE_AREA  = 0 0 77.328 49.68
+export CORE_AREA = 1.08 1.08 76.248 48.60
 
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(RAM_NAME).lef
 LEVEL_SLOW_LIBS         = $(LIB_DIR)/$(RAM_NAME).lib

@@ -35,11 +35,12 @@ LEVEL_TYPICAL_LIBS = $(call PARTITION_VIEWS,thp_precoder)_typical.lib \
 # rows each, which keeps each partition more than 2 um from the core edge so
 # that the pin rules leave the edge open, and leaves four rows beside each
 # macro's halo for the repeaters of the clock, the scan wires and the write
-# bus. The west strip takes the width that brings the die to 1.92:1: it
-# holds the port registers, mappers and training generators, and at its
-# north end the message handler, swap control, register file and ring node.
-export DIE_AREA  = 0 0 224.1 116.64
-export CORE_AREA = 1.08 1.08 223.02 115.56
+# bus. The west strip holds the port registers, mappers and training
+# generators, and at its north end the message handler, swap control,
+# register file and ring node. It is as wide as in release 1.4, and the die
+# grew by twice the precoder's growth (2 x 2.808 um) to 229.716 um, 1.97:1.
+export DIE_AREA  = 0 0 229.716 116.64
+export CORE_AREA = 1.08 1.08 228.636 115.56
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
 export PARTITION_CHANNEL   = 10.8
@@ -76,6 +77,19 @@ export PIN_EDGES = \
 
 export PLACE_DENSITY     = 0.45
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The top's hooks before the tree and before global routing add its own
+# settings to the shared ones: hold repaired once, after global routing, on
+# estimates that foretell the final extraction, and only at ends under the
+# margin of common.mk. Release 1.4's top took 125 buffers onto the DAC paths that
+# the routed layout did not need (runs/release_1_7.rst, section 4).
+export PRE_CTS_TCL          = $(FLOW_DIR)/$(DESIGN_NAME)/cts_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/repair_settings.tcl
+export TOP_HOLD_REPAIR_TCL  = $(PROJECT_DIR)/tools/hold_repair_top.tcl
 
 # ----------------------------------------------------------------------------
 # Spare cells
