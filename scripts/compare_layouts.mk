@@ -66,7 +66,28 @@ COMPARE_PARTITION_FILES = $(foreach level,$(PARTITIONS),$(call compare_final,$(l
                           $(call compare_final,eco/$(COMPARE_ECO),gds def v spef) \
                           $(call compare_abstract,eco/$(COMPARE_ECO))
 
-.PHONY: compare-rebuild compare-partitions
+# Files that a change of the base precoder and top must leave as they were:
+# the equalizer, which both products reuse, and every file of the derivative
+# in its revisions A0 and A1.
+COMPARE_UNCHANGED_FILES = $(call compare_final,thp_equalizer,gds def v spef) \
+                          $(call compare_abstract,thp_equalizer) \
+                          $(foreach level,$(PAR_LEVELS),$(call compare_final,$(level),gds def v spef)) \
+                          $(call compare_abstract,thp_precoder_par) \
+                          $(call compare_final,eco_par/thp_precoder_par,gds def v spef) \
+                          $(call compare_abstract,eco_par/thp_precoder_par) \
+                          $(call compare_final,eco_par/thp_top_par,gds def) \
+                          $(call compare_final,eco_a1/thp_top_par,gds def v spef) \
+                          $(call compare_final,eco_a1/top_rounding,gds def)
+
+.PHONY: compare-rebuild compare-partitions compare-unchanged
+compare-unchanged:
+	@rm -f $(COMPARE)/unchanged.txt
+	@test -n "$(REFERENCE)" || { echo "compare-unchanged: name the other build folder as REFERENCE=DIR"; exit 1; }
+	@test -d "$(REFERENCE)" || { echo "compare-unchanged: $(REFERENCE) is not a folder"; exit 1; }
+	@mkdir -p $(COMPARE)
+	@python3 $(COMPARE_SCRIPT) builds $(REFERENCE) $(BUILD) $(COMPARE_UNCHANGED_FILES) --table $(COMPARE)/unchanged.txt \
+	    --command "make compare-unchanged BUILD=$(BUILD) REFERENCE=$(REFERENCE)"
+
 compare-partitions:
 	@rm -f $(COMPARE)/partitions.txt
 	@test -n "$(REFERENCE)" || { echo "compare-partitions: name the other build folder as REFERENCE=DIR"; exit 1; }
