@@ -32,63 +32,63 @@ thp_equalizer_1g2,wire_length_um,34802.8
 thp_precoder,bench_latency_cycles,10
 thp_precoder,bench_mean_error_lsb,-0.4958
 thp_precoder,bench_symbols_per_cycle,4
-thp_precoder,cell_area_um2,1121.16
-thp_precoder,core_area_um2,3438.55
-thp_precoder,die_area_um2,3702.15
+thp_precoder,cell_area_um2,1121.42
+thp_precoder,core_area_um2,3571.98
+thp_precoder,die_area_um2,3841.66
 thp_precoder,excepted_endpoints,0
 thp_precoder,exceptions,2
-thp_precoder,hold_slack_ns,0.009434
+thp_precoder,hold_slack_ns,0.005352
 thp_precoder,period_ns,1
-thp_precoder,power_mw,15.3001
-thp_precoder,setup_slack_ns,0.09889
+thp_precoder,power_mw,15.2941
+thp_precoder,setup_slack_ns,0.107138
 thp_precoder,synth_cells,6222
-thp_precoder,timed_endpoints,4816
-thp_precoder,wire_length_um,36915.8
+thp_precoder,timed_endpoints,4818
+thp_precoder,wire_length_um,37256
 thp_precoder_1g2,bench_latency_cycles,10
 thp_precoder_1g2,bench_mean_error_lsb,-0.4958
 thp_precoder_1g2,bench_symbols_per_cycle,4
-thp_precoder_1g2,cell_area_um2,1121.16
-thp_precoder_1g2,core_area_um2,3438.55
-thp_precoder_1g2,die_area_um2,3702.15
+thp_precoder_1g2,cell_area_um2,1121.42
+thp_precoder_1g2,core_area_um2,3571.98
+thp_precoder_1g2,die_area_um2,3841.66
 thp_precoder_1g2,excepted_endpoints,0
 thp_precoder_1g2,exceptions,2
-thp_precoder_1g2,hold_slack_ns,0.009434
+thp_precoder_1g2,hold_slack_ns,0.005352
 thp_precoder_1g2,period_ns,0.833
-thp_precoder_1g2,power_mw,18.2958
-thp_precoder_1g2,setup_slack_ns,0.031822
+thp_precoder_1g2,power_mw,18.2883
+thp_precoder_1g2,setup_slack_ns,0.025416
 thp_precoder_1g2,synth_cells,6222
-thp_precoder_1g2,timed_endpoints,4816
-thp_precoder_1g2,wire_length_um,36915.8
+thp_precoder_1g2,timed_endpoints,4818
+thp_precoder_1g2,wire_length_um,37256
 thp_precoder_eco,bench_latency_cycles,10
 thp_precoder_eco,bench_mean_error_lsb,0.0077
 thp_precoder_eco,bench_symbols_per_cycle,4
-thp_precoder_eco,cell_area_um2,1121.16
-thp_precoder_eco,core_area_um2,3438.55
-thp_precoder_eco,die_area_um2,3702.15
+thp_precoder_eco,cell_area_um2,1121.42
+thp_precoder_eco,core_area_um2,3571.98
+thp_precoder_eco,die_area_um2,3841.66
 thp_precoder_eco,excepted_endpoints,0
 thp_precoder_eco,exceptions,2
-thp_precoder_eco,hold_slack_ns,0.009434
+thp_precoder_eco,hold_slack_ns,0.005352
 thp_precoder_eco,period_ns,1
-thp_precoder_eco,power_mw,15.299
-thp_precoder_eco,setup_slack_ns,0.098747
+thp_precoder_eco,power_mw,15.293
+thp_precoder_eco,setup_slack_ns,0.107205
 thp_precoder_eco,synth_cells,6244
-thp_precoder_eco,timed_endpoints,4818
-thp_precoder_eco,wire_length_um,36921.6
+thp_precoder_eco,timed_endpoints,4820
+thp_precoder_eco,wire_length_um,37269.2
 thp_precoder_eco_1g2,bench_latency_cycles,10
 thp_precoder_eco_1g2,bench_mean_error_lsb,0.0077
 thp_precoder_eco_1g2,bench_symbols_per_cycle,4
-thp_precoder_eco_1g2,cell_area_um2,1121.16
-thp_precoder_eco_1g2,core_area_um2,3438.55
-thp_precoder_eco_1g2,die_area_um2,3702.15
+thp_precoder_eco_1g2,cell_area_um2,1121.42
+thp_precoder_eco_1g2,core_area_um2,3571.98
+thp_precoder_eco_1g2,die_area_um2,3841.66
 thp_precoder_eco_1g2,excepted_endpoints,0
 thp_precoder_eco_1g2,exceptions,2
-thp_precoder_eco_1g2,hold_slack_ns,0.009434
+thp_precoder_eco_1g2,hold_slack_ns,0.005352
 thp_precoder_eco_1g2,period_ns,0.833
-thp_precoder_eco_1g2,power_mw,18.2958
-thp_precoder_eco_1g2,setup_slack_ns,0.031822
+thp_precoder_eco_1g2,power_mw,18.2884
+thp_precoder_eco_1g2,setup_slack_ns,0.025416
 thp_precoder_eco_1g2,synth_cells,6244
-thp_precoder_eco_1g2,timed_endpoints,4818
-thp_precoder_eco_1g2,wire_length_um,36921.6
+thp_precoder_eco_1g2,timed_endpoints,4820
+thp_precoder_eco_1g2,wire_length_um,37269.2
 thp_precoder_par,bench_latency_cycles,10
 thp_precoder_par,bench_mean_error_lsb,-0.4958
 thp_precoder_par,bench_symbols_per_cycle,4
@@ -122,71 +122,71 @@ thp_precoder_par_eco,wire_length_um,37986.2
 thp_top,bench_latency_cycles,10
 thp_top,bench_mean_error_lsb,-0.4958
 thp_top,bench_symbols_per_cycle,4
-thp_top,cell_area_um2,685.26
-thp_top,core_area_um2,25407.7
-thp_top,die_area_um2,26139
+thp_top,cell_area_um2,672.634
+thp_top,core_area_um2,26050.6
+thp_top,die_area_um2,26794.1
 thp_top,excepted_endpoints,188
 thp_top,exceptions,14
-thp_top,hold_slack_ns,0.007055
+thp_top,hold_slack_ns,0.00683
 thp_top,latency_spread_cycles,0
 thp_top,max_delays_ns,6
 thp_top,period_ns,1
-thp_top,power_mw,67.2769
-thp_top,setup_slack_ns,0.296647
+thp_top,power_mw,67.2497
+thp_top,setup_slack_ns,0.285621
 thp_top,synth_cells,2535
 thp_top,timed_endpoints,4228
-thp_top,wire_length_um,47444.2
+thp_top,wire_length_um,47382
 thp_top_1g2,bench_latency_cycles,10
 thp_top_1g2,bench_mean_error_lsb,-0.4958
 thp_top_1g2,bench_symbols_per_cycle,4
-thp_top_1g2,cell_area_um2,685.26
-thp_top_1g2,core_area_um2,25407.7
-thp_top_1g2,die_area_um2,26139
+thp_top_1g2,cell_area_um2,672.634
+thp_top_1g2,core_area_um2,26050.6
+thp_top_1g2,die_area_um2,26794.1
 thp_top_1g2,excepted_endpoints,188
 thp_top_1g2,exceptions,14
-thp_top_1g2,hold_slack_ns,0.007055
+thp_top_1g2,hold_slack_ns,0.00683
 thp_top_1g2,latency_spread_cycles,0
 thp_top_1g2,max_delays_ns,5.833
 thp_top_1g2,period_ns,0.833
-thp_top_1g2,power_mw,80.6847
-thp_top_1g2,setup_slack_ns,0.129647
+thp_top_1g2,power_mw,80.6473
+thp_top_1g2,setup_slack_ns,0.118621
 thp_top_1g2,synth_cells,2535
 thp_top_1g2,timed_endpoints,4228
-thp_top_1g2,wire_length_um,47444.2
+thp_top_1g2,wire_length_um,47382
 thp_top_eco,bench_latency_cycles,10
 thp_top_eco,bench_mean_error_lsb,0.0077
 thp_top_eco,bench_symbols_per_cycle,4
-thp_top_eco,cell_area_um2,685.26
-thp_top_eco,core_area_um2,25407.7
-thp_top_eco,die_area_um2,26139
+thp_top_eco,cell_area_um2,672.634
+thp_top_eco,core_area_um2,26050.6
+thp_top_eco,die_area_um2,26794.1
 thp_top_eco,excepted_endpoints,188
 thp_top_eco,exceptions,14
-thp_top_eco,hold_slack_ns,0.007055
+thp_top_eco,hold_slack_ns,0.00683
 thp_top_eco,latency_spread_cycles,0
 thp_top_eco,max_delays_ns,6
 thp_top_eco,period_ns,1
-thp_top_eco,power_mw,67.2722
-thp_top_eco,setup_slack_ns,0.296647
+thp_top_eco,power_mw,67.2453
+thp_top_eco,setup_slack_ns,0.285621
 thp_top_eco,synth_cells,2535
 thp_top_eco,timed_endpoints,4228
-thp_top_eco,wire_length_um,47444.2
+thp_top_eco,wire_length_um,47382
 thp_top_eco_1g2,bench_latency_cycles,10
 thp_top_eco_1g2,bench_mean_error_lsb,0.0077
 thp_top_eco_1g2,bench_symbols_per_cycle,4
-thp_top_eco_1g2,cell_area_um2,685.26
-thp_top_eco_1g2,core_area_um2,25407.7
-thp_top_eco_1g2,die_area_um2,26139
+thp_top_eco_1g2,cell_area_um2,672.634
+thp_top_eco_1g2,core_area_um2,26050.6
+thp_top_eco_1g2,die_area_um2,26794.1
 thp_top_eco_1g2,excepted_endpoints,188
 thp_top_eco_1g2,exceptions,14
-thp_top_eco_1g2,hold_slack_ns,0.007055
+thp_top_eco_1g2,hold_slack_ns,0.00683
 thp_top_eco_1g2,latency_spread_cycles,0
 thp_top_eco_1g2,max_delays_ns,5.833
 thp_top_eco_1g2,period_ns,0.833
-thp_top_eco_1g2,power_mw,80.6847
-thp_top_eco_1g2,setup_slack_ns,0.129647
+thp_top_eco_1g2,power_mw,80.6476
+thp_top_eco_1g2,setup_slack_ns,0.118621
 thp_top_eco_1g2,synth_cells,2535
 thp_top_eco_1g2,timed_endpoints,4228
-thp_top_eco_1g2,wire_length_um,47444.2
+thp_top_eco_1g2,wire_length_um,47382
 thp_top_par,bench_latency_cycles,10
 thp_top_par,bench_mean_error_lsb,-0.4958
 thp_top_par,bench_symbols_per_cycle,4
