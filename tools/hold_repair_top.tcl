@@ -31,7 +31,7 @@
 #
 # 3. No padding beyond the margin. repair_timing keeps slack in hand at ends
 #    that meet the hold margin narrowly: with HOLD_SLACK_MARGIN = 10 ps it
-#    padded the DAC paths of release 1.4's top, at 13.8 to 22.8 ps in its own
+#    padded the DAC paths of release 1.4's top, at 13.8 ps at worst in its own
 #    view, to about 40 ps with two buffers each (125 on the paths, 131 in
 #    all, for one endpoint under the margin). -hold_missed_only keeps the
 #    margin and buffers only the ends under it.
