@@ -19,8 +19,10 @@ rows S1 to S4 from the review of the 1.2 GHz speed grade of release 1.2,
 rows E1 to E5 from the review of the spare cells and the metal-only
 rounding revision of release 1.3, rows P1 to P6 from the review of the
 power recovery of release 1.4, rows V1 to V4 from the review of the
-parity-protected derivative of release 1.5, and rows W1 to W4 from the
-review of the derivative's first metal revision A1 of release 1.6.
+parity-protected derivative of release 1.5, rows W1 to W4 from the
+review of the derivative's first metal revision A1 of release 1.6, and
+rows X1 to X3 from the review of the base precoder's new outline and the
+top laid out again around it, in release 1.7.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -490,6 +492,81 @@ The following table lists each finding with its failing case and fix.
        notes, section 8.6; ``swaps`` (each ``REJECTED_p`` read at 0xFFFE,
        0xFFFF and after more events, then cleared by a dsp reset) and
        ``dsp_reset`` of the patched bench, passed in ``make sources-a1``
+   * - X1
+     - The first plan blamed the DAC paths' hold buffers on a clock skew
+       that does not exist. The DAC port registers are ungated and clocked
+       at FF at 171.7 ps, inside the equalizer's own register window (about
+       150 to 173 ps), so the 110 ps after the equalizer's pin is that
+       partition's insertion, which the repair and sign-off both see. The
+       equalizer's views are the same files in the flow and in sign-off,
+       and a derate on the tree arcs would move the launch earlier and add
+       buffers. Either fix of the first plan leaves the 125 buffers.
+     - high
+     - The 64 paths are timed in the repair's own session after global
+       routing (``make dac-repair-view``: the stock step run again from
+       the tree's database with the level's own hooks, the paths listed
+       just before and after the repair) beside sign-off, endpoint by
+       endpoint, and the fixes are made at the differences found. Release
+       1.4's top: the paths held by 13.8 ps at worst (22.8 ps on average) at
+       FF in the repair's session, none under its 10 ps margin, and the repair padded them to
+       about 40 ps with two buffers each (125), since it keeps slack in
+       hand at ends that meet the margin narrowly. With that padding off,
+       the first layout of release 1.7 took 46 buffers on 44 paths that the
+       repair's estimates after global routing read under the margin (4.7
+       ps at worst), and sign-off read 26.6 to 40.5 ps with them: those
+       estimates priced the tree's trunk nets at 3 to 40% more
+       capacitance than the final extraction, and the DAC registers six
+       trunk levels down 39 ps late. The top's hook now gives the repair
+       after global routing the extraction rules, repairs hold only there
+       and without padding, at the same 10 ps margin; the tree is built as
+       before (built on the rules it clocked the partitions about 10 ps
+       early against the top's registers, and flat timing missed hold at
+       the back-channel inputs by 2.2 ps).
+     - ``runs/dac_paths.rst`` (the 64 paths of release 1.4, of the two
+       attempts and of release 1.7, in the repair's session and at
+       sign-off); hold-buffer table by class and per buffer
+       (``runs/hold_buffers_1_7.txt``); release record 1.7, section 4
+   * - X2
+     - Clocking the DAC port registers early breaks other budgets while the
+       target reads as met. The top's port delays count from its
+       registers' mean clock arrival (about 176 ps at FF), so registers
+       clocked about 110 ps earlier miss the dac_sample minimum delay by
+       roughly 60 ps at FF, the shift stitches out of them lose as much
+       hold, and 64 of 737 registers move the mean by about 10 ps, more
+       than bc_data's +7.1 ps. The repair would buffer the ports and
+       stitches instead, and a functional-class count would not show it.
+       A change in the shared hooks would also rebuild the derivative's
+       top, which holds the same registers.
+     - high
+     - The DAC port registers keep their clock inside the top's register
+       window; no clock is moved. The fix is in the base top's own hooks
+       (``flow/thp_top/cts_prepare.tcl`` and ``repair_settings.tcl``,
+       named in ``flow/thp_top/config.mk``), which source the shared
+       hooks and then the top's setting; the derivative's top and the
+       partitions read the shared hooks alone. The count takes every hold
+       buffer on the 64 paths, at the dac_sample ports and on the
+       stitches out of the DAC port registers.
+     - Sign-off of ``thp_top`` and ``thp_top_1g2`` (hold of the DAC data
+       pins and of the dac_sample ports at FF in func and shift, setup at
+       SS in both grades, in ``runs/dac_paths.rst``); the hold-buffer
+       table by class (port, scan, functional); ``make compare-unchanged``
+       against release 1.6's build (the derivative's files and the
+       equalizer's equal)
+   * - X3
+     - The lock change breaks every earlier commit, not only the base. The
+       lock check compares every locked file with the project's copy, so
+       at release 1.5's and 1.6's commits the precoder's die goal (3,703
+       against 3,900 um2) fails all configurations, including the
+       derivative's A0 and A1, and the README's statement that release
+       1.5's commit passes today's lock becomes false.
+     - medium
+     - No commit before release 1.7 passes today's lock, for either
+       product. A0 and A1 are signed off again at release 1.7's commit,
+       their files and the equalizer's shown equal to release 1.6's by a
+       rebuild comparison limited to them (``make compare-unchanged``,
+       45 files), and the README's statements are corrected.
+     - The release run of all sixteen configurations with ``--release``;
+       ``make compare-unchanged`` against release 1.6's build (run 33)
 
 3. Limits of the evidence
 =========================
