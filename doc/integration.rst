@@ -17,6 +17,13 @@ of its north edge.
 Its behaviour at the pins is given in the *Naranjilla-THP interface
 specification*.
 
+From release 1.7 the block is 229.716 x 116.64 um (26,794 um2) and each
+precoder partition 77.328 x 49.68 um, against 224.1 x 116.64 um and 74.52 x
+49.68 um up to release 1.6 (section 7.3). The function is unchanged, so
+the ID register still reads 0x7448: the layout revision cannot be read
+from any register, and a chip that must tell the two apart does so by its
+own records of the block's GDS (``MANIFEST.txt``, section 7.1).
+
 2. Clocks and resets
 ====================
 
@@ -81,7 +88,8 @@ grid joins from above through flip-chip bumps. The bump array is described
 once, in the layout flow's bump file of the top: 16 um pads, each rail's
 bumps 40 um apart in rows and columns, the VSS array offset from the VDD
 array by 20 um in both directions, and the first VDD bump centred at
-(31.08, 17.0) um. On the die of 224.1 x 116.64 um that gives 15 VDD bumps
+(31.08, 17.0) um. On the die of 229.716 x 116.64 um (224.1 um wide up to
+release 1.6, the same array) that gives 15 VDD bumps
 (five columns, three rows) and 12 VSS bumps (six columns, two rows), since
 the third VSS row at 117 um lies beyond the die. Release 1.0, 128.52 um
 high, had 18 and 21. Each pad
@@ -91,7 +99,9 @@ written from the same file. The static IR drop inside the block is at most
 spend the rest of the 3% rail budget. With these bumps the top's drop is
 1.18% on VDD and 1.49% on VSS at 1.0 GHz, and 1.41% and 1.78% at 1.2 GHz
 (run 22; release 1.2: 1.20% and 1.52% at 1.0 GHz). Release 1.4 gives
-1.14% and 1.45% at 1.0 GHz and 1.37% and 1.73% at 1.2 GHz (run 26).
+1.14% and 1.45% at 1.0 GHz and 1.37% and 1.73% at 1.2 GHz (run 26), and
+release 1.7 1.14% and 1.42% at 1.0 GHz and 1.36% and 1.70% at 1.2 GHz
+(run 35).
 
 6.1 Power by class
 ------------------
@@ -102,8 +112,9 @@ corner (TT, 0.7 V, 25 C), from activity without cell delays, so glitches
 are not counted. Each SRAM is taken at its view's power (1.345 pJ on
 every clock edge and 0.129 mW of leakage) plus a fixed 3.0 mW at 1.0 GHz
 and 3.6 mW at 1.2 GHz, about 5.8 and 7.0 mW a macro. The block takes
-67.3 mW at 1.0 GHz and 80.7 mW at 1.2 GHz, of which the eight SRAMs take
-46.6 and 55.7 mW and the standard cells 20.7 and 25.0 mW (run 26). The
+67.25 mW at 1.0 GHz and 80.65 mW at 1.2 GHz, of which the eight SRAMs take
+46.60 and 55.73 mW and the standard cells 20.65 and 24.91 mW (release 1.7,
+run 35; release 1.4: 67.28 and 80.69 mW, run 26). The
 following table gives the cells' power of each level by class in mW, at
 1.0 GHz and, after the slash, at 1.2 GHz. A precoder's figures are for
 one of the four.
@@ -111,19 +122,19 @@ one of the four.
 ===========================  ===============  ===============  ===============
 Class                        Precoder         Equalizer        Top, own cells
 ===========================  ===============  ===============  ===============
-Clock tree buffers           0.374 / 0.449    0.434 / 0.520    0.441 / 0.527
-Clock gates                  0.026 / 0.031    0.029 / 0.035    0.014 / 0.017
-Clock pins of free flops     0.442 / 0.530    0.607 / 0.728    0.298 / 0.354
+Clock tree buffers           0.373 / 0.449    0.434 / 0.520    0.476 / 0.570
+Clock gates                  0.026 / 0.032    0.029 / 0.035    0.015 / 0.018
+Clock pins of free flops     0.443 / 0.531    0.607 / 0.728    0.296 / 0.352
 Clock pins of gated flops    0.013 / 0.017    0.003 / 0.004    0.035 / 0.042
-Flops' data side             0.538 / 0.651    0.648 / 0.821    0.303 / 0.365
-Combinational                2.243 / 2.668    2.470 / 3.131    0.771 / 0.933
+Flops' data side             0.536 / 0.649    0.648 / 0.821    0.301 / 0.362
+Combinational                2.238 / 2.663    2.470 / 3.131    0.737 / 0.888
 Leakage                      0.015 / 0.015    0.016 / 0.016    0.007 / 0.007
-Cells                        3.651 / 4.362    4.207 / 5.255    1.869 / 2.246
-SRAMs (two a precoder)       11.650 / 13.934  --               --
+Cells                        3.644 / 4.355    4.207 / 5.255    1.866 / 2.239
+SRAMs (two a precoder)       11.650 / 13.933  --               --
 ===========================  ===============  ===============  ===============
 
 The precoder's feedback filter takes 2.047 mW of its combinational
-2.243 mW at 1.0 GHz. The power of every level is an estimate, since the
+2.238 mW at 1.0 GHz. The power of every level is an estimate, since the
 SRAMs have only a typical view and a fixed figure.
 
 6.2 Clock gates
@@ -301,7 +312,18 @@ South  dsp_clk, dsp_rst_n, scan_en, scan_in, scan_out (41)    x 2.0 to 19.6
 =====  =====================================================  ================
 
 The north and south spans end 2 um short of the west precoders, so the
-rest of both edges carries no pin.
+rest of both edges carries no pin. The spans are those of release 1.4 on
+the die of release 1.7; the east pins stand on its east edge at x =
+229.716 um.
+
+The precoder partition keeps its pin edges: ``in_level``, ``in_training``
+and ``in_swap`` on the west edge, ``out_sample`` and ``out_swap`` on the
+east edge (both as in release 1.4), the write bus on the north edge (42
+pins at x 32.0 to 39.9 um; 31.3 to 39.4 um in release 1.4), and
+``dsp_clk``, ``dsp_rst_n`` and the scan ports on the south edge
+(``scan_in[0:2]`` at x 2.1 to 2.3 um, the other six at 32.5 to 38.5 um;
+in release 1.4 ``scan_in[2]`` stood at 72.2 um). No rule fixes the order
+along an edge, and the partition's LEF gives every pin's place.
 
 7.4 Supplies
 ------------

@@ -291,6 +291,15 @@ thp_equalizer  2,438.9           2,439        59.3%
 thp_top        26,139.0          28,000       71.1%
 =============  ================  ===========  ===========
 
+From release 1.7 the precoder's outline is grown in width only, to
+77.328 x 49.68 um (core of 1,392 sites, 75.168 x 47.52 um), which puts its
+cells, taps and SRAMs after routing, with scan, hold repair, spares and
+clock gates, at 51.5% against the 52% target (53.48% in the outline above).
+Its die goal is 3,900 um2 in the locked limits. The top grows by twice
+the precoder's growth, to 229.716 x 116.64 um (26,794 um2, 1.97:1), with
+the west strip, channels and margins as above. The derivation is in the
+release 1.7 record, section 2.
+
 8. Speed grade 1.2 GHz
 ======================
 

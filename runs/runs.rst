@@ -833,6 +833,34 @@ decided something are in the files named in the last column.
      - as runs 26, 29 and 32
      - --
      - release_1_6.rst
+   * - 34
+     - 61d6b5e to cc87e72
+     - base precoder and top, both grades, working build
+     - the precoder at 1,392 sites and the top at 229.716 um; the DAC paths
+       in the hold repair's session and three attempts on them (release
+       record 1.7, section 4); sign-off of precoder, equalizer and top
+       passed every check but record and levels; own checks 17 of 17
+     - +107.1 and +285.6
+     - 0
+     - +5.4 and +6.8
+     - 0
+     - 0
+     - 6,895 and 4,519
+     - 3,841.7 and 26,794.1
+     - release_1_7.rst
+   * - 35
+     - 554462f
+     - every base level, both revisions, both grades
+     - record from a clean checkout: make signoff and make signoff-eco with
+       --record, all ten PASS; own checks 17 of 17
+     - +107.1 and +285.6 (0.833 ns: +25.4 and +118.6)
+     - 0
+     - +5.4 and +6.8
+     - 0
+     - 0
+     - 6,895 and 4,519
+     - 3,841.7 and 26,794.1
+     - release_1_7.rst
 
 2. Loop revisions
 =================
