@@ -233,8 +233,10 @@ top's register window: no clock is moved. Flat timing passes at +5.4 ps
 4.3 Hold buffers by class
 -------------------------
 
-From run 35's layouts (``make hold-buffers``, timed with the flow's
-parasitics at FF; ``runs/hold_buffers_1_7.txt``):
+From the layouts of runs 35 and 36, which are the same files (``make
+hold-buffers``, timed with the flow's parasitics at FF;
+``runs/hold_buffers_1_7.txt``, and every buffer of the top in
+``runs/hold_buffers_1_7_thp_top.tsv``):
 
 ==============  =====================  =====================  ===================
 Level           Port, SRAM, scan,      Release 1.4            Change
@@ -244,6 +246,16 @@ thp_precoder    115, 0, 22, 3 (140)    117, 0, 24, 8 (149)    -9
 thp_equalizer   106, 0, 24, 2 (132)    the same (132)         none
 thp_top         122, 0, 3, 0 (125)     120, 0, 11, 125 (256)  -131
 ==============  =====================  =====================  ===================
+
+Of the top's 125 buffers, 124 are needed by the test of section 4.2 (slack
+at FF under the buffer's own delay plus 10 ps); one scan-class buffer is
+not, and stays (section 10).
+
+The clock tree table (``runs/clock_trees.rst``, run 36) shows the top's
+tree about 34 ps later than release 1.4's at FF (its registers at 203.4 to
+218.1 ps against 169.2 to 185.2, skew 14.7 against 16.0 ps, 75 buffers
+against 66), on the wider die; the precoder's registers lie at 83.3 to
+95.3 ps (85.6 to 95.7 in release 1.4).
 
 5. Rounding revision on the new base
 ====================================
@@ -312,7 +324,7 @@ Flat timing, func slow setup    +191.7 / +24.7            +191.7 / +24.7
 Flat timing, hold               +8.8 func, +8.5 shift     +5.4 func, +4.2 shift
 Hold buffers, precoder          149                       140
 Hold buffers, top               256                       125
-Loop register, worst slack      +223.0 / +56.0            see section 9
+Loop register, worst slack      +223.0 / +56.0            +217.8 / +50.8
 Power, top (1.0 GHz)            67.277 mW                 67.250 mW
 Cells' power                    20.678 / 24.950 mW        20.651 / 24.914 mW
 ==============================  ========================  ========================
@@ -335,8 +347,33 @@ min; all ten base configurations SIGNOFF PASS with ``--record``
 ``*_1g2`` configurations; ``record`` is not applicable under
 ``--record``). Own checks 17 of 17.
 
-Run 36 (release): see the status in the README; filled in when the run has
-ended.
+Run 36 (release): a clean checkout of cc87e72, with ``--release``:
+``make signoff`` (37.0 min), ``make signoff-eco`` (20.4 min), ``make
+signoff-par-all`` (29.8 min), ``make signoff-par-eco`` (25.2 min) and
+``make signoff-a1`` (47.8 min), then ``make handoff``, the worst-path
+tables, ``make compare-unchanged`` against run 33's build, ``make
+loop_proof`` and ``make eco-loop-proof`` from empty folders, ``make
+dac-repair-view`` and the two layout bad inputs (the last three stages'
+results are given at the end of this section). All sixteen
+configurations gave SIGNOFF PASS: ``thp_precoder`` 29 checks passed,
+``thp_equalizer`` 28, ``thp_top`` 30, ``thp_precoder_eco`` 30,
+``thp_top_eco`` 31 and the same for the five ``*_1g2`` configurations
+(against run 35's record); ``thp_precoder_par`` 29, ``thp_top_par`` 30,
+``thp_precoder_par_eco`` 30, ``thp_top_par_eco`` 31 (against run 29's);
+``thp_top_par_a1`` and ``thp_top_par_eco_a1`` 31 each (against run 32's).
+Own checks: base 17 of 17, derivative 14 of 14. Its layouts are the same
+files as run 35's (final DEF and clock tree database compared byte by
+byte). ``make compare-unchanged``: 45 of 45 files equal, the equalizer's
+(final files and views) and every file of the derivative in A0 and A1.
+The derivative's tables that run 36 wrote again (hold buffers, power
+summaries of releases 1.5 and 1.6, A1's spare reach) differ from the
+committed ones in their header's commit alone. The hand-off holds 407
+files (871.0 MB) in nine revision folders; its manifest names the commit
+as ``cc87e72`` with changes, since the stages before it had written those
+tables into the checkout. Loop register at the worst: +217.8 ps at 1.0
+GHz and +50.8 ps at 0.833 ns (``runs/worst_paths.rst``,
+``runs/worst_paths_1g2.rst``). CI passed on a clean clone of cc87e72 with
+an empty environment (``make ci`` 1,548 s).
 
 10. Failed or unchecked
 =======================
@@ -352,3 +389,11 @@ ended.
 * Attempt 1's repair list was made again from a scratch copy of the
   repository with attempt 1's hook, from the same placement; the layout
   itself was not routed again.
+* One scan-class hold buffer of the top is not needed by the test of
+  section 4.2 (its path's slack is above its delay plus 10 ps); it stays,
+  since the test binds the DAC paths.
+* The tables of ``runs/dac_paths.rst`` name the folders of runs 33, 34 and
+  36 on this machine; the lists of runs 33 and 34 came from the working
+  build (``make dac-repair-view`` with ``DAC_VIEW_CHECKOUT``), and the
+  release 1.7 list from the working build's tree database, which is the
+  same file as run 36's.

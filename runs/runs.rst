@@ -861,6 +861,21 @@ decided something are in the files named in the last column.
      - 6,895 and 4,519
      - 3,841.7 and 26,794.1
      - release_1_7.rst
+   * - 36
+     - cc87e72
+     - every level, both revisions, the base in both grades, the
+       derivative's A0 and A1 at 1.0 GHz
+     - release sign-off from a clean checkout, all sixteen PASS; the
+       equalizer's and the derivative's files equal to release 1.6's (45 of
+       45); hand-off of 407 files
+     - as run 35 and runs 29 and 32
+     - 0
+     - as run 35 and runs 29 and 32
+     - 0
+     - 0
+     - as run 35 and runs 29 and 32
+     - --
+     - release_1_7.rst
 
 2. Loop revisions
 =================
@@ -936,3 +951,11 @@ also that of the prepared-term register, and both at 1.0 GHz and 0.833 ns.
        repository's loop files, which equal the copy's.
      - not measured in this revision, +57.0 ps at 1.0 GHz in the
        derivative's own precoder (worst-path tables of the derivative)
+   * - 1, release 1.7 layouts, both revisions
+     - cc87e72
+     - the same loop files; the base precoder is wider (1,392 sites) and
+       laid out again, and the rounding revision is patched on it
+     - ``make loop_proof`` and ``make eco-loop-proof`` from empty folders
+       in run 36: see the release 1.7 record, section 9
+     - loop register +217.8 ps at 1.0 GHz and +50.8 ps at 0.833 ns
+       (worst-path tables of run 36)

@@ -28,38 +28,62 @@ spare cells of its routed top.
 
 ## Status
 
-**Release 1.6 is commit 303dec2: the derivative's first metal revision A1.**
-In A1 the derivative's ID reads 0x7450, so that software can tell it from
-the base (0x7448), and BAD_OPCODE and REJECTED_0 to REJECTED_3 hold at
-0xFFFF, a latched alarm that only a dsp reset clears, instead of wrapping
-to 0; SWAPS_p keeps wrapping. The change is made on 12 spare cells of the
-routed derivative top of release 1.5, on V1, M2, V2 and M3 alone: no cell
-added, removed, moved or resized, 41 connections and 34 nets changed, and
-every other mask layer equal to A0's (`make eco-a1-masks`). The base and
-A0 are unchanged. At the release commit, on a clean checkout (run 33),
-`make signoff`, `make signoff-eco`, `make signoff-par-all`, `make
-signoff-par-eco` and `make signoff-a1` with `--release` and `make handoff`
-ran, and all sixteen configurations give **SIGNOFF PASS**: the base's ten
-against run 26's record (`thp_precoder` 29 checks passed, `thp_equalizer`
-28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco` 31, and the same
-for the five `*_1g2` configurations), A0's four against run 29's
-(`thp_precoder_par` 29, `thp_top_par` 30, `thp_precoder_par_eco` 30,
-`thp_top_par_eco` 31), and A1's two, `thp_top_par_a1` and
-`thp_top_par_eco_a1` (31 each), against the record of run 32 (clean
-checkout, `--record`). `make compare-rebuild` against run 30's build of
-release 1.5 finds 67 of 67 files equal, the base's and the derivative's.
-A1's patched bench passes in both configurations with ID 0x7450, the
-error counters held at 0xFFFF and 10 cycles of latency on every port. The
-own checks pass (17 of 17 for the base, 14 of 14 for the derivative), the
-hand-off holds the base, A0 and A1 (407 files), and `signoff/pending` is
-empty. The commits after the release change only documents and tables.
+**Release 1.7 is commit cc87e72: the base precoder at its specified 52%
+utilization, and the base top laid out again around it.** The precoder
+keeps its height, floorplan and pin edges and grows in width only, from
+74.52 to 77.328 um (3,841.7 um2 against a die goal of 3,900 um2), which
+puts it at 51.5% after routing with spares, against the specified 52%
+(53.48% before). The top grows by twice that, to 229.716 x 116.64 um
+(26,794 um2, 1.97:1), with its floorplan, 10.8 um channels, west strip
+and pin edges kept. On the new top the hold repair runs once, after
+global routing, on estimates that follow the extraction rules and
+without padding past its 10 ps margin, which takes the 64 DAC paths from
+125 hold buffers to none (the cause is traced in `runs/release_1_7.rst`,
+section 4, and `runs/dac_paths.rst`). The RTL, the testbenches and every
+behavior are unchanged; the ID stays 0x7448, and the layout revision
+cannot be read from any register. The equalizer and the whole derivative
+are unchanged and rebuild equal to release 1.6's files.
+
+The record is run 35 (clean checkout of 554462f, `make signoff` and `make
+signoff-eco` with `--record`): all ten base configurations SIGNOFF PASS,
+committed in `runs/signoff.csv` at f548d26. The release run is run 36
+(clean checkout of cc87e72, `--release`): `make signoff`, `make
+signoff-eco`, `make signoff-par-all`, `make signoff-par-eco` and `make
+signoff-a1` ran, and all sixteen configurations give **SIGNOFF PASS**: the
+base's ten against run 35's record (`thp_precoder` 29 checks passed,
+`thp_equalizer` 28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco` 31,
+and the same for the five `*_1g2` configurations), A0's four against run
+29's (`thp_precoder_par` 29, `thp_top_par` 30, `thp_precoder_par_eco` 30,
+`thp_top_par_eco` 31) and A1's two against run 32's (31 each). `make
+compare-unchanged` against run 33's build of release 1.6 finds 45 of 45
+files equal (the equalizer and every file of the derivative). The own
+checks pass (17 of 17 for the base, 14 of 14 for the derivative), and the
+hand-off holds the base, A0 and A1 (407 files). Open: the top's port class
+of hold buffers is 122 against release 1.4's 120, and the cells' power
+stays short of its 10% aim by 0.019 and 0.058 mW (section "What is closed
+and what is open"). `signoff/pending` is empty. CI passed on a clean
+checkout of cc87e72; the commits after it change only documents and
+tables.
+
+The statement on earlier commits: the base precoder's locked die goal
+changed, and the lock check compares every locked file, so **no commit
+before release 1.7 passes today's lock, for either product** (seen on a
+clone of release 1.6's commit 303dec2, where both `thp_precoder` and
+`thp_top_par_a1` fail the lock on the precoder's two limits files). The
+derivative's A0 and A1 are therefore signed off again at release 1.7's
+commit.
+
+Release 1.6 (commit 303dec2, runs 31 to 33) is the derivative's first
+metal revision A1, whose files this release keeps.
+
+![Precoder partition of release 1.7, placed cells coloured by unit](doc/images/thp_precoder.png)
 
 Release 1.5 (commit 10bd52b, runs 28 to 30) is the parity derivative's
 first release, A0, with its fourteen configurations and their records,
-which release 1.6 keeps.
+which releases 1.6 and 1.7 keep.
 
 Release 1.4 (commit f88739b, runs 24 to 27) is the power recovery of the
-base, whose figures this release keeps.
+base, the last base in the outline fixed at RTL freeze.
 
 Release 1.3 (commit c1b059d, runs 21 to 23) is the last base without
 clock gates beyond the coefficient banks. Release 1.2 (commit df99c3b) is
@@ -75,58 +99,59 @@ outline at 1.0 GHz, and release 1.0 (commit 058e7d5) the first sign-off.
 | 1.4 | f88739b | 224.1 x 116.64 um | 26,139.0 um2 | 20.678 / 24.950 mW | runs 24 to 27, `runs/release_1_4.rst` |
 | 1.5 | 10bd52b | base 224.1 x 116.64 um, derivative 233.82 x 116.64 um | 26,139.0 and 27,272.8 um2 | base 20.678 / 24.950 mW, derivative 20.719 mW at 1.0 GHz | runs 28 to 30, `runs/release_1_5.rst` |
 | 1.6 | 303dec2 | as 1.5 | as 1.5 | base 20.678 / 24.950 mW, derivative A0 20.719 and A1 20.720 mW at 1.0 GHz | runs 31 to 33, `runs/release_1_6.rst` |
+| 1.7 | cc87e72 | base 229.716 x 116.64 um, derivative as 1.5 | 26,794.1 and 27,272.8 um2 | base 20.651 / 24.914 mW, derivative as 1.6 | runs 34 to 36, `runs/release_1_7.rst` |
 
-To rebuild an earlier release (1.0 to 1.5), check out its commit in a
+To rebuild an earlier release (1.0 to 1.6), check out its commit in a
 clone of its own, link its `build/` to an empty folder, and run `make
-signoff`, `make signoff-eco` and `make handoff` there. Their whole runs
-compare against the `runs/signoff.csv` of their own commit. The sign-off
-`lock` check compares a project with the limits locked now, and it fails
-at every release's commit before 1.5, so no whole run there can give
-SIGNOFF PASS against today's lock: at release 1.4's commit (f88739b) and at
-release 1.3's and 1.2's the derivative's two limits files
-(`signoff/thp_precoder_par.limits.toml`, `signoff/thp_top_par.limits.toml`)
-are missing (seen on a clone of f88739b), at release 1.1's commit the
-grade's three limits files are missing as well (seen on a clone of
-38d5d09), and at release 1.0's commit the top's limits file differs (die
-goal at most 33,729 um2 against today's 28,000). Release 1.5's commit
-(10bd52b) passes today's lock (seen on a clone), so its whole runs can be
-repeated there. Release 1.5's files, the base's and the derivative's,
-rebuild equal at release 1.6's commit (`make compare-rebuild` against run
-30, in run 33). Whole runs of the earlier releases were not repeated for
-release 1.6.
+signoff`, `make signoff-eco` and `make handoff` there (and the
+derivative's targets from 1.5 on). Their whole runs compare against the
+`runs/signoff.csv` of their own commit. The sign-off `lock` check compares
+a project with the limits locked now, and no commit before release 1.7
+passes it: at releases 1.6 and 1.5 (303dec2, 10bd52b) the base precoder's
+two limits files differ (die goal 3,703 against today's 3,900 um2, seen on
+a clone of 303dec2 in both products), at release 1.4's, 1.3's and 1.2's
+commits the derivative's two limits files are missing as well (seen on a
+clone of f88739b), at release 1.1's commit the grade's three limits files
+are missing too (seen on a clone of 38d5d09), and at release 1.0's commit
+the top's limits file differs (die goal at most 33,729 um2 against today's
+28,000). So no whole run at an earlier release's commit can give SIGNOFF
+PASS against today's lock. The equalizer's and the derivative's files of
+release 1.6 rebuild equal at release 1.7's commit (`make
+compare-unchanged` against run 33's build, in run 36).
 
 ## Targets and results
 
-The following table gives each target against the figures of run 26
-(commit d4b16b8, clean checkout, `--record`) for both grades; the release
-runs 27 (release 1.4), 30 (release 1.5) and 33 (release 1.6) met every one of them. The rounding revision's figures equal the
-base revision's wherever the table gives one figure. Setup is at SS
-(0.63 V, 100 C) with 5% OCV and 30 ps uncertainty; hold at every corner
-with 8 ps.
+The following table gives each target against the figures of run 35
+(commit 554462f, clean checkout, `--record`) for both grades, which the
+release run 36 met. The rounding revision's figures equal the base
+revision's wherever the table gives one figure. Setup is at SS (0.63 V,
+100 C) with 5% OCV and 30 ps uncertainty; hold at every corner with 8 ps.
+Release 1.4's figures are in `runs/release_1_7.rst`, section 7.
 
 | Target | Limit | 1.0 GHz | 1.2 GHz (0.833 ns) | Source |
 |---|---|---|---|---|
-| dsp_clk setup | slack >= 0 | precoder +98.9 ps, equalizer +150.5 ps, top +296.6 ps | precoder +31.8 ps, equalizer +24.7 ps, top +129.6 ps | sign-off, slack |
-| Hold (FF) | slack >= 0 | precoder +9.4 ps, equalizer +9.9 ps, top +7.1 ps | the same layouts and figures | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +191.7 ps (func slow); hold +8.8 ps (func fast), +8.5 ps (shift fast) | setup +24.7 ps (func slow), hold +8.8 ps (func fast) | own check, flat timing, both revisions |
-| Rewired pins of the rounding revision | slack >= 0 | hold +30.9 ps at FF in every precoder | the same | flat timing of the rounding revision |
+| dsp_clk setup | slack >= 0 | precoder +107.1 ps, equalizer +150.5 ps, top +285.6 ps | precoder +25.4 ps, equalizer +24.7 ps, top +118.6 ps | sign-off, slack |
+| Hold (FF) | slack >= 0 | precoder +5.4 ps, equalizer +9.9 ps, top +6.8 ps | the same layouts and figures | sign-off, slack |
+| Flat timing across the hierarchy | slack >= 0 | setup +191.7 ps (func slow); hold +5.4 ps (func fast), +4.2 ps (shift fast); rounding revision +6.2 and +4.3 ps | setup +24.7 ps (func slow), hold +5.4 ps (func fast) | own check, flat timing, both revisions |
+| Rewired pins of the rounding revision | slack >= 0 | hold +23.6 ps at FF, +46.7 ps at SS in every precoder | the same | flat timing of the rounding revision |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
 | Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | same RTL and bench | bench; own latency check |
 | Mean output error against the unrounded sample | -- | base -0.4958 LSB, rounding +0.0077 LSB | same | bench, case quantization |
 | ECO size | at most 150 cells added, 400 moved | 0 added, 0 removed, 0 moved, 0 resized; 4 nets rerouted; 1 spare used | same ECO database | sign-off, frozen |
 | Patch layers of the ECO | V1 to M3, every other layer held | V1, M2, V2, M3 changed; every other mask equal | same | sign-off, frozen (base layers); own mask comparison |
 | Frozen in the ECO | floorplan, clock tree, equalizer, top | pins, outline, clock tree, placement, base layers unchanged; top ports, netlist and clock tree unchanged | same | sign-off, frozen; layout comparison |
-| Spare cells | every register within about 20 um of each kind | precoder 8 clusters (112 cells, 12.9 um2, 18.7 um), equalizer 10 (140, 16.2 um2, 18.8 um), top 24 (336, 38.8 um2, 18.4 um) | same layouts | own spare check |
-| SLVT share | at most 25% | precoder 16.9%, equalizer 15.5%, top 2.6% | same layouts | own check on the final netlists |
-| Utilization | precoder 52%, equalizer 58% (specification) | 53.48%, 56.22% (after routing, spares included); the precoder's 1.48 points above 52% (51 um2 of its 3,438.6 um2 core) are less than what its scan flops add over plain flops (1,132 flops at 0.073 um2 each, 82.5 um2), its spares (12.9 um2) and its port-class hold buffers (11.2 um2) take | same | sign-off, placement; own check within 3 points |
-| Die area | precoder 3,703, equalizer 2,439, top 28,000 um2 | 3,702.2, 2,438.9, 26,139.0 um2 | same | sign-off, goals |
-| Outline | about 2:1, long axis west to east | 224.1 x 116.64 um (1.92:1) | same | own layout check, aspect 1.9 to 2.1 |
+| Spare cells | every register within about 20 um of each kind | precoder 9 clusters (126 cells, 14.6 um2, 18.0 um), equalizer 10 (140, 16.2 um2, 18.8 um), top 24 (336, 38.8 um2, 17.5 um) | same layouts | own spare check |
+| SLVT share | at most 25% | precoder 17.4%, equalizer 15.5%, top 2.7% | same layouts | own check on the final netlists |
+| Utilization | precoder 52%, equalizer 58% (specification) | precoder 51.5% (1,839.5 um2 of a 3,572.0 um2 core, after routing, spares included; own check window 51.0 to 52.0%), equalizer 56.2% | same | sign-off, placement; own layout check |
+| Die area | precoder 3,900, equalizer 2,439, top 28,000 um2 | 3,841.7, 2,438.9, 26,794.1 um2 | same | sign-off, goals |
+| Outline | about 2:1, long axis west to east | 229.716 x 116.64 um (1.97:1); precoder 77.328 x 49.68 um | same | own layout check, aspect 1.9 to 2.1 |
 | Channels between partitions | at most 12 um | 10.8 um | same | own layout check |
-| Scan chains | at most 400 flops, one clock each | precoder 377, 377 and 378, equalizer 276 to 277, top 369, 368 and 141, spare flops included | same | own scan shift simulation |
-| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.29%, equalizer 0.23%, top 1.45% (VSS; VDD 1.14%) | precoder 0.35%, equalizer 0.27%, top 1.73% (VSS; VDD 1.37%) | sign-off, ir (estimate: each SRAM taken at its typical-only view plus the fixed figure, about 5.8 mW a macro at 1.0 GHz and 7.0 mW at 0.833 ns, more than the specification's 3 mW) |
+| Hold buffers on the 64 DAC paths | at most 65, each needed; top's port and scan classes at most 120 and 11 | 0 on the paths, ports and stitches; scan 3; port 122 (missed by 2, `runs/release_1_7.rst`, section 4.2) | same layout | `make hold-buffers`, per-buffer list |
+| Scan chains | at most 400 flops, one clock each | precoder 378, 378 and 377, equalizer 276 to 277, top 369, 368 and 141, spare flops included | same | own scan shift simulation |
+| Static IR drop | 1.0% a partition, 2.0% top | precoder 0.23%, equalizer 0.23%, top 1.42% (VSS; VDD 1.14%) | precoder 0.28%, equalizer 0.27%, top 1.70% (VSS; VDD 1.36%) | sign-off, ir (estimate: each SRAM taken at its typical-only view plus the fixed figure, about 5.8 mW a macro at 1.0 GHz and 7.0 mW at 0.833 ns, more than the specification's 3 mW) |
 | Bumps | -- | 15 VDD and 12 VSS on the top | same | bump array, `signoff/thp_top.bumps.toml` |
-| Power | cells at most 90% of release 1.3's (20.632 and 24.856 mW) | 67.3 mW in all: SRAMs 46.6 mW, cells 20.678 mW (9.8% below 22.925), short by 0.046 mW | 80.7 mW in all: SRAMs 55.7 mW, cells 24.950 mW (9.7% below 27.618), short by 0.094 mW | sign-off, power (estimate); `make power-breakdown` |
-| Placed cells | about 110,000 | 40,063 (4 x 6,885, 7,847, 4,676) | same | sign-off, placement |
+| Power | cells at most 90% of release 1.3's (20.632 and 24.856 mW) | 67.25 mW in all: SRAMs 46.60 mW, cells 20.651 mW (9.9% below 22.925), short by 0.019 mW | 80.65 mW in all: SRAMs 55.73 mW, cells 24.914 mW (9.8% below 27.618), short by 0.058 mW | sign-off, power (estimate); `make power-breakdown` |
+| Placed cells | about 110,000 | 39,946 (4 x 6,895, 7,847, 4,519) | same | sign-off, placement |
 
 The design is about 36% of the requirement's cell estimate. The first
 synthesis gave a quarter to a third of the planned count at every level,
@@ -255,24 +280,34 @@ Closed:
   combine with the rounding revision's, and the A1 hand-off. The
   derivative's four-state simulation has its own failing case, and the
   loop proof ran on the derivative's patched copy.
+- The base precoder at its specified utilization (`runs/release_1_7.rst`):
+  the width derived from the routed area, 51.5% after routing in both
+  revisions with its own check and that check's bad input, the top laid
+  out again at 229.716 um with its bump array, IR drop, spares, chains and
+  flat timing, and the DAC paths timed in the hold repair's own session
+  beside sign-off (`runs/dac_paths.rst`), with the two causes found there
+  (padding of ends that meet the margin, and estimates after global
+  routing that priced the tree's trunk over its extraction) fixed in the
+  base top's own hooks: 0 hold buffers on the 64 paths, 131 fewer on the
+  top in all. The derivative's and the equalizer's files rebuild equal to
+  release 1.6's.
 
 Open, and listed in the review table, section 3, or the runs record:
 
-- The design's cells are 9.8% (1.0 GHz) and 9.7% (0.833 ns) below release
-  1.3's, short of the 10% target by 0.046 and 0.094 mW, after three
-  attempts (clock gates, the filter's data path, tree and sizing). The
+- The design's cells are 9.9% (1.0 GHz) and 9.8% (0.833 ns) below release
+  1.3's in release 1.7, short of the 10% target by 0.019 and 0.058 mW
+  (0.046 and 0.094 mW in release 1.4), after three attempts in release
+  1.4 (clock gates, the filter's data path, tree and sizing). The
   precoder's filter, now 40% of the cells' power, limits it: the forms of
   its products that switch less, and a gate on the bank flag's copies, all
   need area beyond release 1.3's cap (`runs/release_1_4.rst`, sections 3
   and 4).
 - The equalizer's write bus gate saved 0.012 mW but its sequential proof
   got no answer, so the equalizer keeps release 1.3's RTL.
-- The top's hold buffers grew from 211 to 256 in release 1.4. The growth
-  was traced (`runs/release_1_5.rst`, section 6): every functional buffer
-  is on the equalizer's outputs to the DAC registers, placed by the hold
-  repair after global routing, and those paths hold +49.8 ps at FF after
-  routing. The buffers are surplus and stay, since the base is not changed.
-  The precoder's growth from 142 to 149 (port class) was not traced.
+- The base top's port class of hold buffers is 122 in release 1.7,
+  against release 1.4's 120: the target of at most 120 is missed by two
+  (`runs/release_1_7.rst`, section 4.2). Of the three attempts, the one
+  with 107 port buffers broke flat timing at the back-channel inputs.
 
 - The derivative's testbench checks the timing of a control change
   (w + 2) and of a report's recording (t + 1) only as bounds over the
@@ -281,7 +316,9 @@ Open, and listed in the review table, section 3, or the runs record:
   test stand in. A write steered to the wrong bank before the SRAM wrapper
   is not detected by the check (interface specification of the derivative,
   section 3.3). The derivative's top holds 217 functional hold buffers on
-  the DAC paths, surplus as in the base. The derivative's four-state
+  the DAC paths, surplus as in the base before release 1.7; the base's
+  fix in its own hooks waits for the derivative's next base-layer
+  revision. The derivative's four-state
   simulation reuses the base's bench, which reads none of the parity
   registers and cannot see a deleted reset, so its failing case is an
   unknown reset value of the ready register.
@@ -342,7 +379,7 @@ link to a folder on a larger disk.
 | `make signoff-eco` | the metal-only rounding ECO on the routed precoder, its mask comparison and their bad-input checks, the tie-contact stop, its layout comparison, the sign-off of the four ECO configurations (both grades) and their flat timing at both periods, with stage times in `build/eco/stages.txt` |
 | `make handoff` | the hand-off views of both revisions of the base and of the derivative's A0 and A1, the grade's constraints of each base revision, the spare lists, and their manifest, in `build/handoff`; it needs `make signoff`, `make signoff-eco`, `make signoff-par-all`, `make signoff-par-eco` and `make signoff-a1` first |
 | `make check-spares`, `make check-spares-bad-input` | the own spare check of every level, and the same with one grid cluster taken out, which must fail |
-| `make hold-buffers` | hold buffers of every level by class (`HOLD_BUILD=DIR` for another build) |
+| `make hold-buffers` | hold buffers of every level by class, and beside the table each buffer with its worst hold path, slack, own delay and whether it is needed (`HOLD_BUILD=DIR` for another build) |
 | `make power-breakdown`, `make power-breakdown-bad-input` | every level's power by class, unit and register group in both grades, from the sign-off folders (`POWER_BUILD=DIR` for another build), and the same with the SRAM rows taken out, which must fail |
 | `make power-proofs`, `make power-proofs-bad-input` | each clock-gated unit against its release 1.3 RTL, and a wrong unit, which must fail |
 | `make eco-masks`, `make eco-masks-bad-input`, `make eco-tie-stop` | the ECO's mask comparison, the same on a layout with one M1 shape more, and the ECO round keeping a tie branch, both of which must fail |
@@ -356,8 +393,10 @@ link to a folder on a larger disk.
 | `make clock-trees` | the clock tree table of the final layouts |
 | `make compare-rebuild REFERENCE=DIR` | every final file of both revisions against another build |
 | `make compare-partitions REFERENCE=DIR` | the partitions' and the ECO precoder's files alone against another build |
+| `make compare-unchanged REFERENCE=DIR` | the equalizer's files and every file of the derivative (A0 and A1) against another build, for a change of the base alone |
+| `make dac-repair-view [DAC_VIEW_NAME=NAME DAC_VIEW_CHECKOUT=DIR]` | the top's global routing step run again in a scratch folder, with the 64 DAC paths listed in the hold repair's own session before and after it |
 | `make floorplan-paths` | the top's write bus, back channel, ring, PCS and DAC paths on fresh global routes, slow and fast |
-| `make layout-targets-bad-input` | the outline check run on a widened die, which must fail |
+| `make layout-targets-bad-input`, `make layout-targets-precoder-bad-input` | the outline check run on a widened top die, and the utilization check on the precoder cut back to release 1.4's core, both of which must fail |
 | `make bumps` | the top's supply points from its bump array |
 | `make signoff-par-all` | the derivative after the base's equalizer: synthesis and layout of `thp_precoder_par` and `thp_top_par`, their sign-off at 1.0 GHz, the own checks of the derivative, its clock tree, hold-buffer and power tables, with stage times in `build/signoff/stages_par.txt`; `SIGNOFF_FLAGS` as above |
 | `make signoff-par-eco` | the derivative's rounding revision: the ECO round, mask comparison, tie stop and their bad inputs, the frozen-name check, the sign-off of `thp_precoder_par_eco` and `thp_top_par_eco` and their flat timing |
