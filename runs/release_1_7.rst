@@ -375,6 +375,15 @@ GHz and +50.8 ps at 0.833 ns (``runs/worst_paths.rst``,
 ``runs/worst_paths_1g2.rst``). CI passed on a clean clone of cc87e72 with
 an empty environment (``make ci`` 1,548 s).
 
+The last stages of run 36: ``make loop_proof`` and ``make eco-loop-proof``
+from empty folders, all four jobs EQUIVALENT (exit 0); ``make
+dac-repair-view`` listed the 64 DAC paths at 19.7 ps at worst before and
+after the repair, with no buffer, in a list that is the same bytes as run
+34's of the same layout; ``make layout-targets-precoder-bad-input``
+failed on utilization alone (53.5% of a 72.36 x 47.52 um core) and ``make
+layout-targets-bad-input`` on aspect alone (2.250:1), as they should. The
+build took 21 GB (39 GB free after it).
+
 10. Failed or unchecked
 =======================
 
@@ -393,7 +402,7 @@ an empty environment (``make ci`` 1,548 s).
   section 4.2 (its path's slack is above its delay plus 10 ps); it stays,
   since the test binds the DAC paths.
 * The tables of ``runs/dac_paths.rst`` name the folders of runs 33, 34 and
-  36 on this machine; the lists of runs 33 and 34 came from the working
-  build (``make dac-repair-view`` with ``DAC_VIEW_CHECKOUT``), and the
-  release 1.7 list from the working build's tree database, which is the
-  same file as run 36's.
+  36 on this machine; the lists of release 1.4 and of the two attempts were
+  made in the working build (``make dac-repair-view`` with
+  ``DAC_VIEW_CHECKOUT``), and the release 1.7 list there equals run 36's
+  byte for byte.

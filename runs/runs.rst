@@ -955,7 +955,8 @@ also that of the prepared-term register, and both at 1.0 GHz and 0.833 ns.
      - cc87e72
      - the same loop files; the base precoder is wider (1,392 sites) and
        laid out again, and the rounding revision is patched on it
-     - ``make loop_proof`` and ``make eco-loop-proof`` from empty folders
-       in run 36: see the release 1.7 record, section 9
+     - equal to the RTL and to the plain form again (``make loop_proof``
+       and ``make eco-loop-proof`` from empty folders in run 36, all four
+       jobs equivalent)
      - loop register +217.8 ps at 1.0 GHz and +50.8 ps at 0.833 ns
        (worst-path tables of run 36)
