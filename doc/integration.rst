@@ -29,7 +29,8 @@ own records of the block's GDS (``MANIFEST.txt``, section 7.1).
 
 ``dsp_clk`` must run at 1.0 GHz in operation, or at up to 1.2 GHz (833 ps)
 in parts of the 1.2 GHz speed grade, and ``cfg_clk`` at 100 MHz or
-slower. Both grades are the same layout, signed off at both periods, as one
+slower. It may stop between any two of its edges, as long as each reset
+spans four of its rising edges. Both grades are the same layout, signed off at both periods, as one
 silicon is binned. They may come from unrelated sources. ``dsp_clk`` enters at the west
 end of the south edge and ``cfg_clk`` at the west end of the north edge,
 and the block's own trees start at the pins. The chip-level tree should deliver ``dsp_clk`` to the pin
@@ -38,8 +39,8 @@ pin, since the port budgets count from the mean clock arrival at the
 block's port registers.
 
 Each reset may be asserted and released at any time relative to its clock.
-Hold ``dsp_rst_n`` low for at least 40 ns and ``cfg_rst_n`` for at least
-40 ns. After ``dsp_rst_n`` rises, ``bc_ready`` rises within four
+Hold each reset low for at least 40 ns and over at least four rising edges
+of ``cfg_clk``. After ``dsp_rst_n`` rises, ``bc_ready`` rises within four
 ``dsp_clk`` cycles, and the first symbol index is given to the symbol
 captured at the edge at which the dsp domain leaves reset.
 

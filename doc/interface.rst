@@ -84,10 +84,12 @@ The following table gives the minimum low time of each reset.
 ==========  =====================  ============================================
 Reset       Minimum low time       What it must cover
 ==========  =====================  ============================================
-dsp_rst_n   40 ns (40 dsp_clk,     synchronizer, partition reset register,
-            4 cfg_clk cycles)      and three cfg_clk cycles for the ring node
-                                   to see the dsp domain in reset
-cfg_rst_n   40 ns (4 cfg_clk)      synchronizer and the ring node pipeline
+dsp_rst_n   40 ns, and over at     synchronizer, partition reset register,
+            least four rising      and three cfg_clk cycles for the ring node
+            edges of cfg_clk       to see the dsp domain in reset
+cfg_rst_n   40 ns, and over at     synchronizer and the ring node pipeline
+            least four rising
+            edges of cfg_clk
 ==========  =====================  ============================================
 
 A reset of the dsp domain alone has these effects. Every coefficient of both
@@ -107,7 +109,10 @@ Release timing. If ``dsp_rst_n`` rises at least 100 ps before a rising edge
 ``e1`` of ``dsp_clk``, the dsp domain leaves reset at edge ``e3`` (two edges
 later). The symbol captured at the west pins at ``e3`` has symbol index 0.
 ``bc_ready`` rises after edge ``e3``, so the first message can be captured at
-``e4``.
+``e4``. ``dac_sample`` stays 0 until the samples of symbol 0 are driven after
+edge ``e3 + 10``. Assertion is taken at the same edges, so the domain is in
+reset from edge ``e3``. ``cfg_rst_n`` is taken on ``cfg_clk`` by the same
+rules.
 
 4. Datapath
 ===========
@@ -316,8 +321,8 @@ banks, in every stage.
 
 Let symbol ``I`` be captured at the west pins at edge ``t``. Messages for lane
 ``p`` captured at any edge after the SWAP's acceptance up to and including
-``t + 12`` are rejected, and the lane's ``SWAP_PENDING`` bit reads 1 over the
-same edges and for at most two edges more. From edge ``t + 13`` on the lane takes messages again, and the
+``t + 12`` are rejected. The lane's ``SWAP_PENDING`` bit is set at the second
+edge after the SWAP's capture and cleared at edge ``t + 14``. From edge ``t + 13`` on the lane takes messages again, and the
 swap is no longer pending for the handler. Bank 0 of every set is the active bank after a
 dsp reset. The lead ``D`` covers the write
 path and the precomputation of tap multiples, so that every write accepted
@@ -360,8 +365,12 @@ B4     status, 0x00 when sent by the ring master
 
 A frame with hops 0 and status 0x00 is addressed to this node, which
 performs the access and replaces B4 with the status (and B2 and B3 with the
-read data of a successful read). Any other frame is passed on with hops
-decremented by one if they are not zero, and its other bytes unchanged.
+read data of a read that ends with status 0x01 or 0x04). Any other frame is
+passed on with hops decremented by one if they are not zero, and its other
+bytes unchanged.
+
+Where more than one status applies, 0x02 is given before 0x05, and 0x05
+before 0x03.
 
 ======  ===========================================================
 Status  Meaning
@@ -375,7 +384,9 @@ Status  Meaning
 
 Frames addressed to this node whose B0 bytes are captured at least 10 cycles
 apart are never answered busy. After a cfg reset the node answers busy until
-the dsp side has dropped the acknowledge of an access cut by that reset.
+the dsp side has dropped the acknowledge of an access cut by that reset,
+which it does before a reset of the minimum low time ends, so no frame after
+such a reset is answered busy.
 
 7.2 Access handshake
 --------------------
@@ -392,6 +403,12 @@ its own reset, so an access is never made twice. The dsp domain's reset state
 is synchronized into ``cfg_clk``, and while it is set the node drops its
 request and answers status 0x02.
 
+The dsp side makes the access within five ``dsp_clk`` cycles after the first
+``cfg_clk`` edge that follows B4's capture. A read returns every register as
+it stands after one ``dsp_clk`` edge, and a write takes effect at the next
+edge. A message changes ``BAD_OPCODE``, ``REJECTED_p`` or ``SWAPS_p`` at the
+third edge after its capture.
+
 7.3 Register map
 ----------------
 
@@ -403,7 +420,8 @@ Address  Name            Access  Reset   Function
 =======  ==============  ======  ======  ============================================
 0x00     ID              RO      0x7448  block identification
 0x01     SCRATCH         RW      0x0000  free for software
-0x02     SYMBOL_COUNT    RO      0x0000  symbol counter at the time of the read
+0x02     SYMBOL_COUNT    RO      0x0000  index of the symbol captured at the edge
+                                         after the read
 0x03     SWAP_PENDING    RO      0x0000  bit p: lane p has a pending swap
 0x04     BAD_OPCODE      RO      0x0000  messages with an unknown opcode
 0x10+p   SWAPS_p         RO      0x0000  swaps accepted on lane p

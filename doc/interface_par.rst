@@ -103,7 +103,7 @@ The precoder reports a failing read with stage 5 at edge ``t`` on its
 outputs ``par_error`` (1 for one cycle) and ``par_address`` (``{m, A}``)
 after edge ``t``. The register file records it at edge ``t + 1``
 (section 4.2). A ring read returns the value of the status registers as
-they stood at one dsp_clk edge.
+they stand after one dsp_clk edge.
 
 3.3 What is detected and what is not
 ------------------------------------
