@@ -317,6 +317,7 @@ partition_level    = $(word 2,$(subst =, ,$(1)))
 
 OWN_CHECKS := $(addprefix scan-shift-,$(LEVELS)) four-state \
               $(foreach mode,func shift,$(foreach corner,slow fast,flat-timing-$(mode)-$(corner))) \
+              flat-timing-shift-bad-input $(foreach level,$(PARTITIONS),$(foreach corner,slow fast,scan-en-$(level)-$(corner))) \
               $(foreach corner,slow fast,flat-timing$(GRADE)-func-$(corner)) \
               $(addprefix layout-targets-,$(LEVELS)) latency check-vt check-spares check-spares-bad-input
 
@@ -333,6 +334,11 @@ own-checks:
 # -----------------------------------------------------------------------------
 # Libraries by corner
 # -----------------------------------------------------------------------------
+
+# In shift, scan_en is an input like any other. Its worst setup and hold
+# paths are listed, and a run in which it starts no timed path fails.
+FLAT_FROM_shift := scan_en
+FLAT_FROM_func  :=
 
 OWN_CORNER_slow := SS
 OWN_CORNER_fast := FF
@@ -428,6 +434,7 @@ flat-timing-$(1)-$(2):
 	FLAT_NETLISTS="$$(foreach level,$(LEVELS),$$(call own_layout,$$(level),v))" \
 	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(2)) $$(foreach entry,$(TOP_PARTITIONS), \
 	    $$(call partition_instance,$$(entry))=$$(call own_spef,$$(call partition_level,$$(entry)),$(2))))" \
+	FLAT_FROM='$(FLAT_FROM_$(1))' \
 	FLAT_SDC=constraints/thp_top.$(1).sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level).$(1).sdc)" \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat/$(1)_$(2).log 2>&1; \
 	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO' $(OWN)/flat/$(1)_$(2).log; exit $$$$status
@@ -435,6 +442,53 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call OWN_FLAT_RUN,$(mode),$(corner)))))
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call ECO_FLAT_RUN,$(mode),$(corner)))))
+
+# Each partition in shift on its own, with its own budget at scan_en: the
+# worst setup and hold path from the port at each corner. The flat runs above
+# list the same from the top's pin across the hierarchy.
+SCAN_EN_LEVELS := $(PARTITIONS) thp_precoder_par
+SCAN_EN_RUNS   := $(foreach level,$(SCAN_EN_LEVELS),$(foreach corner,slow fast,scan-en-$(level)-$(corner)))
+
+define SCAN_EN_RUN
+scan-en-$(1)-$(2):
+	@mkdir -p $(OWN)/scan_en
+	FLAT_TOP=$(1) FLAT_MODE=shift FLAT_CORNER=$(2) FLAT_REPORTS=$(OWN)/scan_en/$(1) \
+	FLAT_SRAM=$(if $(filter %_par,$(1)),fakeram7_256x34,fakeram7_256x32) \
+	FLAT_LIBS="$$(call own_libs,$(OWN_CORNER_$(2))) $(ASAP7_LIBS)/$(if $(filter %_par,$(1)),fakeram7_256x34,fakeram7_256x32).lib" \
+	FLAT_NETLISTS="$$(call own_layout,$(1),v)" FLAT_PARASITICS="$(1)=$$(call own_spef,$(1),$(2))" \
+	FLAT_FROM=scan_en FLAT_SDC=constraints/$(1).shift.sdc FLAT_LEVEL_SDC=constraints/$(1).shift.sdc \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(OWN)/scan_en/$(1)_$(2).log 2>&1; \
+	status=$$$$?; grep -h '^PASS\|^FAIL\|^INFO  from' $(OWN)/scan_en/$(1)_$(2).log; exit $$$$status
+endef
+
+.PHONY: $(SCAN_EN_RUNS)
+$(foreach level,$(SCAN_EN_LEVELS),$(foreach corner,slow fast,$(eval $(call SCAN_EN_RUN,$(level),$(corner)))))
+
+# Bad input of the scan_en listing: the shift constraints with scan_en held
+# at 1 by case analysis, as they were before shift timed it. Then it starts
+# no timed path, and the run must fail on that alone.
+SCAN_EN_BAD := $(OWN)/scan_en_bad_input
+
+.PHONY: flat-timing-shift-bad-input
+flat-timing-shift-bad-input:
+	@mkdir -p $(SCAN_EN_BAD)
+	@cp constraints/thp_top.shift.sdc $(SCAN_EN_BAD)/thp_top.shift.sdc
+	@echo 'set_case_analysis 1 [get_ports scan_en]' >> $(SCAN_EN_BAD)/thp_top.shift.sdc
+	@FLAT_TOP=thp_top FLAT_MODE=shift FLAT_CORNER=fast FLAT_REPORTS=$(SCAN_EN_BAD) \
+	FLAT_LIBS="$(call own_libs,$(OWN_CORNER_fast)) $(OWN_SRAM_LIB)" \
+	FLAT_NETLISTS="$(foreach level,$(LEVELS),$(call own_layout,$(level),v))" \
+	FLAT_PARASITICS="$(strip thp_top=$(call own_spef,thp_top,fast) $(foreach entry,$(TOP_PARTITIONS), \
+	    $(call partition_instance,$(entry))=$(call own_spef,$(call partition_level,$(entry)),fast)))" \
+	FLAT_FROM=scan_en FLAT_SDC=$(SCAN_EN_BAD)/thp_top.shift.sdc \
+	FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level).shift.sdc)" \
+	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(SCAN_EN_BAD)/shift_fast.log 2>&1; \
+	status=$$?; grep -h '^FAIL\|^INFO  from' $(SCAN_EN_BAD)/shift_fast.log; \
+	if [ $$status -eq 0 ]; then echo "flat-timing-shift-bad-input: scan_en held at 1 passed"; exit 1; fi; \
+	if ! grep -q '^FAIL  flat_timing  shift fast: .*no timed setup path starts at scan_en, no timed hold path starts at scan_en' $(SCAN_EN_BAD)/shift_fast.log; then \
+	    echo "flat-timing-shift-bad-input: the run failed, but not on scan_en"; exit 1; fi; \
+	if grep '^FAIL  flat_timing' $(SCAN_EN_BAD)/shift_fast.log | grep -q 'negative\|parasitics\|no setup\|no hold'; then \
+	    echo "flat-timing-shift-bad-input: the run failed on more than scan_en"; exit 1; fi; \
+	echo "flat-timing-shift-bad-input: scan_en held at 1 fails the listing, as it should"
 
 # The parity derivative across its top, its precoders and the base's
 # equalizer, with the 256x34 SRAM's view and derate
@@ -451,6 +505,7 @@ flat-timing-par-$(1)-$(2):
 	FLAT_NETLISTS="$$(foreach level,$(PAR_LEVELS) thp_equalizer,$$(call own_layout,$$(level),v))" \
 	FLAT_PARASITICS="$$(strip thp_top_par=$$(call own_spef,thp_top_par,$(2)) $$(foreach entry,$(PAR_TOP_PARTITIONS), \
 	    $$(call partition_instance,$$(entry))=$$(call own_spef,$$(call partition_level,$$(entry)),$(2))))" \
+	FLAT_FROM='$(FLAT_FROM_$(1))' \
 	FLAT_SDC=constraints/thp_top_par.$(1).sdc \
 	FLAT_LEVEL_SDC="$(foreach level,thp_precoder_par thp_equalizer thp_top_par,constraints/$(level).$(1).sdc)" \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(OWN)/flat_par/$(1)_$(2).log 2>&1; \

@@ -19,8 +19,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Shift holds every scan flop on its scan input for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. This mode times it as an input with the port budget
+# below: its paths to every scan flop's scan enable and every clock gate's
+# test enable, for setup and hold. With it free, the flops' data inputs are
+# timed at this period as well, as in a capture cycle at the shift clock.
 
 # -----------------------------------------------------------------------------
 # Derates

@@ -21,8 +21,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Shift holds every scan flop on its scan input for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. This mode times it as an input with the port budgets
+# below, against each clock: its paths to every scan flop's scan enable and
+# every clock gate's test enable, for setup and hold, in the partitions too.
+# With it free, the flops' data inputs are timed at these periods as well, as
+# in a capture cycle at the shift clocks.
 
 # -----------------------------------------------------------------------------
 # Derates
@@ -66,6 +69,14 @@ set_input_delay  {*}$cfg_edge -max $cfg_outside $cfg_inputs
 set_input_delay  {*}$cfg_edge -min 0            $cfg_inputs
 set_output_delay {*}$cfg_edge -max $cfg_outside $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0            $cfg_outputs
+
+# scan_en is driven with the dsp_clk chains above and reaches the cfg_clk
+# flops as well. Each flop's scan enable is timed for setup and hold against
+# the budget of its own clock; the other clock's budget reaches it only under
+# the crossing bound below.
+set scan_enable [get_ports scan_en]
+set_input_delay  {*}$cfg_edge -max $cfg_outside -add_delay $scan_enable
+set_input_delay  {*}$cfg_edge -min 0            -add_delay $scan_enable
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

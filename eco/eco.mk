@@ -197,6 +197,7 @@ flat-timing-eco-$(1)-$(2):
 	FLAT_NETLISTS="$(ECO_BUILD)/so_precoder/layout/final.v $$(foreach level,thp_equalizer thp_top,$$(call own_layout,$$(level),v))" \
 	FLAT_PARASITICS="$$(strip thp_top=$$(call own_spef,thp_top,$(2)) $$(foreach entry,$(TOP_PARTITIONS), \
 	    $$(call partition_instance,$$(entry))=$$(call eco_flat_spef,$$(call partition_level,$$(entry)),$(2))))" \
+	FLAT_FROM='$(FLAT_FROM_$(1))' \
 	FLAT_SDC=constraints/thp_top.$(1).sdc FLAT_LEVEL_SDC="$(foreach level,$(LEVELS),constraints/$(level).$(1).sdc)" \
 	FLAT_PINS='$(ECO_FLAT_PINS)' \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_FLAT)/$(1)_$(2).log 2>&1; \

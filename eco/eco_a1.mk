@@ -277,6 +277,7 @@ $(ECO_A1_FLAT_RUNS): flat-timing-%:
 	FLAT_PARASITICS="thp_top_par=$(ECO_A1_BUILD)/$(ECO_A1_SO_$(call flat_a1_config,$*))/parasitics/$(OWN_CORNER_$(call flat_a1_corner,$*)).spef \
 	    $(foreach instance,$(ECO_PAR_INSTANCES),$(instance)=$(call eco_a1_precoder_spef,$(call flat_a1_config,$*),$(call flat_a1_corner,$*))) \
 	    u_equalizer=$(call own_spef,thp_equalizer,$(call flat_a1_corner,$*))" \
+	FLAT_FROM='$(FLAT_FROM_$(call flat_a1_mode,$*))' \
 	FLAT_SDC=constraints/thp_top_par.$(call flat_a1_mode,$*).sdc \
 	FLAT_LEVEL_SDC="$(foreach level,thp_precoder_par thp_equalizer thp_top_par,constraints/$(level).$(call flat_a1_mode,$*).sdc)" \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_A1_FLAT)/$*.log 2>&1; \

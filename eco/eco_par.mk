@@ -267,6 +267,7 @@ $(ECO_PAR_FLAT_RUNS): flat-timing-par-eco-%:
 	FLAT_PARASITICS="thp_top_par=$(call flat_par_spef,so_top,$(call flat_par_corner,$*)) \
 	    $(foreach instance,$(ECO_PAR_INSTANCES),$(instance)=$(call flat_par_spef,so_precoder,$(call flat_par_corner,$*))) \
 	    u_equalizer=$(call own_spef,thp_equalizer,$(call flat_par_corner,$*))" \
+	FLAT_FROM='$(FLAT_FROM_$(call flat_par_mode,$*))' \
 	FLAT_SDC=constraints/thp_top_par.$(call flat_par_mode,$*).sdc \
 	FLAT_LEVEL_SDC="$(foreach level,thp_precoder_par thp_equalizer thp_top_par,constraints/$(level).$(call flat_par_mode,$*).sdc)" \
 	sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(ECO_PAR_FLAT)/$*.log 2>&1; \

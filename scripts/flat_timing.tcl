@@ -139,6 +139,41 @@ set figures [format "setup %s, hold %s %s, %d cells, %d SRAMs derated" \
     $unit [llength [get_cells -hierarchical *]] [llength $srams]]
 
 set problems {}
+
+# Ports named by the caller, such as scan_en in shift, get the worst setup
+# and hold path that starts at each. A port that starts no timed path, as a
+# port held by case analysis, fails the run.
+if {[info exists ::env(FLAT_FROM)] && $::env(FLAT_FROM) ne ""} {
+    foreach name $::env(FLAT_FROM) {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} { stop "FLAT_FROM names $name, which is not one port" }
+        set line [format "INFO  from  %s %s: %s" $mode $corner $name]
+        foreach {kind delay} {setup max hold min} {
+            set path [lindex [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path eq ""} {
+                lappend problems "no timed $kind path starts at $name"
+                append line " $kind none,"
+                continue
+            }
+            set slack [get_property $path slack]
+            set end   [get_full_name [get_property $path endpoint]]
+            set ends [dict create]
+            foreach each [find_timing_paths -from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+                dict set ends [get_full_name [get_property $each endpoint]] 1
+            }
+            set ends [dict size $ends]
+            if {![string is double -strict $slack]} {
+                lappend problems "unread $kind slack from $name"
+            } elseif {$slack < 0} {
+                lappend problems "negative $kind slack from $name"
+            }
+            append line [format " %s %.1f %s at %s (%d endpoints)," $kind $slack $unit $end $ends]
+            report_checks -from $port -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+                >> $reports/from_${name}_${mode}_${corner}.rpt
+        }
+        puts [string trimright $line ,]
+    }
+}
 foreach {name value} [list setup $setup hold $hold] {
     if {![string is double -strict $value] || $value > 1e20} {
         lappend problems "no $name path was timed"

@@ -14,7 +14,8 @@ PAR_TABLE_LEVELS := $(PAR_PRECODER) thp_equalizer $(PAR_TOP)
 
 # Every check runs after one has failed, so that one run lists all misses.
 PAR_OWN_CHECKS := $(addprefix scan-shift-,$(PAR_LEVELS)) four-state-par four-state-par-bad-input \
-                  $(PAR_FLAT_RUNS) $(addprefix layout-targets-,$(PAR_LEVELS)) latency-par check-vt-par \
+                  $(PAR_FLAT_RUNS) scan-en-$(PAR_PRECODER)-slow scan-en-$(PAR_PRECODER)-fast \
+                  $(addprefix layout-targets-,$(PAR_LEVELS)) latency-par check-vt-par \
                   check-spares-par check-spares-par-bad-input
 
 .PHONY: own-checks-par four-state-par four-state-par-bad-input latency-par check-vt-par check-spares-par \
