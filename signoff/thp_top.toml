@@ -65,8 +65,8 @@ model = ["rtl/models/fakeram7_256x32.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset pin is asserted and released asynchronously and goes only to the two-flop synchronizer of its own domain"
+modes = ["func", "shift"]
+reason = "each reset pin is asserted and released asynchronously and goes only to the two-flop synchronizer of its own domain; shift times the synchronizers' data inputs too, since scan_en is free there"
 
 [[crossing]]
 scheme = "synchroniser"
