@@ -22,7 +22,8 @@ power recovery of release 1.4, rows V1 to V4 from the review of the
 parity-protected derivative of release 1.5, rows W1 to W4 from the
 review of the derivative's first metal revision A1 of release 1.6, and
 rows X1 to X3 from the review of the base precoder's new outline and the
-top laid out again around it, in release 1.7.
+top laid out again around it, in release 1.7, and row Y1 from the review of
+the shift mode's constraints, in release 1.8.
 Section 3 lists what the sign-off evidence leaves open, with the run that
 shows each item.
 The last column names the test or run that shows the fix holding. A test
@@ -567,6 +568,27 @@ The following table lists each finding with its failing case and fix.
        45 files), and the README's statements are corrected.
      - The release run of all sixteen configurations with ``--release``;
        ``make compare-unchanged`` against release 1.6's build (run 33)
+   * - Y1
+     - Sign-off timed ``scan_en`` in no mode. Every functional file held it
+       at 0 and every shift file at 1 by case analysis, so no path started
+       at it (``report_checks -from scan_en`` in shift: no paths found) and
+       the setup and hold of its tree to every scan flop's enable and every
+       clock gate's test enable were checked at no corner on the routed,
+       extracted layouts. Only the layout flow timed it, in the functional
+       mode with the case analysis removed.
+     - high
+     - The shift files of all five levels leave ``scan_en`` free, with the
+       mode's port budget (65% of 5.0 ns outside the partitions, 20% at
+       the top, minimum 0), so its paths are timed for setup and hold at
+       every corner in every configuration, and the data paths at 5.0 ns
+       as well. At the top it takes its budget against ``cfg_clk`` too, so
+       that the enables of the ``cfg_clk`` flops are timed, not only
+       bounded as a crossing. The layouts needed no change.
+     - Sign-off of all sixteen configurations; the own listings of the
+       worst paths from ``scan_en`` (flat shift runs of every
+       configuration, ``scan-en-LEVEL-CORNER`` for each partition) and
+       their bad input ``flat-timing-shift-bad-input`` (the case analysis
+       put back), which fails
 
 3. Limits of the evidence
 =========================

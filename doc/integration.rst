@@ -77,7 +77,12 @@ counters are never torn.
 The block has 19 scan chains, each with its own ``scan_in`` and
 ``scan_out`` pin. Chain 2 is on ``cfg_clk`` and every other chain on
 ``dsp_clk``. Every chain holds at most 400 flops. In shift mode
-``scan_en`` is 1 and both clocks run at 200 MHz. The ASAP7 scan flop has
+``scan_en`` is 1 and both clocks run at 200 MHz. ``scan_en`` is timed in
+that mode as an input with 20% of the 5.0 ns period outside the block,
+against ``dsp_clk`` for the ``dsp_clk`` flops and against ``cfg_clk`` for
+those of chain 2, for setup and hold at every scan flop's enable and every
+clock gate's test enable; its minimum delay outside the block is 0 ns from
+the mean clock arrival at the block's registers. The ASAP7 scan flop has
 only an inverting output, so a chain inverts the data at every flop. The
 chain lengths and orders are written by the layout flow with each build.
 

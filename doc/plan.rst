@@ -98,7 +98,9 @@ die in one cycle.
 Mode   Setting                                   Timed paths
 =====  ========================================  ============================
 func   scan_en = 0, dsp_clk 1.0 ns, cfg_clk 10   capture and functional paths
-shift  scan_en = 1, both clocks 5.0 ns           scan shift paths
+shift  scan_en free with its port budget, both   scan shift paths, scan_en to
+       clocks 5.0 ns                             every scan and test enable,
+                                                 data paths at 5.0 ns
 =====  ========================================  ============================
 
 4.5 Scan

@@ -876,6 +876,34 @@ decided something are in the files named in the last column.
      - as run 35 and runs 29 and 32
      - --
      - release_1_7.rst
+   * - 37
+     - 552f853
+     - every level, both revisions, the base in both grades, the
+       derivative's A0 and A1
+     - record: layouts built from a clean checkout, then sign-off's timing
+       checks alone with ``--record`` in all sixteen configurations, with
+       ``scan_en`` timed in shift; every timing check passed
+     - as run 35 and runs 29 and 32
+     - 0
+     - as run 35 and runs 29 and 32
+     - --
+     - --
+     - as run 35 and runs 29 and 32
+     - --
+     - release_1_8.rst
+   * - 38
+     - b6ffc28, then 3ab20a6
+     - every level, both revisions, the base in both grades, the
+       derivative's A0 and A1
+     - release sign-off from a clean checkout, all sixteen PASS with ``scan_en`` timed in shift; own checks 22 of 22 and 16 of 16; layouts equal to release 1.7's; hand-off of 407 files
+     - as run 35 and runs 29 and 32
+     - 0
+     - as run 35 and runs 29 and 32
+     - 0
+     - 0
+     - as run 35 and runs 29 and 32
+     - --
+     - release_1_8.rst
 
 2. Loop revisions
 =================

@@ -6,14 +6,15 @@
 Worst paths: limits and next steps
 =====================================
 
-Every group meets its check in both grades. The worst-path tables of run 26
-are ``runs/worst_paths.rst`` (dsp_clk at 1.0 GHz) and
+Every group meets its check in both grades. The worst-path tables of the
+release run 38 are ``runs/worst_paths.rst`` (dsp_clk at 1.0 GHz) and
 ``runs/worst_paths_1g2.rst`` (0.833 ns), with the rounding revision's in
 ``runs/worst_paths_eco.rst`` and ``runs/worst_paths_eco_1g2.rst``. The two
 grades time the same layouts, so their setup paths are the same paths, with
 167 ps more slack at 1.0 GHz, and their hold and shift-mode paths are the
-same figures. The following table gives, for each group at 0.833 ns, what
-sets its slack and what would be tried first if the group had to go faster.
+same figures. The following table, written from run 26's tables and
+extended for the shift mode from run 38's, gives for each group at 0.833 ns
+what sets its slack and what would be tried first if the group had to go faster.
 Cells named L and SL are LVT and SLVT. SLVT takes 16.9% of the precoder's
 cells, 15.5% of the equalizer's and 2.6% of the top's, against 25%.
 
@@ -62,15 +63,18 @@ cells, 15.5% of the equalizer's and 2.6% of the top's, against 25%.
      - A larger hold margin in the repair. The chains are already
        regrouped by clock leaf (release 1.3).
    * - Shift setup, every level
-     - Port budgets of the 5 ns shift period.
+     - ``scan_en`` to the clock gates' test enables in the partitions (+1,312
+       to +1,376 ps) and to a precoder's ``scan_en`` pin at the top (+3,310
+       ps): the port budgets of the 5 ns shift period, 65% outside the
+       partitions and 20% at the top, and the enable's buffer tree.
      - Nothing.
 
 Parity derivative
 =================
 
 The derivative's worst-path tables are ``runs/worst_paths_par.rst``, from
-its sign-off runs in the working build (run 28), whose layouts equal those
-of the record run 29 and the release run 30. Its rounding revision keeps
+its sign-off runs in the release run 38, on the layouts of releases 1.5 to
+1.7; the text below was written from run 28's. Its rounding revision keeps
 every cell and its sign-off figures equal these. The derivative is timed
 at 1.0 GHz only, and its levels are synthesized against 1.0 GHz rather than
 the base's 833 ps, so its slack is smaller than the base's at the same

@@ -28,50 +28,52 @@ spare cells of its routed top.
 
 ## Status
 
-**Release 1.7 is commit cc87e72: the base precoder at its specified 52%
-utilization, and the base top laid out again around it.** The precoder
-keeps its height, floorplan and pin edges and grows in width only, from
-74.52 to 77.328 um (3,841.7 um2 against a die goal of 3,900 um2), which
-puts it at 51.5% after routing with spares, against the specified 52%
-(53.48% before). The top grows by twice that, to 229.716 x 116.64 um
-(26,794 um2, 1.97:1), with its floorplan, 10.8 um channels, west strip
-and pin edges kept. On the new top the hold repair runs once, after
-global routing, on estimates that follow the extraction rules and
-without padding past its 10 ps margin, which takes the 64 DAC paths from
-125 hold buffers to none (the cause is traced in `runs/release_1_7.rst`,
-section 4, and `runs/dac_paths.rst`). The RTL, the testbenches and every
-behavior are unchanged; the ID stays 0x7448, and the layout revision
-cannot be read from any register. The equalizer and the whole derivative
-are unchanged and rebuild equal to release 1.6's files.
+**Release 1.8 is commit 3ab20a6: `scan_en` timed in sign-off's shift
+mode at every level and in every configuration.** Until release 1.7 the
+functional files held `scan_en` at 0 and the shift files at 1 by case
+analysis, so sign-off timed no path from it. The shift files now leave it
+free with the mode's port budget (65% of 5.0 ns outside the partitions,
+20% at the top, against each clock there), so the setup and hold of its
+tree to every scan enable and clock-gate test enable are signed off at
+every corner, with the data paths at 5.0 ns. The layouts needed no repair
+and are the same files as release 1.7's; the RTL, the testbenches and
+every behavior are unchanged. The worst paths from `scan_en` are in
+`runs/release_1_8.rst`, section 2.
 
-The record is run 35 (clean checkout of 554462f, `make signoff` and `make
-signoff-eco` with `--record`): all ten base configurations SIGNOFF PASS,
-committed in `runs/signoff.csv` at f548d26. The release run is run 36
-(clean checkout of cc87e72, `--release`): `make signoff`, `make
-signoff-eco`, `make signoff-par-all`, `make signoff-par-eco` and `make
-signoff-a1` ran, and all sixteen configurations give **SIGNOFF PASS**: the
-base's ten against run 35's record (`thp_precoder` 29 checks passed,
-`thp_equalizer` 28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco` 31,
-and the same for the five `*_1g2` configurations), A0's four against run
-29's (`thp_precoder_par` 29, `thp_top_par` 30, `thp_precoder_par_eco` 30,
-`thp_top_par_eco` 31) and A1's two against run 32's (31 each). `make
-compare-unchanged` against run 33's build of release 1.6 finds 45 of 45
-files equal (the equalizer and every file of the derivative). The own
-checks pass (17 of 17 for the base, 14 of 14 for the derivative), and the
-hand-off holds the base, A0 and A1 (407 files). Open: the top's port class
-of hold buffers is 122 against release 1.4's 120, and the cells' power
-stays short of its 10% aim by 0.019 and 0.058 mW (section "What is closed
-and what is open"). `signoff/pending` is empty. CI passed on a clean
-checkout of cc87e72; the commits after it change only documents and
+The record is run 37 (clean checkout of 552f853, the layouts of every
+configuration, then sign-off's timing checks with `--record`): only the
+coverage figures moved (timed endpoints, exceptions, the tops' excepted
+endpoints), committed in `runs/signoff.csv` at b6ffc28. The release run is
+run 38 (clean checkout of b6ffc28, brought to 3ab20a6 after the base's
+first stage, `--release`): `make signoff`, `make signoff-eco`, `make signoff-par-all`, `make
+signoff-par-eco` and `make signoff-a1` ran (A1's last flat runs and tables
+had not ended at landing), and all sixteen configurations
+give **SIGNOFF PASS**: the base's ten (`thp_precoder` 29 checks passed,
+`thp_equalizer` 28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco`
+31, and the same for the five `*_1g2` configurations), A0's four
+(`thp_precoder_par` 29, `thp_top_par` 30, `thp_precoder_par_eco` 30,
+`thp_top_par_eco` 31) and A1's two (31 checks passed each). The own checks
+pass (22 of 22 for the base, 16 of 16 for the derivative), and the
+hand-off holds the base, A0 and A1 (407 files, 871.0 MB). Open: the top's port
+class of hold buffers is 122 against release 1.4's 120, and the cells'
+power stays short of its 10% aim by 0.019 and 0.058 mW (section "What is
+closed and what is open"). `signoff/pending` is empty. CI passed on a
+clean checkout of 3ab20a6; the commits after it change only documents and
 tables.
 
 The statement on earlier commits: the base precoder's locked die goal
-changed, and the lock check compares every locked file, so **no commit
-before release 1.7 passes today's lock, for either product** (seen on a
-clone of release 1.6's commit 303dec2, where both `thp_precoder` and
-`thp_top_par_a1` fail the lock on the precoder's two limits files). The
-derivative's A0 and A1 are therefore signed off again at release 1.7's
-commit.
+changed in release 1.7, and the lock check compares every locked file, so
+**no commit before release 1.7 passes today's lock, for either product**
+(seen on a clone of release 1.6's commit 303dec2, where both
+`thp_precoder` and `thp_top_par_a1` fail the lock on the precoder's two
+limits files). Release 1.7's commit was not run against this release's
+record or constraints; its own whole runs compare with its own
+`runs/signoff.csv`.
+
+Release 1.7 (commit cc87e72, runs 34 to 36) is the base precoder at its
+specified 52% utilization (51.5% after routing, 77.328 x 49.68 um) and the
+base top laid out again around it (229.716 x 116.64 um), with no hold
+buffer on the 64 DAC paths; its layouts are this release's.
 
 Release 1.6 (commit 303dec2, runs 31 to 33) is the derivative's first
 metal revision A1, whose files this release keeps.
@@ -100,8 +102,9 @@ outline at 1.0 GHz, and release 1.0 (commit 058e7d5) the first sign-off.
 | 1.5 | 10bd52b | base 224.1 x 116.64 um, derivative 233.82 x 116.64 um | 26,139.0 and 27,272.8 um2 | base 20.678 / 24.950 mW, derivative 20.719 mW at 1.0 GHz | runs 28 to 30, `runs/release_1_5.rst` |
 | 1.6 | 303dec2 | as 1.5 | as 1.5 | base 20.678 / 24.950 mW, derivative A0 20.719 and A1 20.720 mW at 1.0 GHz | runs 31 to 33, `runs/release_1_6.rst` |
 | 1.7 | cc87e72 | base 229.716 x 116.64 um, derivative as 1.5 | 26,794.1 and 27,272.8 um2 | base 20.651 / 24.914 mW, derivative as 1.6 | runs 34 to 36, `runs/release_1_7.rst` |
+| 1.8 | 3ab20a6 | as 1.7 | as 1.7 | as 1.7 | runs 37 and 38, `runs/release_1_8.rst` |
 
-To rebuild an earlier release (1.0 to 1.6), check out its commit in a
+To rebuild an earlier release (1.0 to 1.7), check out its commit in a
 clone of its own, link its `build/` to an empty folder, and run `make
 signoff`, `make signoff-eco` and `make handoff` there (and the
 derivative's targets from 1.5 on). Their whole runs compare against the
@@ -117,13 +120,17 @@ the top's limits file differs (die goal at most 33,729 um2 against today's
 28,000). So no whole run at an earlier release's commit can give SIGNOFF
 PASS against today's lock. The equalizer's and the derivative's files of
 release 1.6 rebuild equal at release 1.7's commit (`make
-compare-unchanged` against run 33's build, in run 36).
+compare-unchanged` against run 33's build, in run 36), and every final
+DEF of release 1.7 (base, rounding revision, A0 and A1) is rebuilt byte
+for byte at release 1.8's commits (runs 37 and 38 against a build of
+1be61cd; `runs/release_1_8.rst`, section 4).
 
 ## Targets and results
 
 The following table gives each target against the figures of run 35
 (commit 554462f, clean checkout, `--record`) for both grades, which the
-release run 36 met. The rounding revision's figures equal the base
+release runs 36 and 38 met; the `scan_en` row and the shift figures are
+run 38's. The rounding revision's figures equal the base
 revision's wherever the table gives one figure. Setup is at SS (0.63 V,
 100 C) with 5% OCV and 30 ps uncertainty; hold at every corner with 8 ps.
 Release 1.4's figures are in `runs/release_1_7.rst`, section 7.
@@ -132,7 +139,8 @@ Release 1.4's figures are in `runs/release_1_7.rst`, section 7.
 |---|---|---|---|---|
 | dsp_clk setup | slack >= 0 | precoder +107.1 ps, equalizer +150.5 ps, top +285.6 ps | precoder +25.4 ps, equalizer +24.7 ps, top +118.6 ps | sign-off, slack |
 | Hold (FF) | slack >= 0 | precoder +5.4 ps, equalizer +9.9 ps, top +6.8 ps | the same layouts and figures | sign-off, slack |
-| Flat timing across the hierarchy | slack >= 0 | setup +191.7 ps (func slow); hold +5.4 ps (func fast), +4.2 ps (shift fast); rounding revision +6.2 and +4.3 ps | setup +24.7 ps (func slow), hold +5.4 ps (func fast) | own check, flat timing, both revisions |
+| Flat timing across the hierarchy | slack >= 0 | setup +191.7 ps (func slow); hold +5.4 ps (func fast), +5.4 ps (shift fast, run 38); rounding revision +6.2 and +6.2 ps (run 38) | setup +24.7 ps (func slow), hold +5.4 ps (func fast) | own check, flat timing, both revisions |
+| `scan_en` in shift (5.0 ns), from the port | slack >= 0, setup and hold, every level | precoder setup +1,312.7 ps (SS), hold +38.7 ps (FF); equalizer +1,376.2 / +35.8 ps; flat top +3,354.6 / +89.9 ps (6,833 enables); rounding revision +3,354.4 / +89.9 ps | same layouts and shift files | own listing from `scan_en` (run 38); sign-off, slack, in shift |
 | Rewired pins of the rounding revision | slack >= 0 | hold +23.6 ps at FF, +46.7 ps at SS in every precoder | the same | flat timing of the rounding revision |
 | Throughput | 4.0 symbols per cycle | 4.0 | 4.0 | bench, workload run |
 | Latency, west to east pins | at most 13, equal on all ports | 10 cycles on each of ports 0 to 3, in all ten runs | same RTL and bench | bench; own latency check |
@@ -185,7 +193,7 @@ rounding revision's figures equal these wherever the table gives one.
 |---|---|---|---|
 | dsp_clk setup (SS) | slack >= 0 | precoder +36.7 ps, top +179.1 ps | sign-off, slack |
 | Hold (FF) | slack >= 0 | precoder +7.0 ps, top +8.2 ps | sign-off, slack |
-| Flat timing | slack >= 0 | setup +36.7 ps (func slow); hold +5.1 ps (func fast), +5.2 ps (shift fast); rounding revision the same, rewired pins +30.6 ps at FF | own check, flat timing, both revisions |
+| Flat timing | slack >= 0 | setup +36.7 ps (func slow); hold +5.1 ps (func fast), +5.1 ps (shift fast, run 38, `scan_en` timed: setup +3,292.5 ps SS, hold +96.5 ps FF); rounding revision the same, rewired pins +30.6 ps at FF | own check, flat timing, both revisions |
 | Latency and throughput | 10 cycles, 4 symbols per cycle | 10 cycles on every port, 4.0 | derivative bench, 12 runs |
 | Coverage, mutants | 90% lines and branches | 100%, 100%; mutants 30/30 precoder, 29/30 and 19/20 top | sign-off, derivative bench |
 | Precoder outline | 52.0% utilization or less and within one point, die at most 4,000 um2 | 79.38 x 49.68 um, 51.53%, 3,943.6 um2 | sign-off; own check 51.0 to 52.0% |
@@ -226,7 +234,7 @@ run 32 (clean checkout, `--record`), which the release run 33 met.
 | Coverage, mutants | 90% lines and branches | 100%, 100%; 29/30 and 19/20 | sign-off |
 | dsp_clk setup (SS), hold (FF) | slack >= 0 | top +179.1 ps, +9.2 ps | sign-off, slack |
 | New nets | slack >= 0 at SS and FF | gate enables +253.5 ps setup, +79.3 ps hold; ID bit 4 +437.1 and +63.8 ps | own check, flat timing |
-| Flat timing | slack >= 0 | func slow setup +36.7 ps, func fast hold +6.1 ps, shift fast hold +5.2 ps, both configurations | own check, flat timing |
+| Flat timing | slack >= 0 | func slow setup +36.7 ps, func fast hold +6.1 ps (run 38); shift fast hold +5.2 ps in release 1.6's run, with `scan_en` held by case analysis (not listed again in run 38, `runs/release_1_8.rst`, section 5) | own check, flat timing |
 | Spares left | every register within about 20 um of each kind | 23 clusters; inv1, inv2, nand2 and oai21 reach 24.3 to 24.8 um, nor2 39.6 um, the other nine kinds at most 19.1 um; 217 registers of the west strip lose a kind (`runs/spares_a1.txt`) | own spare check with the used spares left out |
 | Power at 1.0 GHz | -- | 67.318 mW: SRAMs 46.599, cells 20.720 | sign-off, power (estimate); `make power-breakdown-a1` |
 
@@ -291,6 +299,11 @@ Closed:
   base top's own hooks: 0 hold buffers on the 64 paths, 131 fewer on the
   top in all. The derivative's and the equalizer's files rebuild equal to
   release 1.6's.
+- `scan_en` timed in shift (`runs/release_1_8.rst`): free with its port
+  budget at every level and in every configuration, signed off in all
+  sixteen, its worst setup and hold paths listed from the port by the own
+  checks, which fail when it starts no timed path (seen on the shift file
+  with the case analysis put back).
 
 Open, and listed in the review table, section 3, or the runs record:
 
@@ -384,6 +397,7 @@ link to a folder on a larger disk.
 | `make power-proofs`, `make power-proofs-bad-input` | each clock-gated unit against its release 1.3 RTL, and a wrong unit, which must fail |
 | `make eco-masks`, `make eco-masks-bad-input`, `make eco-tie-stop` | the ECO's mask comparison, the same on a layout with one M1 shape more, and the ECO round keeping a tie branch, both of which must fail |
 | `make own-checks` | the project's own checks alone |
+| `make flat-timing-shift-fast`, `make scan-en-LEVEL-CORNER`, `make flat-timing-shift-bad-input` | shift timing across the hierarchy with the worst setup and hold paths from `scan_en` listed; the same for one partition (`thp_precoder`, `thp_equalizer`, `thp_precoder_par`; `slow` or `fast`); and the top with `scan_en` held at 1, which must fail |
 | `make worst-paths`, `make worst-paths-eco` | the worst-path tables of the last sign-off runs at 1.0 GHz |
 | `make worst-paths_1g2`, `make worst-paths-eco_1g2` | the same at 0.833 ns |
 | `make grade-trial` | the layouts in the build timed at 0.833 ns, failing endpoints by class |
