@@ -160,6 +160,11 @@ are the distinct pins that the paths reach):
      - +3,292.2, ``u_msg_handler.g_low[2].low_data_q[5]/SE``
      - +187.1, ``u_cfg_reset_sync.sync_q/SE``
      - 7,098
+   * - ``thp_top_par_a1``, flat
+     - FF
+     - +3,613.7, ``u_ring_node.request_data_q[11]/SE``
+     - +96.5, ``u_cfg_reset_sync.sync_q/SE``
+     - 7,098
 
 The partitions' worst setup and hold from ``scan_en`` are at clock gates'
 test enables; the flat tops' hold is at the ``cfg_clk`` flops, whose
@@ -233,10 +238,10 @@ listings). Flat timing, base: func slow setup +191.7 ps, func fast hold
 derivative: +36.7, +5.1, +5.1 ps. Rounding revisions: base func fast and
 shift fast hold +6.2 ps, rewired pins hold +23.6 ps at FF; derivative the
 same figures as A0, rewired pins +30.6 ps at FF. A1 (``make
-flat-timing-a1``): func slow setup +36.7 ps, func fast hold +6.1 ps, shift
-slow +3,292.2 ps from ``scan_en``; its later runs (A1 at FF in shift, and
-A1 with the rounding revision) had not ended when this record was written
-(section 5).
+flat-timing-a1``): func slow setup +36.7 ps, func fast and shift fast hold
++6.1 ps, ``scan_en`` +3,292.2 ps setup at SS and +96.5 ps hold at FF; the
+runs of A1 with the rounding revision had not ended when this record was
+written (section 5).
 
 The layouts are release 1.7's: every final DEF of run 38 (base and
 derivative levels) and of run 37 (rounding revisions of both products,
@@ -322,10 +327,10 @@ documents and tables.
   precoder (section 2); the hold of ``scan_in[0]`` there reads 1.4 ps
   better than with the case analysis, on the same layout.
 * ``make signoff-a1``'s last stages after the two sign-off runs (the
-  rest of ``make flat-timing-a1``, and A1's clock tree, hold-buffer and
-  power tables) were still running when release 1.8 landed; A1's shift
-  listing at FF and its rounding configuration's listings are therefore
-  not recorded in run 38. Both A1 configurations passed sign-off, whose
+  flat runs of A1 with the rounding revision, and A1's clock tree,
+  hold-buffer and power tables) were still running when release 1.8
+  landed; that configuration's listings are therefore not recorded in run
+  38. Both A1 configurations passed sign-off, whose
   shift mode times ``scan_en`` at every corner.
 * The notes of ``runs/worst_paths_notes.rst`` were written from runs 26
   and 28; only their shift-setup row and run references were brought to
