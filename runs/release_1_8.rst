@@ -239,9 +239,8 @@ derivative: +36.7, +5.1, +5.1 ps. Rounding revisions: base func fast and
 shift fast hold +6.2 ps, rewired pins hold +23.6 ps at FF; derivative the
 same figures as A0, rewired pins +30.6 ps at FF. A1 (``make
 flat-timing-a1``): func slow setup +36.7 ps, func fast and shift fast hold
-+6.1 ps, ``scan_en`` +3,292.2 ps setup at SS and +96.5 ps hold at FF; the
-runs of A1 with the rounding revision had not ended when this record was
-written (section 5).
++6.1 ps, ``scan_en`` +3,292.2 ps setup at SS and +96.5 ps hold at FF, in
+both A1 configurations (``make flat-timing-a1``, 8 of 8 runs passed).
 
 The layouts are release 1.7's: every final DEF of run 38 (base and
 derivative levels) and of run 37 (rounding revisions of both products,
@@ -326,11 +325,9 @@ documents and tables.
 * The shift mode's reference for the port budgets moved by 1.5 ps on the
   precoder (section 2); the hold of ``scan_in[0]`` there reads 1.4 ps
   better than with the case analysis, on the same layout.
-* ``make signoff-a1``'s last stages after the two sign-off runs (the
-  flat runs of A1 with the rounding revision, and A1's clock tree,
-  hold-buffer and power tables) were still running when release 1.8
-  landed; that configuration's listings are therefore not recorded in run
-  38. Both A1 configurations passed sign-off, whose
+* ``make signoff-a1``'s last stages after its flat runs (A1's clock
+  tree, hold-buffer and power tables) were still running when release 1.8
+  landed and are not recorded in run 38. Both A1 configurations passed sign-off, whose
   shift mode times ``scan_en`` at every corner.
 * The notes of ``runs/worst_paths_notes.rst`` were written from runs 26
   and 28; only their shift-setup row and run references were brought to

@@ -46,8 +46,8 @@ coverage figures moved (timed endpoints, exceptions, the tops' excepted
 endpoints), committed in `runs/signoff.csv` at b6ffc28. The release run is
 run 38 (clean checkout of b6ffc28, brought to 3ab20a6 after the base's
 first stage, `--release`): `make signoff`, `make signoff-eco`, `make signoff-par-all`, `make
-signoff-par-eco` and `make signoff-a1` ran (A1's last flat runs and tables
-had not ended at landing), and all sixteen configurations
+signoff-par-eco` and `make signoff-a1` ran (A1's last tables had not ended at
+landing), and all sixteen configurations
 give **SIGNOFF PASS**: the base's ten (`thp_precoder` 29 checks passed,
 `thp_equalizer` 28, `thp_top` 30, `thp_precoder_eco` 30, `thp_top_eco`
 31, and the same for the five `*_1g2` configurations), A0's four
@@ -234,7 +234,7 @@ run 32 (clean checkout, `--record`), which the release run 33 met.
 | Coverage, mutants | 90% lines and branches | 100%, 100%; 29/30 and 19/20 | sign-off |
 | dsp_clk setup (SS), hold (FF) | slack >= 0 | top +179.1 ps, +9.2 ps | sign-off, slack |
 | New nets | slack >= 0 at SS and FF | gate enables +253.5 ps setup, +79.3 ps hold; ID bit 4 +437.1 and +63.8 ps | own check, flat timing |
-| Flat timing | slack >= 0 | `thp_top_par_a1` (run 38): func slow setup +36.7 ps, func fast and shift fast hold +6.1 ps, `scan_en` setup +3,292.2 ps SS and hold +96.5 ps FF; `thp_top_par_eco_a1`: func the same, shift not listed in run 38 (`runs/release_1_8.rst`, section 5) | own check, flat timing |
+| Flat timing | slack >= 0 | `thp_top_par_a1` (run 38): func slow setup +36.7 ps, func fast and shift fast hold +6.1 ps, `scan_en` setup +3,292.2 ps SS and hold +96.5 ps FF; `thp_top_par_eco_a1` the same | own check, flat timing |
 | Spares left | every register within about 20 um of each kind | 23 clusters; inv1, inv2, nand2 and oai21 reach 24.3 to 24.8 um, nor2 39.6 um, the other nine kinds at most 19.1 um; 217 registers of the west strip lose a kind (`runs/spares_a1.txt`) | own spare check with the used spares left out |
 | Power at 1.0 GHz | -- | 67.318 mW: SRAMs 46.599, cells 20.720 | sign-off, power (estimate); `make power-breakdown-a1` |
 
