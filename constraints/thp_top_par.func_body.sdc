@@ -107,9 +107,8 @@ set_output_delay {*}$cfg_edge -min 0         $cfg_scan_out
 
 # scan_en is driven with the dsp_clk chains. The case analysis above holds it
 # at 0 in this mode, so this budget times nothing here. The layout flow frees
-# it and times its paths to the dsp_clk flops with this budget and those to
-# the cfg_clk flops under the crossing bound below; the shift mode times it
-# against both clocks.
+# it with no delay outside the block, and the shift mode times it against
+# both clocks.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$dsp_edge -max $dsp_scan $scan_enable
 set_input_delay {*}$dsp_edge -min 0         $scan_enable
